@@ -1,0 +1,642 @@
+Interface
+=========
+
+Sanidine-LRC has two levels. The top, ``sanidine_lrc``, holds eight channel tiles
+(``lrc_tile``, instances ``u_tile0`` to ``u_tile7``), eight bond PHYs (``bond_phy``,
+``u_phy0`` to ``u_phy7``) and its own control logic. This note gives every port and
+register at both levels and the link protocol on the bonds, fully enough to verify from.
+Bit 0 is the least significant bit everywhere. All registers are 32 bits wide, and
+unused bits read 0 and ignore writes.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - Core clock, 1.2 GHz (0.833 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously and released synchronously inside
+   * - ``apb_clk``
+     - in
+     - 1
+     - 
+     - APB clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``test_clk``
+     - in
+     - 1
+     - 
+     - Test clock, 800 MHz, stopped in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Selects the scan phases in place of ``core_clk`` and ``apb_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 136
+     - phase
+     - Chain inputs: tile t chain k at bit 16t+k, top chains at bits 128 to 135
+   * - ``scan_out``
+     - out
+     - 136
+     - phase
+     - Chain outputs, same numbering
+   * - ``apb_paddr``
+     - in
+     - 16
+     - apb
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb
+     - APB control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb
+     - Read data, valid while ``apb_pready`` is high in the access phase
+   * - ``apb_pready``
+     - out
+     - 1
+     - apb
+     - Completes the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - apb
+     - Error response, valid with ``apb_pready``
+   * - ``irq``
+     - out
+     - 1
+     - apb
+     - Level interrupt, high while any enabled bit of ``IRQ_STATUS`` is set
+   * - ``fab_wr_valid``, ``fab_wr_ready``
+     - in, out
+     - 8
+     - core
+     - Write stream handshake, bit c for channel c
+   * - ``fab_wr_data``
+     - in
+     - 1792
+     - core
+     - Write payload, channel c at bits 224c+223 to 224c
+   * - ``fab_wr_cmd``
+     - in
+     - 128
+     - core
+     - Write command field, channel c at bits 16c+15 to 16c
+   * - ``fab_rd_valid``, ``fab_rd_ready``
+     - out, in
+     - 8
+     - core
+     - Read stream handshake
+   * - ``fab_rd_data``
+     - out
+     - 1792
+     - core
+     - Read payload, packed as ``fab_wr_data``
+   * - ``fab_rd_cmd``
+     - out
+     - 128
+     - core
+     - Read command field, packed as ``fab_wr_cmd``
+
+Both fabric streams use valid/ready. A flit transfers on a ``core_clk`` rising edge at
+which valid and ready are both high. Valid, once high, stays high with stable data until
+the transfer. Ready may change at any time. ``fab_wr_ready`` and ``fab_rd_valid`` are
+low while the core domain is in reset and while the channel's link is not live.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, synchronous to ``clk`` (released by the top's synchronizer)
+   * - ``scan_clk_a``, ``scan_clk_b``
+     - in
+     - 1
+     - Test clocks of groups A and B
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - Chains 0 to 7 on group A, 8 to 15 on group B
+   * - ``bond_tx``
+     - out
+     - 272
+     - Transmit slot, lane j at bits 2j+1 to 2j, registered
+   * - ``bond_rx``
+     - in
+     - 272
+     - Receive slot, lane j at bits 2j+1 to 2j, registered on entry
+   * - ``fab_wr_valid``, ``fab_wr_ready``, ``fab_wr_data`` (224), ``fab_wr_cmd`` (16)
+     - in, out, in, in
+     - 
+     - Write stream from the top's skid buffer
+   * - ``fab_rd_valid``, ``fab_rd_ready``, ``fab_rd_data`` (224), ``fab_rd_cmd`` (16)
+     - out, in, out, out
+     - 
+     - Read stream to the top's skid buffer
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - 1
+     - Configuration request, one cycle each
+   * - ``cfg_addr``
+     - in
+     - 8
+     - Tile register address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``cfg_rvalid`` is high
+   * - ``cfg_rvalid``
+     - out
+     - 1
+     - High exactly two cycles after a read request
+   * - ``cfg_event``
+     - out
+     - 4
+     - The tile's ``EVENT`` register bits, registered
+
+The tile accepts one configuration request in every cycle. A write takes effect at the
+edge that samples it, and a read returns the value that the register holds at that edge.
+Requests are ignored and ``cfg_rvalid`` stays low while ``rst_n`` is low.
+
+Bond PHY ports
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock in functional mode, the tile's phase A in test modes
+   * - ``tx_data``
+     - in
+     - 272
+     - From the tile's ``bond_tx``, registered in the PHY
+   * - ``rx_data``
+     - out
+     - 272
+     - To the tile's ``bond_rx``, driven from a register in the PHY
+
+The PHY registers each direction once. A slot on ``tx_data`` at edge n leaves on the
+bonds after edge n, and a slot that arrives on the bonds before edge n is on
+``rx_data`` after edge n. The link partner's PHY does the same, so one direction from
+our ``bond_tx`` register to the partner's receive register takes two cycles.
+The PHY's supply pins are ``VDD`` and ``VSS`` on M7.
+
+Tile registers
+--------------
+
+Addresses are ``cfg_addr`` values. At the top each tile register r of channel c is
+reached at APB address 0x1000 + 0x400c + 4r.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00 to 0x87
+     - ``LANE_ERR[j]``
+     - R, W clears
+     - 0
+     - [7:0] receive lane j error count, saturating at 255
+   * - 0x90
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``LINK_EN``: start training and keep the link up
+   * - 0x91
+     - ``STATUS``
+     - R
+     - 0
+     - [1:0] link state (0 down, 1 train, 2 restore, 3 live), [2] step in progress,
+       [3] maps at target, [4] read stream stopped by us, [5] write stream stopped by the
+       partner, [6] bond test running, [7] bond test done, [11:8] last step number,
+       [13:12] last step result (0 none, 1 done, 2 failed)
+   * - 0x92
+     - ``COMMIT``
+     - W
+     - 
+     - Writing 1 to [0] starts remapping toward ``TX_LIST`` and ``RX_LIST``
+   * - 0x93
+     - ``CRC_ERR``
+     - R, W clears
+     - 0
+     - [15:0] data flits dropped on CRC, saturating
+   * - 0x94
+     - ``BTEST``
+     - RW
+     - 0
+     - Write 1 to [0] to start the bond test; read [0] running, [1] done
+   * - 0x95
+     - ``EVENT``
+     - R, W1C
+     - 0
+     - [0] CRC error, [1] step done, [2] step failed, [3] lane error count rose
+   * - 0xA0 to 0xA7
+     - ``TX_LIST[e]``
+     - RW
+     - 0xFF
+     - [7:0] failed transmit bond, 0xFF for none
+   * - 0xA8 to 0xAF
+     - ``RX_LIST[e]``
+     - RW
+     - 0xFF
+     - [7:0] failed receive bond, 0xFF for none
+   * - 0xC0 to 0xD0
+     - ``TX_SEL[k]``
+     - R
+     - 
+     - Live transmit selects of bonds 8k to 8k+7, 4 bits each, bond 8k in [3:0]
+   * - 0xD8 to 0xE7
+     - ``RX_SEL[k]``
+     - R
+     - 
+     - Live receive selects of positions 8k to 8k+7, 4 bits each
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x4C524301
+     - Fixed value, answered in the APB domain, also during core reset
+   * - 0x0004
+     - ``STATUS``
+     - R
+     - 0
+     - [0] core domain out of reset, answered in the APB domain
+   * - 0x0008
+     - ``IRQ_STATUS``
+     - R, W1C
+     - 0
+     - [7:0] a lane count of channel c reached ``THRESHOLD``, [15:8] channel c's
+       ``cfg_event`` is nonzero (read only, clears with the tile's ``EVENT``)
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [15:0] enables for ``IRQ_STATUS``
+   * - 0x0010
+     - ``THRESHOLD``
+     - RW
+     - 0xFF
+     - [7:0] poller threshold
+   * - 0x0014
+     - ``BTEST_START``
+     - W
+     - 
+     - [7:0] channel mask; the bond test starts on every channel of the mask in the same cycle
+   * - 0x0018
+     - ``COMMIT``
+     - W
+     - 
+     - [7:0] channel mask; the table's lists are written to those tiles and committed
+   * - 0x001C
+     - ``POLL_CTRL``
+     - RW
+     - 0
+     - [0] poller enable
+   * - 0x0100 to 0x02FC
+     - ``MAP[c][d][e]``
+     - RW
+     - 0xFF
+     - At 0x100 + 4(16c + 8d + e): [7:0] failed bond e of channel c, direction d
+       (0 transmit, 1 receive), 0xFF for none
+   * - 0x1000 to 0x2FFC
+     - tile window
+     - 
+     - 
+     - Tile register r of channel c at 0x1000 + 0x400c + 4r
+
+An address that no row names completes with ``apb_pslverr`` high and reads 0.
+
+Bond link
+=========
+
+Each channel has two directions. On the write direction our tile transmits and the link
+partner on the SRAM die receives; on the read direction the partner transmits and our
+tile receives. Both directions follow the same rules, and the partner keeps the same
+rules as our tile except where this section names the master. Our tile is the master:
+it holds the failed-bond lists of both directions and starts every remap step.
+
+Slots, positions and maps
+-------------------------
+
+Every ``core_clk`` cycle carries one slot per direction: 272 bits on 136 bonds, lane j
+on bits 2j+1 to 2j. Bit 2j is the earlier bit of the lane's pair.
+
+A flit has 256 bits: payload in bits 223 to 0, command in bits 239 to 224 and CRC in
+bits 255 to 240. Bits 239 to 0 are the body. Position p (0 to 127) carries flit bits
+2p+1 to 2p.
+
+A map gives each position its bond. The receive map is a select s(p) in 0 to 8 for each
+position, and position p reads bond p + s(p). The transmit map is a select for each
+bond j: 0 to 8 means bond j carries position j - s, and 15 means bond j is idle and
+carries its own PRBS-7 pattern. A map is legal when it is strictly increasing (position
+p on a lower bond than position p+1). The identity map puts position p on bond p and
+leaves bonds 128 to 135 idle.
+
+During a remap step one position is carried on two bonds, so two transmit selects name
+the same position. Every other bond that no select names carries PRBS-7.
+
+The target map of a list of failed bonds puts position p on the (p+1)-th bond, counted
+from bond 0, that is not on the list. Any list of at most eight bonds has a legal target map.
+
+CRC
+---
+
+CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final
+inversion, over the body from bit 239 down to bit 0. A data flit carries CRC(body). A
+link-control flit carries the complement of CRC(body). The same CRC, over bits 55 down
+to 0, checks each copy of a link-control record.
+
+Link-control flits
+------------------
+
+A link-control flit carries one 72-bit record three times: body bits 71 to 0, 143 to 72
+and 215 to 144. Body bits 239 to 216 are 0. The copies sit on positions 0 to 35, 36 to 71
+and 72 to 107, so a failed bond corrupts at most one copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record bits
+     - Field
+     - Use
+   * - 3:0
+     - ``kind``
+     - 1 IDLE, 2 MARK, 3 ACK, 4 NAK, 5 REQ, 6 STOP, 7 GO, 8 BTEST; other values are not a record
+   * - 7:4
+     - ``step``
+     - Step number of MARK, ACK, NAK and REQ
+   * - 14:8
+     - ``position``
+     - Position p of MARK and REQ
+   * - 15
+     - ``old_failed``
+     - MARK and REQ: the old bond is on the failed list
+   * - 23:16
+     - ``old_bond``
+     - Bond b that carries p before the step
+   * - 31:24
+     - ``new_bond``
+     - Bond b2 that carries p after the step
+   * - 35:32
+     - ``offset``
+     - MARK: the duplicate starts this many slots after the MARK slot; BTEST: the test starts this many slots after the BTEST slot
+   * - 39:36
+     - ``skip``
+     - IDLE: how many IDLE flits follow this one back to back
+   * - 40
+     - ``state_stop``
+     - Sender's receive FIFO asks for STOP (1) or GO (0)
+   * - 44:41
+     - ``state_step``
+     - Step number of the last step that the sender finished as receiver
+   * - 46:45
+     - ``state_result``
+     - Its result: 0 none, 1 ACK, 2 NAK
+   * - 55:47
+     - reserved
+     - 0
+   * - 71:56
+     - ``check``
+     - CRC over record bits 55 to 0
+
+Every link-control flit carries the sender's current link state (``state_stop``,
+``state_step``, ``state_result``), whatever its kind.
+
+A receiver classifies each slot, after its receive map, in this order:
+
+1. Link control: a copy whose check matches and whose kind is defined is found (copy 0
+   first). The flit that the sender would build from that record (three copies, zeros,
+   complemented CRC) differs from the received flit in at most one position.
+2. Data: CRC(body) equals the CRC field.
+3. Bad: neither. A bad slot is dropped, counted in ``CRC_ERR`` and raises the CRC event.
+
+The two rules never both hold, because a complemented CRC differs from the true one in
+all eight CRC positions.
+
+A transmitter sends a link-control flit when one is pending and a data flit otherwise,
+and IDLE when it has neither. Pending link control goes before data, so every
+link-control flit costs one slot of the direction's stream. When several are pending,
+the order is ACK or NAK, then STOP or GO, then MARK, REQ and BTEST.
+
+Flow control
+------------
+
+The receiver sends STOP when its receive FIFO holds a flit and GO when the FIFO is
+empty again, and it repeats the state in every link-control flit. The partner's
+transmitter sends no data flit later than eight cycles after the STOP enters its PHY
+(its T3 at edge 9 in the specification's table). A transmitter that has
+seen STOP sends no data flit until it sees GO. The derivation of the FIFO depth and the
+levels is in the specification, section Flow control.
+
+Remap step
+----------
+
+A step moves one position p of one direction from bond b to bond b2 without losing a
+flit. Our remap controller picks each step from the live map and the direction's list:
+the highest position whose bond is below its target bond moves to the next bond above b
+that is not on the list, and when none is below, the lowest position whose bond is above
+its target moves to the next bond below b that is not on the list. Bond b2 is idle
+before the step. Steps of one direction run one at a time, and each step gets the next
+step number of its direction, modulo 16.
+
+Steps of the write direction start with our MARK. Steps of the read direction start
+with our REQ, which carries the same fields as MARK but ``offset``. The partner answers
+a REQ with a MARK of the same step number.
+
+Transmitter T of the stepping direction:
+
+1. Sends MARK in slot m. From slot m + ``offset`` (``offset`` is 4) it drives p on b2
+   as well as on b.
+2. On ACK of the step, or a link state that reports it as ACK, it returns b to PRBS.
+   On NAK, or a link state that reports NAK, it returns b2 to PRBS and p stays on b.
+3. If neither arrives within 64 slots of the MARK, it sends MARK again with the same
+   step number and fields.
+
+Receiver R of the stepping direction, on a MARK whose step number differs from
+``state_step``:
+
+1. Qualification. If ``old_failed`` is 0, R compares bond b2 with bond b, both bits,
+   in the 8 slots from the duplicate's first slot. If ``old_failed`` is 1, b is not
+   read: b2 qualifies when its PRBS checker saw no mismatch in the 16 slots before the
+   duplicate's first slot. If qualification fails, R sends NAK and keeps b.
+2. Switch. R moves s(p) to b2 in the slot after the qualification window.
+3. Guard. If ``old_failed`` is 0, R keeps comparing b2 with b for 8 more slots. A
+   mismatch on b2 in these slots freezes the step (below): the select returns to b and
+   R sends NAK.
+4. After a clean guard window and once the freeze pipeline is empty, R sends ACK.
+   After ACK, R never reads b for p again.
+
+A MARK whose step number equals ``state_step`` is answered with the recorded result
+again and changes nothing. A MARK that arrives while its step is in progress at R is
+ignored.
+
+Freeze and replay
+-----------------
+
+The comparison of b2 with b is registered in the cycle after the slot enters our
+``bond_rx`` register, and the 136 masked comparisons are reduced to one registered
+hold-off in the next cycle. The hold-off returns the stepping position to its old bond
+for the crossbar's next slot, within two cycles of the mismatch. Only lane b2 of the step
+in progress can freeze. Mismatches on other lanes count and raise events only.
+
+The receive replay buffer holds the last ``REPLAY_DEPTH`` raw slots (6) before the
+crossbar. The two slots that passed the crossbar with the new select after the first
+mismatching slot, that slot included, are discarded and run again from the replay
+buffer with the old select. The receive pipeline then runs that many slots behind the
+bonds (the lag). The transmitter, on NAK, sends a run of five IDLE flits with ``skip``
+4, 3, 2, 1 and 0. A receiver whose lag is L and that decodes an IDLE with ``skip`` of
+at least L + 2 leaves out the L raw slots that follow the two behind it, which brings the lag
+back to 0 without losing a flit.
+
+Bond test
+---------
+
+BTEST in slot m starts the bond test at slot m + ``offset`` at the sender. The receiver
+of BTEST answers with BTEST and starts its own test at the same offset from its own
+BTEST slot. During the test both crossbars are bypassed and every bond of each
+direction carries, counted from the test's first slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slots
+     - Both bits of every bond
+   * - 0 to 15
+     - 0 (background DB)
+   * - 16 to 31
+     - 1 (background DBn)
+   * - 32 to 47
+     - 0 (DB again)
+   * - 48 to 559
+     - The bond's PRBS-7 pattern
+
+The receiver compares every lane with the expected value and leaves out the first two
+slots of each row and the first eight slots of PRBS. Each slot with a mismatch adds 1 to
+the lane's ``LANE_ERR``. After slot 559 both ends return to the live maps. The fabric
+ports are not ready during the test, and the read stream is idle.
+
+Train and restore
+-----------------
+
+An end that leaves reset, or whose ``LINK_EN`` is set while down, enters train. In train
+its transmit crossbar is bypassed and bond j carries, in the k-th slot of train, its
+PRBS-7 pair complemented in odd k. The receiver detects this per lane without the
+crossbar: the lane's PRBS residue (each received bit XOR the bits six and seven before
+it) alternates between 01 and 10 from slot to slot, which no constant pattern and no
+PRBS-7 pattern give.
+
+An end accepts train when at least 128 lanes show it in each of 32 consecutive slots and
+each of those slots is classified as bad. On acceptance it sets both maps to identity,
+sends train for at least 64 slots in all, and then enters restore. A live end that
+accepts train does the same, so a reset of either end alone retrains both.
+
+In restore both crossbars stay bypassed and each slot carries one 16-bit word w: bond j
+carries w[j mod 8] on bit 2j and w[8 + j mod 8] on bit 2j+1. The receiver takes each bit
+by majority of its 17 bonds, so up to eight failed bonds are outvoted. A word counts
+once it is received the same in four consecutive slots, and every word is sent for four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word bits 15:12
+     - Word
+     - Bits 11:0
+   * - 1
+     - LIST
+     - [11] direction (0 our write direction, 1 our read direction), [10:8] entry, [7:0] failed bond or 0xFF
+   * - 2
+     - ECHO
+     - The same fields, echoed by the partner
+   * - 3
+     - JUMP
+     - 0x000
+   * - 4
+     - JUMPED
+     - 0x000
+
+Our tile sends LIST for entries 0 to 7 of both directions in turn and repeats them. The
+partner stores each LIST entry and sends it back as ECHO. Once all sixteen echoes match
+our lists, our tile sends JUMP. The partner, on JUMP, sets both its maps to the target
+maps of the lists, sends JUMPED and goes live. Our tile, on JUMPED, sets its own maps
+to the same target maps and goes live. A live end sends link-control flits at once, and
+the fabric ports become ready once the first link-control flit from the partner is
+received.
+
+Partner contract
+----------------
+
+The link partner registers each direction once in its PHY as ours does, runs the same
+PRBS-7 generators and checkers and the same receive pipeline, answers MARK, REQ,
+BTEST, train and restore as above, and never starts a step of its own.

@@ -1,0 +1,344 @@
+Sanidine-LRC specification
+==========================
+
+Sanidine-LRC is the lane-repair controller between the accelerator's logic die and the
+stacked SRAM die. It serves eight hybrid-bond channels in ASAP7 at 1.2 GHz. Each channel
+is one hardened tile, ``lrc_tile``, placed eight times at the top, ``sanidine_lrc``, with
+its bond PHY (``bond_phy``, a black box) in the tile's notch. A tile moves one 256-bit flit
+per cycle in each direction over 136 bonds (128 data and 8 spares, two bits per bond per
+cycle) and repairs failed bonds by steering positions onto good ones without losing a
+flit. Ports, registers and the bond protocol are given in the interface note
+(*Sanidine-LRC interface*). This note gives the structure, the pipelines, the clocks and
+the derivations of the main sizes.
+
+Throughput
+----------
+
+A slot per cycle per direction at 1.2 GHz carries 272 bits, so the bonds run at
+2.4 Gb/s each and a direction at 326.4 Gb/s raw. The 128 data positions carry
+256 bits (307.2 Gb/s), of which 224 are payload (268.8 Gb/s). The fabric streams accept
+one flit per cycle, so the payload rate is met when no link-control flit is sent.
+Link control takes a slot only for a step, a change of flow-control state or a bond test.
+
+Tile
+----
+
+Receive path
+~~~~~~~~~~~~
+
+One register per stage, all on ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Function
+   * - R1
+     - ``bond_rx`` input register
+     - 272 raw bits; the same slot enters the replay buffer and the lane checkers
+   * - R2
+     - crossbar output
+     - Position p takes lane p + s(p) of the raw slot at the current lag
+   * - R3
+     - decode 1
+     - Data CRC, the three copy checks of a link-control record
+   * - R4
+     - decode 2
+     - Rebuild of the link-control flit, one-position compare, classification
+   * - R5
+     - ``fab_rd`` output register
+     - Fed from the receive FIFO, or straight from R4 when the FIFO is empty
+   * - R6
+     - top skid buffer
+     - Top ``fab_rd`` ports
+
+A data flit reaches the top's fabric port six cycles after it enters the tile's
+``bond_rx`` register, which meets the limit of six. The budget has no spare cycle. The
+CRC of a 240-bit body is an XOR tree of depth seven at most, and the rebuild of a
+link-control flit is a function of its 56 record bits, so R3 and R4 each hold about a
+dozen gate levels.
+
+Transmit path
+~~~~~~~~~~~~~
+
+The top skid buffer feeds the tile's ``fab_wr`` input register (T1). T2 computes the CRC.
+T3 chooses between the data flit and a pending link-control flit. The transmit crossbar
+and the lane pattern generators feed the ``bond_tx`` output register (T4). A
+link-control flit is built in T3 from its record: three copies and the complemented CRC,
+which is again a linear function of the record.
+
+Lane units
+~~~~~~~~~~
+
+Every transmit bond has a PRBS-7 generator (x^7 + x^6 + 1, two bits per cycle, bit 2j
+first). Lane j starts from state (j mod 127) + 1 at reset, so neighbouring lanes are at
+different phases and a bridge between idle bonds shows as errors.
+
+Every receive lane has a checker. It forms the lane's residue (each received bit XOR the
+bits six and seven before it), which is 00 on a PRBS-7 pattern. In the live state the
+checker of an idle lane counts each slot with a nonzero residue in its 8-bit saturating
+``LANE_ERR``, once the lane has been idle for 32 slots. The delay covers the round trip
+in which the transmitter still drives data on a bond that the receiver has just vacated.
+A lane that carries data is not checked. The same checker compares lane b2 with lane b
+during a step, checks the backgrounds of the bond test and detects train.
+
+Freeze
+~~~~~~
+
+Only the target lane of the step in progress can freeze it. Each lane's compare result
+is masked to that lane and registered (cycle 1), and a 136-input OR registers the hold-off
+(cycle 2), which forces the stepping position back to its old select for the crossbar's
+next slot and stops that select from loading. The OR tree is placed along the notch edges
+with the checkers, and the hold-off flop sits beside the receive crossbar.
+
+At the hold-off, the slot that mismatched is in R3 and the next one in R2. Both are
+discarded, and the crossbar reads the raw slots again from the replay buffer, so the lag
+becomes 2. The replay buffer holds ``REPLAY_DEPTH`` = 6 slots of 272 bits, three times the
+lag of one freeze, so a second freeze before the lag is taken back still finds its slots.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+Eighteen entries of 240 bits (section Flow control), bypassed when empty. Each entry
+is written through its own clock gate.
+
+Configuration port
+~~~~~~~~~~~~~~~~~~
+
+A request is accepted in every cycle and read data returns two cycles later. The lane
+counters are read through a 136-way multiplexer.
+
+Flow control
+------------
+
+With ``fab_rd_ready`` low the receive FIFO fills. The STOP that the receiver sends takes
+this path, counted in edges after the edge at which the first flit enters the FIFO
+(edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 1
+     - STOP chosen in T3
+   * - 2
+     - ``bond_tx`` register
+   * - 3
+     - our PHY's transmit register
+   * - 4
+     - partner PHY's receive register
+   * - 5 to 8
+     - partner's R1 to R4: STOP decoded
+   * - 9
+     - partner's T3 chooses no further data flit
+
+The partner's last data flit leaves its T3 at edge 8 and enters our FIFO eight cycles
+later, at edge 16 (T4, two PHY registers, R1 to R4). Flits arrive at one a cycle until
+then, so 16 flits can enter after the first one. The FIFO therefore holds 18 flits: the
+first, the 16 in flight and one spare. STOP is sent as soon as the FIFO holds a flit,
+and GO once it is empty again. The ``fab_rd`` output register and the top's two skid
+entries hold three more flits and are not counted. Every link-control flit repeats the
+state, so a lost STOP or GO costs time only. The plan's 16 entries assumed about 14
+slots of round trip, and the registered PHYs and the two decode stages make it 16.
+
+Remap
+-----
+
+Software writes the failed-bond lists into the top's table and commits a channel. The
+top writes the lists into the tile's ``TX_LIST`` and ``RX_LIST`` and writes ``COMMIT``.
+The remap controller then moves one position at a time until both maps equal the target
+maps (``STATUS`` bit 3). A commit while the link is not live only stores the lists,
+which train and restore then apply.
+
+Step timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Reason
+   * - Duplicate offset
+     - 4 slots
+     - MARK reaches the receiver's R4 before the duplicate reaches its R1
+   * - Qualification window
+     - 8 slots
+     - At 2.4 Gb/s, 16 bits compared on the new bond
+   * - PRBS history for a failed old bond
+     - 16 slots
+     - Same check on the idle bond's own pattern
+   * - Guard window after the switch
+     - 8 slots
+     - Covers the replay lag and the freeze pipeline
+   * - MARK timeout
+     - 64 slots
+     - Round trip of about 20 slots, MARK offset and both windows, with margin
+   * - Retries of a failed step
+     - 3
+     - Then the step is reported failed and remapping stops
+
+Cost
+~~~~
+
+The cost of a step is the slots of each stream that carry no data because of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stepping direction
+     - Other direction
+   * - Write direction, clean
+     - 1 (MARK)
+     - 1 (ACK)
+   * - Write direction, frozen
+     - 1 (MARK) + 5 (IDLE run)
+     - 1 (NAK) + 2 (re-run slots at the partner)
+   * - Read direction, clean
+     - 1 (MARK)
+     - 2 (REQ, ACK)
+   * - Read direction, frozen
+     - 1 (MARK) + 2 (re-run) + 5 (IDLE run)
+     - 2 (REQ, NAK)
+
+The worst is 8 slots, within the limit of ``REPLAY_DEPTH`` + 4 = 10. No cost waits on
+the round trip, because the duplicate runs until the answer arrives.
+
+Train and restore
+-----------------
+
+A reset of one end alone returns that end's maps to identity. The other end still
+has its repaired maps, and the two would read different bonds. Train returns both ends
+to identity, and restore then sets both to the target maps of our tile's lists in one
+jump. Restore carries every bit on 17 bonds, so it works with all failed bonds of the
+lists in use under the identity map. Link-control flits, which survive one failed bond,
+are only used once the target maps are live.
+
+Train is told from traffic by its pattern and by the CRC. Constant data, such as a
+run of zero flits, gives each lane a constant residue, never the alternating 01 and 10
+of train, and every slot of an accepted train must also fail both the data and the
+link-control rule.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``core_rst_n``
+     - Every tile, the skid buffers, the map table, the configuration master, the poller,
+       the sequencer and the core side of the APB bridge
+     - 24 ``core_clk`` cycles and 4 ``apb_clk`` cycles (20 ns)
+   * - ``apb_rst_n``
+     - The APB slave and the APB side of the bridge
+     - 4 ``apb_clk`` cycles (20 ns)
+
+The core reset must last long enough for its synchronizer (two cycles), the tile's own
+reset register (one), and for the APB side to see it through its own two-flop
+synchronizer, so that a handshake in flight is abandoned. While the core domain is in
+reset, ``fab_wr_ready`` and ``fab_rd_valid`` are low, and an APB access to a core
+register completes with ``apb_pslverr`` high. After the core reset the link trains
+again, and the fabric ports become ready when it is live. A core reset of the partner
+alone is seen as train.
+
+While ``apb_rst_n`` is low the APB slave holds ``apb_pready`` low and ignores
+accesses. The core side finishes an access that it has started, and its result is
+dropped. A write that the APB reset cuts short may or may not have taken effect.
+
+Clocks and test
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``core_clk``
+     - top ``core_clk``, tile ``clk``
+     - 0.833 ns
+     - func
+   * - ``apb_clk``
+     - top ``apb_clk``
+     - 5.0 ns, asynchronous to ``core_clk``
+     - func
+   * - ``test_clk``
+     - top ``test_clk``
+     - 1.25 ns
+     - shift, capture
+   * - ``scan_ph0`` to ``scan_ph3``
+     - divided from ``test_clk`` at the top
+     - 5.0 ns, rising at 0, 1.25, 2.5 and 3.75 ns
+     - shift, capture
+   * - ``scan_clk_a``, ``scan_clk_b``
+     - tile ports
+     - 5.0 ns, rising at 0 and 2.5 ns
+     - shift, capture
+
+A two-flop Johnson counter on ``test_clk`` gives the four phases. ``scan_ph2`` and
+``scan_ph3`` are the inverted outputs. The counter is cleared while ``test_mode`` is
+low, so the first ``test_clk`` edge after ``test_mode`` rises is the ``scan_ph0`` edge.
+
+Each tile has two clock groups, A and B, each behind a clock multiplexer that
+``test_mode`` switches from ``clk`` to ``scan_clk_a`` or ``scan_clk_b``. Group A holds
+the receive lanes through decode (R1 to R4 with the replay buffer, the receive selects
+and the checkers). Group B holds the FIFO, the transmit path, the remap controller and
+the configuration registers. Chains 0 to 7 are on A and 8 to 15 on B. Tile t, in row
+r = t div 4 and column c = t mod 4, has A on ``scan_ph(p)`` and B on ``scan_ph(p+2)`` with
+p = (r + c) mod 2, so neighbouring tiles shift on different edges.
+
+The top's own flops form four groups: the control column and the skid buffers of
+channels 0 and 1 on ``scan_ph0``, channels 2 and 3 on ``scan_ph1``, 4 and 5 on
+``scan_ph2``, 6 and 7 on ``scan_ph3``. Its ``apb_clk`` flops join ``scan_ph0`` in test
+modes. Each group has two of the top's eight chains. Each PHY is clocked by its tile's
+phase A in test modes.
+
+Test protocol
+~~~~~~~~~~~~~
+
+``test_mode`` and ``scan_en`` change only while ``test_clk``, ``core_clk`` and
+``apb_clk`` are stopped, so the clock multiplexers never pass a runt pulse and both
+signals are static within a mode:
+
+1. Stop ``core_clk`` and ``apb_clk``, raise ``test_mode`` and ``scan_en``, start
+   ``test_clk`` and shift.
+2. Stop ``test_clk``, lower ``scan_en``, run the capture cycles, stop ``test_clk`` and
+   raise ``scan_en`` for the next shift.
+3. After the last shift, stop ``test_clk``, lower ``test_mode`` and ``scan_en``, start
+   the functional clocks and apply both resets.
+
+Floorplan
+---------
+
+The tile is an L: a bounding box of W by H with W about 1.4 H, less its top-right
+quarter, which holds the PHY at the top. At the first estimate of 25,000 cells and
+about 5,600 um2 of cell area, 52% utilization of the L's 3/4 W H gives
+W = 142 um and H = 102 um. Bond pins sit on the two notch edges in lane order, from
+the outer corner to the inner corner and up the vertical edge, transmit and receive of
+each lane side by side, so each nine-lane crossbar window is local. The crossbars,
+checkers and generators sit in bands along the notch edges, CRC, replay buffer, FIFO
+and remap control in the lower-left body, and the fabric registers along the bottom edge,
+where the fabric pins are. Clocks, reset, configuration and scan pins are on the left
+edge. Signals use M1 to M6.
+
+The top places the tiles in two rows of four with channels of at most 12 um between
+them, the lower row in R0 and the upper row mirrored about the x axis, so the notches
+and PHYs face each other across the middle. The fabric spine runs in strips along the
+lower and upper die edges, and the control column stands at the left end. Signals use M1
+to M7. M8 and M9 carry power only, fed from VDD and VSS bumps that alternate at a
+50 um pitch over the whole die.
+
+Power grid
+----------
+
+The static IR-drop limit is 3% at 1.25 times the all-lane bond-test power. The drop is
+linear in current, so at the bond-test power itself it is 2.4%, of which the tile takes
+0.7% and the top, from the bumps to the tile pins, 1.7%. In shift with random fill the
+sum of both levels is held to 3% by our own script.

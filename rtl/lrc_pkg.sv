@@ -1,0 +1,144 @@
+// Shared sizes, codes and helper functions of the lane-repair controller.
+package lrc_pkg;
+
+  // LANES AND FLITS
+  localparam int LANES        = 136;
+  localparam int DATA_LANES   = 128;
+  localparam int SPARE_LANES  = 8;
+  localparam int SLOT_BITS    = 2 * LANES;        // 272
+  localparam int FLIT_BITS    = 2 * DATA_LANES;   // 256
+  localparam int PAYLOAD_BITS = 224;
+  localparam int CMD_BITS     = 16;
+  localparam int CRC_BITS     = 16;
+  localparam int BODY_BITS    = PAYLOAD_BITS + CMD_BITS;  // 240
+  localparam int MAX_SHIFT    = 8;
+  localparam int SEL_BITS     = 4;
+  localparam int MAX_FAILED   = 8;
+
+  // CHANNELS AND SCAN
+  localparam int CHANNELS         = 8;
+  localparam int TILE_CHAINS      = 16;
+  localparam int TOP_CHAINS       = 8;
+  localparam int SCAN_PORTS       = CHANNELS * TILE_CHAINS + TOP_CHAINS;  // 136
+
+  // RECEIVE PIPELINE
+  localparam int REPLAY_DEPTH   = 6;
+  localparam int RX_FIFO_DEPTH  = 18;  // 16 flits of STOP round trip, the first and a spare
+
+  // CRC-16, polynomial x^16 + x^12 + x^5 + 1, first bit is body bit 239
+  localparam logic [15:0] CRC_POLY = 16'h1021;
+  localparam logic [15:0] CRC_INIT = 16'hFFFF;
+
+  // LINK-CONTROL RECORD
+  localparam int RECORD_BITS = 72;
+  localparam int RECORD_BODY = 56;  // bits covered by the record check
+
+  typedef enum logic [3:0] {
+    KIND_IDLE  = 4'd1,
+    KIND_MARK  = 4'd2,
+    KIND_ACK   = 4'd3,
+    KIND_NAK   = 4'd4,
+    KIND_REQ   = 4'd5,
+    KIND_STOP  = 4'd6,
+    KIND_GO    = 4'd7,
+    KIND_BTEST = 4'd8
+  } lc_kind_t;
+
+  typedef struct packed {
+    logic [15:0] check;         // 71:56
+    logic [8:0]  reserved;      // 55:47
+    logic [1:0]  state_result;  // 46:45
+    logic [3:0]  state_step;    // 44:41
+    logic        state_stop;    // 40
+    logic [3:0]  skip;          // 39:36
+    logic [3:0]  offset;        // 35:32
+    logic [7:0]  new_bond;      // 31:24
+    logic [7:0]  old_bond;      // 23:16
+    logic        old_failed;    // 15
+    logic [6:0]  position;      // 14:8
+    logic [3:0]  step;          // 7:4
+    logic [3:0]  kind;          // 3:0
+  } lc_record_t;
+
+  localparam logic [1:0] RESULT_NONE = 2'd0;
+  localparam logic [1:0] RESULT_ACK  = 2'd1;
+  localparam logic [1:0] RESULT_NAK  = 2'd2;
+
+  // STEP TIMING
+  localparam int DUP_OFFSET       = 4;
+  localparam int QUALIFY_SLOTS    = 8;
+  localparam int HISTORY_SLOTS    = 16;
+  localparam int GUARD_SLOTS      = 8;
+  localparam int MARK_TIMEOUT     = 64;
+  localparam int STEP_RETRIES     = 3;
+  localparam int IDLE_RUN         = 5;
+  localparam int CHECK_SETTLE     = 32;  // idle slots before a lane's checker counts
+
+  // TRAIN AND RESTORE
+  localparam int TRAIN_LANES_MIN   = 128;
+  localparam int TRAIN_ACCEPT      = 32;
+  localparam int TRAIN_SEND_MIN    = 64;
+  localparam int RESTORE_HOLD      = 128;  // slots in restore before train is accepted again
+  localparam int WORD_REPEAT       = 4;
+
+  localparam logic [3:0] WORD_FILL   = 4'd0;
+  localparam logic [3:0] WORD_LIST   = 4'd1;
+  localparam logic [3:0] WORD_ECHO   = 4'd2;
+  localparam logic [3:0] WORD_JUMP   = 4'd3;
+  localparam logic [3:0] WORD_JUMPED = 4'd4;
+
+  // BOND TEST
+  localparam int BTEST_OFFSET     = 8;
+  localparam int BTEST_SLOTS      = 560;
+  localparam int BTEST_PRBS_START = 48;
+
+  // LINK STATES
+  localparam logic [1:0] LINK_DOWN    = 2'd0;
+  localparam logic [1:0] LINK_TRAIN   = 2'd1;
+  localparam logic [1:0] LINK_RESTORE = 2'd2;
+  localparam logic [1:0] LINK_LIVE    = 2'd3;
+
+  localparam logic [3:0] SEL_IDLE = 4'hF;
+  localparam logic [7:0] BOND_NONE = 8'hFF;
+
+  // CRC OVER THE HIGHEST BITS FIRST
+  function automatic logic [15:0] crc16_body(input logic [BODY_BITS-1:0] body);
+    logic [15:0] crc;
+    crc = CRC_INIT;
+    for (int i = BODY_BITS - 1; i >= 0; i--) begin
+      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ body[i]) ? CRC_POLY : 16'h0000);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] crc16_record(input logic [RECORD_BODY-1:0] bits);
+    logic [15:0] crc;
+    crc = CRC_INIT;
+    for (int i = RECORD_BODY - 1; i >= 0; i--) begin
+      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ bits[i]) ? CRC_POLY : 16'h0000);
+    end
+    return crc;
+  endfunction
+
+  // LANE BLOCK MODES
+  localparam logic [2:0] CHECK_OFF   = 3'd0;
+  localparam logic [2:0] CHECK_LIVE  = 3'd1;
+  localparam logic [2:0] CHECK_TRAIN = 3'd2;
+  localparam logic [2:0] CHECK_BTEST = 3'd3;
+
+  localparam logic [1:0] EXPECT_SKIP = 2'd0;
+  localparam logic [1:0] EXPECT_ZERO = 2'd1;
+  localparam logic [1:0] EXPECT_ONE  = 2'd2;
+  localparam logic [1:0] EXPECT_PRBS = 2'd3;
+
+  localparam logic [2:0] TX_NORMAL = 3'd0;
+  localparam logic [2:0] TX_PRBS   = 3'd1;
+  localparam logic [2:0] TX_TRAIN  = 3'd2;
+  localparam logic [2:0] TX_WORD   = 3'd3;
+  localparam logic [2:0] TX_BTEST  = 3'd4;
+
+  localparam logic [1:0] PATTERN_ZERO = 2'd0;
+  localparam logic [1:0] PATTERN_ONE  = 2'd1;
+  localparam logic [1:0] PATTERN_PRBS = 2'd2;
+
+endpackage
