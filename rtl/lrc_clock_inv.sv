@@ -1,0 +1,12 @@
+// Clock inverter on a fixed kit cell, so that a generated clock can be defined on its output.
+module lrc_clock_inv (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  INVx4_ASAP7_75t_R u_cell (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
