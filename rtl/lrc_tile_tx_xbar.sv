@@ -1,0 +1,99 @@
+// Transmit crossbar: 136 bond selects, lane patterns by mode and the bond_tx register.
+module lrc_tile_tx_xbar
+  import lrc_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic [FLIT_BITS-1:0]       flit,             // T3
+  input  logic                       select_write,
+  input  logic [7:0]                 select_bond,
+  input  logic [3:0]                 select_value,
+  input  logic                       select_identity,
+  input  logic [2:0]                 mode,
+  input  logic [1:0]                 background,       // bond-test pattern
+  input  logic [15:0]                word,
+  input  logic [SLOT_BITS-1:0]       prbs,             // lane generators, train inversion applied
+  output logic [LANES*SEL_BITS-1:0]  select_live,
+  output logic                       train_invert,
+  output logic [SLOT_BITS-1:0]       bond_tx           // T4
+);
+
+  logic train_odd;
+
+  // TRAIN SLOT PARITY
+  // The first slot of train is slot 0, so it goes out uncomplemented.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      train_odd <= 1'b0;
+    end else begin
+      train_odd <= (mode == TX_TRAIN) && !train_odd;
+    end
+  end
+
+  assign train_invert = (mode == TX_TRAIN) && train_odd;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_bond
+    localparam logic [3:0] IDENTITY = (j < DATA_LANES) ? 4'd0 : SEL_IDLE;
+
+    logic       written;
+    logic       load;
+    logic       select_clk;
+    logic [3:0] select;
+    logic       carries;
+    logic [1:0] carried;
+    logic [1:0] pattern;
+    logic [1:0] lane_next;
+
+    assign written = select_write && (select_bond == 8'(j));
+    assign load    = !rst_n || select_identity || written;
+
+    // SELECT REGISTER
+    lrc_clock_gate u_select_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      if (!rst_n || select_identity) begin
+        select <= IDENTITY;
+      end else begin
+        select <= select_value;
+      end
+    end
+
+    assign select_live[4*j +: 4] = select;
+
+    // NINE-WAY MUX
+    // A select that names no position, out of range at either end, leaves the bond idle.
+    always_comb begin
+      carries = 1'b0;
+      carried = '0;
+      for (int s = 0; s <= MAX_SHIFT; s++) begin
+        if (j - s >= 0 && j - s < DATA_LANES) begin
+          carries |= select == 4'(s);
+          carried |= flit[2*(j-s) +: 2] & {2{select == 4'(s)}};
+        end
+      end
+    end
+
+    // MODES
+    assign pattern = prbs[2*j +: 2];
+
+    always_comb begin
+      case (mode)
+        TX_NORMAL: lane_next = carries ? carried : pattern;
+        TX_WORD:   lane_next = {word[8 + j%8], word[j%8]};
+        TX_BTEST:  lane_next = background[1] ? pattern : {2{background[0]}};
+        default:   lane_next = pattern;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      bond_tx[2*j +: 2] <= lane_next;
+    end
+  end
+
+endmodule
