@@ -1,0 +1,49 @@
+source flow/common/checks.tcl
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef -library $lef
+  }
+  foreach lib $::liberty_files {
+    read_liberty $lib
+  }
+}
+
+proc read_netlist {} {
+  read_libraries
+  read_verilog $::netlist
+  link_design $::design
+  read_sdc_strict $::flow_sdc
+  setup_timing
+}
+
+proc read_stage {stage {sdc ""}} {
+  foreach lib $::liberty_files {
+    read_liberty $lib
+  }
+  read_db $::build_dir/$stage/$::design.odb
+  read_sdc_strict [expr {$sdc eq "" ? $::flow_sdc : $sdc}]
+  setup_timing
+}
+
+proc setup_timing {} {
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {stage} {
+  file mkdir $::build_dir/$stage
+  write_db $::build_dir/$stage/$::design.odb
+  write_def $::build_dir/$stage/$::design.def
+}
+
+proc l_shape {width height inset} {
+  set x_notch [expr {$width / 2.0}]
+  set y_notch [expr {$height / 2.0}]
+  return [list $inset $inset  [expr {$width - $inset}] $inset \
+              [expr {$width - $inset}] [expr {$y_notch - $inset}] \
+              [expr {$x_notch - $inset}] [expr {$y_notch - $inset}] \
+              [expr {$x_notch - $inset}] [expr {$height - $inset}] \
+              $inset [expr {$height - $inset}]]
+}
