@@ -21,6 +21,10 @@ package lrc_pkg;
   localparam int TOP_CHAINS       = 8;
   localparam int SCAN_PORTS       = CHANNELS * TILE_CHAINS + TOP_CHAINS;  // 136
 
+  // CONFIGURATION PIPELINE
+  localparam int CFG_PIPE_STAGES    = 2;                        // each way between the control column and a tile
+  localparam int CFG_RESPONSE_DELAY = 3 + 2 * CFG_PIPE_STAGES;  // from a tile access at the top to its read data
+
   // RECEIVE PIPELINE
   localparam int REPLAY_DEPTH   = 6;
   localparam int RX_FIFO_DEPTH  = 18;  // 16 flits of STOP round trip, the first and a spare
@@ -140,5 +144,64 @@ package lrc_pkg;
   localparam logic [1:0] PATTERN_ZERO = 2'd0;
   localparam logic [1:0] PATTERN_ONE  = 2'd1;
   localparam logic [1:0] PATTERN_PRBS = 2'd2;
+
+  // CRC MASKS
+  // Bit i of a CRC is the parity of its input under mask i, XOR bit i of the CRC of a zero input.
+  // Hardware uses these masks so that every CRC bit is one balanced XOR tree.
+  function automatic logic [15:0][BODY_BITS-1:0] crc16_body_masks();
+    logic [15:0][BODY_BITS-1:0] masks;
+    logic [15:0] column;
+    for (int k = 0; k < BODY_BITS; k++) begin
+      column = crc16_body(BODY_BITS'(1) << k) ^ crc16_body('0);
+      for (int i = 0; i < 16; i++) masks[i][k] = column[i];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [15:0][RECORD_BODY-1:0] crc16_record_masks();
+    logic [15:0][RECORD_BODY-1:0] masks;
+    logic [15:0] column;
+    for (int k = 0; k < RECORD_BODY; k++) begin
+      column = crc16_record(RECORD_BODY'(1) << k) ^ crc16_record('0);
+      for (int i = 0; i < 16; i++) masks[i][k] = column[i];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [15:0][BODY_BITS-1:0]   CRC_BODY_MASK   = crc16_body_masks();
+  localparam logic [15:0]                  CRC_BODY_ZERO   = crc16_body('0);
+  localparam logic [15:0][RECORD_BODY-1:0] CRC_RECORD_MASK = crc16_record_masks();
+  localparam logic [15:0]                  CRC_RECORD_ZERO = crc16_record('0);
+
+  // LINK-CONTROL FLIT OF A RECORD
+  function automatic logic [FLIT_BITS-1:0] lc_flit(input logic [RECORD_BODY-1:0] fields);
+    logic [RECORD_BITS-1:0] copy;
+    logic [BODY_BITS-1:0]   body;
+    copy = {crc16_record(fields), fields};
+    body = {{(BODY_BITS - 3 * RECORD_BITS){1'b0}}, copy, copy, copy};
+    return {~crc16_body(body), body};
+  endfunction
+
+  // Check bits [15:0] and flit CRC bits [31:16] of a link-control flit, as masks over the record.
+  function automatic logic [31:0][RECORD_BODY-1:0] lc_parity_masks();
+    logic [31:0][RECORD_BODY-1:0] masks;
+    logic [FLIT_BITS-1:0] zero;
+    logic [FLIT_BITS-1:0] column;
+    zero = lc_flit('0);
+    for (int k = 0; k < RECORD_BODY; k++) begin
+      column = lc_flit(RECORD_BODY'(1) << k) ^ zero;
+      for (int i = 0; i < 16; i++) begin
+        masks[i][k]      = column[RECORD_BODY + i];
+        masks[16 + i][k] = column[BODY_BITS + i];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][RECORD_BODY-1:0] LC_PARITY_MASK = lc_parity_masks();
+  localparam logic [FLIT_BITS-1:0]         LC_FLIT_ZERO   = lc_flit('0);
+
+  // SLOT INDEX CARRIED TO R4
+  localparam int SLOT_INDEX_BITS = 11;  // spans the bond test's 560 slots and its offset
 
 endpackage
