@@ -187,6 +187,8 @@ module lrc_top_cfg_master (
     logic        next_write;
     logic [7:0]  next_addr;
     logic [31:0] next_wdata;
+    logic [7:0]  addr_q;
+    logic [31:0] wdata_q;
     logic        addr_clk;
     logic        wdata_clk;
 
@@ -225,7 +227,7 @@ module lrc_top_cfg_master (
     );
 
     always_ff @(posedge addr_clk) begin
-      cfg_addr[c] <= next_addr;
+      addr_q <= next_addr;
     end
 
     lrc_clock_gate u_wdata_gate (
@@ -236,22 +238,26 @@ module lrc_top_cfg_master (
     );
 
     always_ff @(posedge wdata_clk) begin
-      cfg_wdata[c] <= next_wdata;
+      wdata_q <= next_wdata;
     end
+
+    assign cfg_addr[c]  = addr_q;
+    assign cfg_wdata[c] = wdata_q;
   end
 
   // APB RESPONSE
-  // Tile reads answer when the tile's read data returns, two cycles after the request leaves the
-  // port. Every other access answers in the cycle that it arrives.
-  logic [2:0]  tile_read_flight;
-  logic [31:0] top_rdata;
-  logic [31:0] tile_rdata;
+  // Tile reads answer when the read data returns through the configuration pipeline,
+  // CFG_RESPONSE_DELAY cycles after the access arrives. Every other access answers in the cycle
+  // that it arrives.
+  logic [CFG_RESPONSE_DELAY-1:0] tile_read_flight;
+  logic [31:0]                   top_rdata;
+  logic [31:0]                   tile_rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile_read_flight <= 3'd0;
+      tile_read_flight <= '0;
     end else begin
-      tile_read_flight <= {tile_read_flight[1:0], tile_read};
+      tile_read_flight <= {tile_read_flight[CFG_RESPONSE_DELAY-2:0], tile_read};
     end
   end
 
@@ -268,7 +274,7 @@ module lrc_top_cfg_master (
   assign tile_rdata = cfg_rvalid[tile_channel] ? cfg_rdata[tile_channel] : 32'd0;
 
   always_comb begin
-    if (tile_read_flight[2]) begin
+    if (tile_read_flight[CFG_RESPONSE_DELAY-1]) begin
       response_rdata = tile_rdata;
     end else if (request_write) begin
       response_rdata = 32'd0;
@@ -279,6 +285,6 @@ module lrc_top_cfg_master (
     end
   end
 
-  assign response = tile_read_flight[2] || (request && !tile_read);
+  assign response = tile_read_flight[CFG_RESPONSE_DELAY-1] || (request && !tile_read);
 
 endmodule

@@ -20,10 +20,10 @@ module lrc_top_poller (
   import lrc_pkg::*;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    logic [7:0] lane;
-    logic [2:0] in_flight;   // read on the port, one and two cycles later
-    logic       hit_q;
-    logic       lane_clk;
+    logic [7:0]                    lane;
+    logic [CFG_RESPONSE_DELAY-1:0] in_flight;   // our reads on their way to the tile and back
+    logic                          hit_q;
+    logic                          lane_clk;
 
     assign read[c]      = enable && free[c];
     assign read_addr[c] = lane;
@@ -48,11 +48,11 @@ module lrc_top_poller (
     // RESPONSE
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        in_flight <= 3'd0;
+        in_flight <= '0;
         hit_q     <= 1'b0;
       end else begin
-        in_flight <= {in_flight[1:0], read[c]};
-        hit_q     <= in_flight[2] && cfg_rvalid[c] && (cfg_count[c] >= threshold);
+        in_flight <= {in_flight[CFG_RESPONSE_DELAY-2:0], read[c]};
+        hit_q     <= in_flight[CFG_RESPONSE_DELAY-1] && cfg_rvalid[c] && (cfg_count[c] >= threshold);
       end
     end
 

@@ -49,8 +49,8 @@ module sanidine_lrc
   );
 
   // CLOCK GROUPS
-  // Group 0 holds the control column and the spine of channels 0 and 1, groups 1 to 3 the spine
-  // of channels 2 and 3, 4 and 5, 6 and 7. The APB flops join phase 0 in test modes.
+  // Group 0 holds the control column, and group g the skid buffers and configuration pipes of
+  // channels 2g and 2g+1. The APB flops join phase 0 in test modes.
   logic [3:0] group_clk;
   logic       apb_clk_int;
 
@@ -195,6 +195,8 @@ module sanidine_lrc
   // CHANNELS
   // Tile t sits in row t/4 and column t%4, and p = (row + column) mod 2 picks its phases:
   // group A on scan_ph(p), group B on scan_ph(p+2), and its PHY on scan_ph(p) in test modes.
+  // The tile and its skid buffers take the core reset through the channel's configuration pipe,
+  // so that no reset or configuration wire crosses the die in one cycle.
   logic [CHANNELS-1:0]                 tile_wr_valid;
   logic [CHANNELS-1:0]                 tile_wr_ready;
   logic [CHANNELS-1:0][BODY_BITS-1:0]  tile_wr_body;   // {cmd, data}
@@ -204,11 +206,40 @@ module sanidine_lrc
   logic [CHANNELS-1:0][SLOT_BITS-1:0]  bond_tx;
   logic [CHANNELS-1:0][SLOT_BITS-1:0]  bond_rx;
   logic [CHANNELS-1:0]                 phy_clk;
+  logic [CHANNELS-1:0]                 tile_rst_n;
+  logic [CHANNELS-1:0]                 tile_cfg_valid;
+  logic [CHANNELS-1:0]                 tile_cfg_write;
+  logic [CHANNELS-1:0][7:0]            tile_cfg_addr;
+  logic [CHANNELS-1:0][31:0]           tile_cfg_wdata;
+  logic [CHANNELS-1:0][31:0]           tile_cfg_rdata;
+  logic [CHANNELS-1:0]                 tile_cfg_rvalid;
+  logic [CHANNELS-1:0][3:0]            tile_cfg_event;
 
   // CHANNEL 0
+  lrc_top_cfg_pipe u_cfg_pipe0 (
+    .clk         (group_clk[0]),
+    .scan_en     (scan_en),
+    .rst_n       (core_rst_n_sync),
+    .cfg_valid   (cfg_valid[0]),
+    .cfg_write   (cfg_write[0]),
+    .cfg_addr    (cfg_addr[0]),
+    .cfg_wdata   (cfg_wdata[0]),
+    .cfg_rdata   (cfg_rdata[0]),
+    .cfg_rvalid  (cfg_rvalid[0]),
+    .cfg_event   (cfg_event[0]),
+    .tile_rst_n  (tile_rst_n[0]),
+    .tile_valid  (tile_cfg_valid[0]),
+    .tile_write  (tile_cfg_write[0]),
+    .tile_addr   (tile_cfg_addr[0]),
+    .tile_wdata  (tile_cfg_wdata[0]),
+    .tile_rdata  (tile_cfg_rdata[0]),
+    .tile_rvalid (tile_cfg_rvalid[0]),
+    .tile_event  (tile_cfg_event[0])
+  );
+
   lrc_top_skid u_skid_wr0 (
     .clk       (group_clk[0]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[0]),
     .scan_en   (scan_en),
     .in_valid  (fab_wr_valid[0]),
     .in_ready  (fab_wr_ready[0]),
@@ -220,7 +251,7 @@ module sanidine_lrc
 
   lrc_top_skid u_skid_rd0 (
     .clk       (group_clk[0]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[0]),
     .scan_en   (scan_en),
     .in_valid  (tile_rd_valid[0]),
     .in_ready  (tile_rd_ready[0]),
@@ -232,7 +263,7 @@ module sanidine_lrc
 
   lrc_tile u_tile0 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (tile_rst_n[0]),
     .scan_clk_a   (scan_ph[0]),
     .scan_clk_b   (scan_ph[2]),
     .test_mode    (test_mode),
@@ -249,13 +280,13 @@ module sanidine_lrc
     .fab_rd_ready (tile_rd_ready[0]),
     .fab_rd_data  (tile_rd_body[0][223:0]),
     .fab_rd_cmd   (tile_rd_body[0][239:224]),
-    .cfg_valid    (cfg_valid[0]),
-    .cfg_write    (cfg_write[0]),
-    .cfg_addr     (cfg_addr[0]),
-    .cfg_wdata    (cfg_wdata[0]),
-    .cfg_rdata    (cfg_rdata[0]),
-    .cfg_rvalid   (cfg_rvalid[0]),
-    .cfg_event    (cfg_event[0])
+    .cfg_valid    (tile_cfg_valid[0]),
+    .cfg_write    (tile_cfg_write[0]),
+    .cfg_addr     (tile_cfg_addr[0]),
+    .cfg_wdata    (tile_cfg_wdata[0]),
+    .cfg_rdata    (tile_cfg_rdata[0]),
+    .cfg_rvalid   (tile_cfg_rvalid[0]),
+    .cfg_event    (tile_cfg_event[0])
   );
 
   lrc_clock_mux u_phy_clk_mux0 (
@@ -272,9 +303,30 @@ module sanidine_lrc
   );
 
   // CHANNEL 1
+  lrc_top_cfg_pipe u_cfg_pipe1 (
+    .clk         (group_clk[0]),
+    .scan_en     (scan_en),
+    .rst_n       (core_rst_n_sync),
+    .cfg_valid   (cfg_valid[1]),
+    .cfg_write   (cfg_write[1]),
+    .cfg_addr    (cfg_addr[1]),
+    .cfg_wdata   (cfg_wdata[1]),
+    .cfg_rdata   (cfg_rdata[1]),
+    .cfg_rvalid  (cfg_rvalid[1]),
+    .cfg_event   (cfg_event[1]),
+    .tile_rst_n  (tile_rst_n[1]),
+    .tile_valid  (tile_cfg_valid[1]),
+    .tile_write  (tile_cfg_write[1]),
+    .tile_addr   (tile_cfg_addr[1]),
+    .tile_wdata  (tile_cfg_wdata[1]),
+    .tile_rdata  (tile_cfg_rdata[1]),
+    .tile_rvalid (tile_cfg_rvalid[1]),
+    .tile_event  (tile_cfg_event[1])
+  );
+
   lrc_top_skid u_skid_wr1 (
     .clk       (group_clk[0]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[1]),
     .scan_en   (scan_en),
     .in_valid  (fab_wr_valid[1]),
     .in_ready  (fab_wr_ready[1]),
@@ -286,7 +338,7 @@ module sanidine_lrc
 
   lrc_top_skid u_skid_rd1 (
     .clk       (group_clk[0]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[1]),
     .scan_en   (scan_en),
     .in_valid  (tile_rd_valid[1]),
     .in_ready  (tile_rd_ready[1]),
@@ -298,7 +350,7 @@ module sanidine_lrc
 
   lrc_tile u_tile1 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (tile_rst_n[1]),
     .scan_clk_a   (scan_ph[1]),
     .scan_clk_b   (scan_ph[3]),
     .test_mode    (test_mode),
@@ -315,13 +367,13 @@ module sanidine_lrc
     .fab_rd_ready (tile_rd_ready[1]),
     .fab_rd_data  (tile_rd_body[1][223:0]),
     .fab_rd_cmd   (tile_rd_body[1][239:224]),
-    .cfg_valid    (cfg_valid[1]),
-    .cfg_write    (cfg_write[1]),
-    .cfg_addr     (cfg_addr[1]),
-    .cfg_wdata    (cfg_wdata[1]),
-    .cfg_rdata    (cfg_rdata[1]),
-    .cfg_rvalid   (cfg_rvalid[1]),
-    .cfg_event    (cfg_event[1])
+    .cfg_valid    (tile_cfg_valid[1]),
+    .cfg_write    (tile_cfg_write[1]),
+    .cfg_addr     (tile_cfg_addr[1]),
+    .cfg_wdata    (tile_cfg_wdata[1]),
+    .cfg_rdata    (tile_cfg_rdata[1]),
+    .cfg_rvalid   (tile_cfg_rvalid[1]),
+    .cfg_event    (tile_cfg_event[1])
   );
 
   lrc_clock_mux u_phy_clk_mux1 (
@@ -338,9 +390,30 @@ module sanidine_lrc
   );
 
   // CHANNEL 2
+  lrc_top_cfg_pipe u_cfg_pipe2 (
+    .clk         (group_clk[1]),
+    .scan_en     (scan_en),
+    .rst_n       (core_rst_n_sync),
+    .cfg_valid   (cfg_valid[2]),
+    .cfg_write   (cfg_write[2]),
+    .cfg_addr    (cfg_addr[2]),
+    .cfg_wdata   (cfg_wdata[2]),
+    .cfg_rdata   (cfg_rdata[2]),
+    .cfg_rvalid  (cfg_rvalid[2]),
+    .cfg_event   (cfg_event[2]),
+    .tile_rst_n  (tile_rst_n[2]),
+    .tile_valid  (tile_cfg_valid[2]),
+    .tile_write  (tile_cfg_write[2]),
+    .tile_addr   (tile_cfg_addr[2]),
+    .tile_wdata  (tile_cfg_wdata[2]),
+    .tile_rdata  (tile_cfg_rdata[2]),
+    .tile_rvalid (tile_cfg_rvalid[2]),
+    .tile_event  (tile_cfg_event[2])
+  );
+
   lrc_top_skid u_skid_wr2 (
     .clk       (group_clk[1]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[2]),
     .scan_en   (scan_en),
     .in_valid  (fab_wr_valid[2]),
     .in_ready  (fab_wr_ready[2]),
@@ -352,7 +425,7 @@ module sanidine_lrc
 
   lrc_top_skid u_skid_rd2 (
     .clk       (group_clk[1]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[2]),
     .scan_en   (scan_en),
     .in_valid  (tile_rd_valid[2]),
     .in_ready  (tile_rd_ready[2]),
@@ -364,7 +437,7 @@ module sanidine_lrc
 
   lrc_tile u_tile2 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (tile_rst_n[2]),
     .scan_clk_a   (scan_ph[0]),
     .scan_clk_b   (scan_ph[2]),
     .test_mode    (test_mode),
@@ -381,13 +454,13 @@ module sanidine_lrc
     .fab_rd_ready (tile_rd_ready[2]),
     .fab_rd_data  (tile_rd_body[2][223:0]),
     .fab_rd_cmd   (tile_rd_body[2][239:224]),
-    .cfg_valid    (cfg_valid[2]),
-    .cfg_write    (cfg_write[2]),
-    .cfg_addr     (cfg_addr[2]),
-    .cfg_wdata    (cfg_wdata[2]),
-    .cfg_rdata    (cfg_rdata[2]),
-    .cfg_rvalid   (cfg_rvalid[2]),
-    .cfg_event    (cfg_event[2])
+    .cfg_valid    (tile_cfg_valid[2]),
+    .cfg_write    (tile_cfg_write[2]),
+    .cfg_addr     (tile_cfg_addr[2]),
+    .cfg_wdata    (tile_cfg_wdata[2]),
+    .cfg_rdata    (tile_cfg_rdata[2]),
+    .cfg_rvalid   (tile_cfg_rvalid[2]),
+    .cfg_event    (tile_cfg_event[2])
   );
 
   lrc_clock_mux u_phy_clk_mux2 (
@@ -404,9 +477,30 @@ module sanidine_lrc
   );
 
   // CHANNEL 3
+  lrc_top_cfg_pipe u_cfg_pipe3 (
+    .clk         (group_clk[1]),
+    .scan_en     (scan_en),
+    .rst_n       (core_rst_n_sync),
+    .cfg_valid   (cfg_valid[3]),
+    .cfg_write   (cfg_write[3]),
+    .cfg_addr    (cfg_addr[3]),
+    .cfg_wdata   (cfg_wdata[3]),
+    .cfg_rdata   (cfg_rdata[3]),
+    .cfg_rvalid  (cfg_rvalid[3]),
+    .cfg_event   (cfg_event[3]),
+    .tile_rst_n  (tile_rst_n[3]),
+    .tile_valid  (tile_cfg_valid[3]),
+    .tile_write  (tile_cfg_write[3]),
+    .tile_addr   (tile_cfg_addr[3]),
+    .tile_wdata  (tile_cfg_wdata[3]),
+    .tile_rdata  (tile_cfg_rdata[3]),
+    .tile_rvalid (tile_cfg_rvalid[3]),
+    .tile_event  (tile_cfg_event[3])
+  );
+
   lrc_top_skid u_skid_wr3 (
     .clk       (group_clk[1]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[3]),
     .scan_en   (scan_en),
     .in_valid  (fab_wr_valid[3]),
     .in_ready  (fab_wr_ready[3]),
@@ -418,7 +512,7 @@ module sanidine_lrc
 
   lrc_top_skid u_skid_rd3 (
     .clk       (group_clk[1]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[3]),
     .scan_en   (scan_en),
     .in_valid  (tile_rd_valid[3]),
     .in_ready  (tile_rd_ready[3]),
@@ -430,7 +524,7 @@ module sanidine_lrc
 
   lrc_tile u_tile3 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (tile_rst_n[3]),
     .scan_clk_a   (scan_ph[1]),
     .scan_clk_b   (scan_ph[3]),
     .test_mode    (test_mode),
@@ -447,13 +541,13 @@ module sanidine_lrc
     .fab_rd_ready (tile_rd_ready[3]),
     .fab_rd_data  (tile_rd_body[3][223:0]),
     .fab_rd_cmd   (tile_rd_body[3][239:224]),
-    .cfg_valid    (cfg_valid[3]),
-    .cfg_write    (cfg_write[3]),
-    .cfg_addr     (cfg_addr[3]),
-    .cfg_wdata    (cfg_wdata[3]),
-    .cfg_rdata    (cfg_rdata[3]),
-    .cfg_rvalid   (cfg_rvalid[3]),
-    .cfg_event    (cfg_event[3])
+    .cfg_valid    (tile_cfg_valid[3]),
+    .cfg_write    (tile_cfg_write[3]),
+    .cfg_addr     (tile_cfg_addr[3]),
+    .cfg_wdata    (tile_cfg_wdata[3]),
+    .cfg_rdata    (tile_cfg_rdata[3]),
+    .cfg_rvalid   (tile_cfg_rvalid[3]),
+    .cfg_event    (tile_cfg_event[3])
   );
 
   lrc_clock_mux u_phy_clk_mux3 (
@@ -470,9 +564,30 @@ module sanidine_lrc
   );
 
   // CHANNEL 4
+  lrc_top_cfg_pipe u_cfg_pipe4 (
+    .clk         (group_clk[2]),
+    .scan_en     (scan_en),
+    .rst_n       (core_rst_n_sync),
+    .cfg_valid   (cfg_valid[4]),
+    .cfg_write   (cfg_write[4]),
+    .cfg_addr    (cfg_addr[4]),
+    .cfg_wdata   (cfg_wdata[4]),
+    .cfg_rdata   (cfg_rdata[4]),
+    .cfg_rvalid  (cfg_rvalid[4]),
+    .cfg_event   (cfg_event[4]),
+    .tile_rst_n  (tile_rst_n[4]),
+    .tile_valid  (tile_cfg_valid[4]),
+    .tile_write  (tile_cfg_write[4]),
+    .tile_addr   (tile_cfg_addr[4]),
+    .tile_wdata  (tile_cfg_wdata[4]),
+    .tile_rdata  (tile_cfg_rdata[4]),
+    .tile_rvalid (tile_cfg_rvalid[4]),
+    .tile_event  (tile_cfg_event[4])
+  );
+
   lrc_top_skid u_skid_wr4 (
     .clk       (group_clk[2]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[4]),
     .scan_en   (scan_en),
     .in_valid  (fab_wr_valid[4]),
     .in_ready  (fab_wr_ready[4]),
@@ -484,7 +599,7 @@ module sanidine_lrc
 
   lrc_top_skid u_skid_rd4 (
     .clk       (group_clk[2]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[4]),
     .scan_en   (scan_en),
     .in_valid  (tile_rd_valid[4]),
     .in_ready  (tile_rd_ready[4]),
@@ -496,7 +611,7 @@ module sanidine_lrc
 
   lrc_tile u_tile4 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (tile_rst_n[4]),
     .scan_clk_a   (scan_ph[1]),
     .scan_clk_b   (scan_ph[3]),
     .test_mode    (test_mode),
@@ -513,13 +628,13 @@ module sanidine_lrc
     .fab_rd_ready (tile_rd_ready[4]),
     .fab_rd_data  (tile_rd_body[4][223:0]),
     .fab_rd_cmd   (tile_rd_body[4][239:224]),
-    .cfg_valid    (cfg_valid[4]),
-    .cfg_write    (cfg_write[4]),
-    .cfg_addr     (cfg_addr[4]),
-    .cfg_wdata    (cfg_wdata[4]),
-    .cfg_rdata    (cfg_rdata[4]),
-    .cfg_rvalid   (cfg_rvalid[4]),
-    .cfg_event    (cfg_event[4])
+    .cfg_valid    (tile_cfg_valid[4]),
+    .cfg_write    (tile_cfg_write[4]),
+    .cfg_addr     (tile_cfg_addr[4]),
+    .cfg_wdata    (tile_cfg_wdata[4]),
+    .cfg_rdata    (tile_cfg_rdata[4]),
+    .cfg_rvalid   (tile_cfg_rvalid[4]),
+    .cfg_event    (tile_cfg_event[4])
   );
 
   lrc_clock_mux u_phy_clk_mux4 (
@@ -536,9 +651,30 @@ module sanidine_lrc
   );
 
   // CHANNEL 5
+  lrc_top_cfg_pipe u_cfg_pipe5 (
+    .clk         (group_clk[2]),
+    .scan_en     (scan_en),
+    .rst_n       (core_rst_n_sync),
+    .cfg_valid   (cfg_valid[5]),
+    .cfg_write   (cfg_write[5]),
+    .cfg_addr    (cfg_addr[5]),
+    .cfg_wdata   (cfg_wdata[5]),
+    .cfg_rdata   (cfg_rdata[5]),
+    .cfg_rvalid  (cfg_rvalid[5]),
+    .cfg_event   (cfg_event[5]),
+    .tile_rst_n  (tile_rst_n[5]),
+    .tile_valid  (tile_cfg_valid[5]),
+    .tile_write  (tile_cfg_write[5]),
+    .tile_addr   (tile_cfg_addr[5]),
+    .tile_wdata  (tile_cfg_wdata[5]),
+    .tile_rdata  (tile_cfg_rdata[5]),
+    .tile_rvalid (tile_cfg_rvalid[5]),
+    .tile_event  (tile_cfg_event[5])
+  );
+
   lrc_top_skid u_skid_wr5 (
     .clk       (group_clk[2]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[5]),
     .scan_en   (scan_en),
     .in_valid  (fab_wr_valid[5]),
     .in_ready  (fab_wr_ready[5]),
@@ -550,7 +686,7 @@ module sanidine_lrc
 
   lrc_top_skid u_skid_rd5 (
     .clk       (group_clk[2]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[5]),
     .scan_en   (scan_en),
     .in_valid  (tile_rd_valid[5]),
     .in_ready  (tile_rd_ready[5]),
@@ -562,7 +698,7 @@ module sanidine_lrc
 
   lrc_tile u_tile5 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (tile_rst_n[5]),
     .scan_clk_a   (scan_ph[0]),
     .scan_clk_b   (scan_ph[2]),
     .test_mode    (test_mode),
@@ -579,13 +715,13 @@ module sanidine_lrc
     .fab_rd_ready (tile_rd_ready[5]),
     .fab_rd_data  (tile_rd_body[5][223:0]),
     .fab_rd_cmd   (tile_rd_body[5][239:224]),
-    .cfg_valid    (cfg_valid[5]),
-    .cfg_write    (cfg_write[5]),
-    .cfg_addr     (cfg_addr[5]),
-    .cfg_wdata    (cfg_wdata[5]),
-    .cfg_rdata    (cfg_rdata[5]),
-    .cfg_rvalid   (cfg_rvalid[5]),
-    .cfg_event    (cfg_event[5])
+    .cfg_valid    (tile_cfg_valid[5]),
+    .cfg_write    (tile_cfg_write[5]),
+    .cfg_addr     (tile_cfg_addr[5]),
+    .cfg_wdata    (tile_cfg_wdata[5]),
+    .cfg_rdata    (tile_cfg_rdata[5]),
+    .cfg_rvalid   (tile_cfg_rvalid[5]),
+    .cfg_event    (tile_cfg_event[5])
   );
 
   lrc_clock_mux u_phy_clk_mux5 (
@@ -602,9 +738,30 @@ module sanidine_lrc
   );
 
   // CHANNEL 6
+  lrc_top_cfg_pipe u_cfg_pipe6 (
+    .clk         (group_clk[3]),
+    .scan_en     (scan_en),
+    .rst_n       (core_rst_n_sync),
+    .cfg_valid   (cfg_valid[6]),
+    .cfg_write   (cfg_write[6]),
+    .cfg_addr    (cfg_addr[6]),
+    .cfg_wdata   (cfg_wdata[6]),
+    .cfg_rdata   (cfg_rdata[6]),
+    .cfg_rvalid  (cfg_rvalid[6]),
+    .cfg_event   (cfg_event[6]),
+    .tile_rst_n  (tile_rst_n[6]),
+    .tile_valid  (tile_cfg_valid[6]),
+    .tile_write  (tile_cfg_write[6]),
+    .tile_addr   (tile_cfg_addr[6]),
+    .tile_wdata  (tile_cfg_wdata[6]),
+    .tile_rdata  (tile_cfg_rdata[6]),
+    .tile_rvalid (tile_cfg_rvalid[6]),
+    .tile_event  (tile_cfg_event[6])
+  );
+
   lrc_top_skid u_skid_wr6 (
     .clk       (group_clk[3]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[6]),
     .scan_en   (scan_en),
     .in_valid  (fab_wr_valid[6]),
     .in_ready  (fab_wr_ready[6]),
@@ -616,7 +773,7 @@ module sanidine_lrc
 
   lrc_top_skid u_skid_rd6 (
     .clk       (group_clk[3]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[6]),
     .scan_en   (scan_en),
     .in_valid  (tile_rd_valid[6]),
     .in_ready  (tile_rd_ready[6]),
@@ -628,7 +785,7 @@ module sanidine_lrc
 
   lrc_tile u_tile6 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (tile_rst_n[6]),
     .scan_clk_a   (scan_ph[1]),
     .scan_clk_b   (scan_ph[3]),
     .test_mode    (test_mode),
@@ -645,13 +802,13 @@ module sanidine_lrc
     .fab_rd_ready (tile_rd_ready[6]),
     .fab_rd_data  (tile_rd_body[6][223:0]),
     .fab_rd_cmd   (tile_rd_body[6][239:224]),
-    .cfg_valid    (cfg_valid[6]),
-    .cfg_write    (cfg_write[6]),
-    .cfg_addr     (cfg_addr[6]),
-    .cfg_wdata    (cfg_wdata[6]),
-    .cfg_rdata    (cfg_rdata[6]),
-    .cfg_rvalid   (cfg_rvalid[6]),
-    .cfg_event    (cfg_event[6])
+    .cfg_valid    (tile_cfg_valid[6]),
+    .cfg_write    (tile_cfg_write[6]),
+    .cfg_addr     (tile_cfg_addr[6]),
+    .cfg_wdata    (tile_cfg_wdata[6]),
+    .cfg_rdata    (tile_cfg_rdata[6]),
+    .cfg_rvalid   (tile_cfg_rvalid[6]),
+    .cfg_event    (tile_cfg_event[6])
   );
 
   lrc_clock_mux u_phy_clk_mux6 (
@@ -668,9 +825,30 @@ module sanidine_lrc
   );
 
   // CHANNEL 7
+  lrc_top_cfg_pipe u_cfg_pipe7 (
+    .clk         (group_clk[3]),
+    .scan_en     (scan_en),
+    .rst_n       (core_rst_n_sync),
+    .cfg_valid   (cfg_valid[7]),
+    .cfg_write   (cfg_write[7]),
+    .cfg_addr    (cfg_addr[7]),
+    .cfg_wdata   (cfg_wdata[7]),
+    .cfg_rdata   (cfg_rdata[7]),
+    .cfg_rvalid  (cfg_rvalid[7]),
+    .cfg_event   (cfg_event[7]),
+    .tile_rst_n  (tile_rst_n[7]),
+    .tile_valid  (tile_cfg_valid[7]),
+    .tile_write  (tile_cfg_write[7]),
+    .tile_addr   (tile_cfg_addr[7]),
+    .tile_wdata  (tile_cfg_wdata[7]),
+    .tile_rdata  (tile_cfg_rdata[7]),
+    .tile_rvalid (tile_cfg_rvalid[7]),
+    .tile_event  (tile_cfg_event[7])
+  );
+
   lrc_top_skid u_skid_wr7 (
     .clk       (group_clk[3]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[7]),
     .scan_en   (scan_en),
     .in_valid  (fab_wr_valid[7]),
     .in_ready  (fab_wr_ready[7]),
@@ -682,7 +860,7 @@ module sanidine_lrc
 
   lrc_top_skid u_skid_rd7 (
     .clk       (group_clk[3]),
-    .rst_n     (core_rst_n_sync),
+    .rst_n     (tile_rst_n[7]),
     .scan_en   (scan_en),
     .in_valid  (tile_rd_valid[7]),
     .in_ready  (tile_rd_ready[7]),
@@ -694,7 +872,7 @@ module sanidine_lrc
 
   lrc_tile u_tile7 (
     .clk          (core_clk),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (tile_rst_n[7]),
     .scan_clk_a   (scan_ph[0]),
     .scan_clk_b   (scan_ph[2]),
     .test_mode    (test_mode),
@@ -711,13 +889,13 @@ module sanidine_lrc
     .fab_rd_ready (tile_rd_ready[7]),
     .fab_rd_data  (tile_rd_body[7][223:0]),
     .fab_rd_cmd   (tile_rd_body[7][239:224]),
-    .cfg_valid    (cfg_valid[7]),
-    .cfg_write    (cfg_write[7]),
-    .cfg_addr     (cfg_addr[7]),
-    .cfg_wdata    (cfg_wdata[7]),
-    .cfg_rdata    (cfg_rdata[7]),
-    .cfg_rvalid   (cfg_rvalid[7]),
-    .cfg_event    (cfg_event[7])
+    .cfg_valid    (tile_cfg_valid[7]),
+    .cfg_write    (tile_cfg_write[7]),
+    .cfg_addr     (tile_cfg_addr[7]),
+    .cfg_wdata    (tile_cfg_wdata[7]),
+    .cfg_rdata    (tile_cfg_rdata[7]),
+    .cfg_rvalid   (tile_cfg_rvalid[7]),
+    .cfg_event    (tile_cfg_event[7])
   );
 
   lrc_clock_mux u_phy_clk_mux7 (
