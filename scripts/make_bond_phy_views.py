@@ -1,31 +1,31 @@
 #!/usr/bin/env python3
 import argparse
+import math
 from pathlib import Path
 
-# MACRO OUTLINE
-WIDTH = 66.0
-HEIGHT = 46.0
+# TILE NOTCH
+# The PHY fills the tile's notch less the clearance on every side, and each of its pins faces the
+# tile's pin of the same bit. The tile's pin step spreads lane j's four pins over the stretch
+# that the PHY's side faces and snaps them to the tile's M4 and M5 tracks, and the positions
+# below repeat that computation in the tile's frame, in the same order of operations.
+TILE_WIDTH = 190.512
+TILE_HEIGHT = 136.08
+HORIZONTAL_LANES = 79      # lanes 0..78 on the horizontal notch edge, the rest on the vertical one
+PHY_CLEARANCE = 2.5
 LANES = 136
-BOTTOM_LANES = 80          # 136 lanes shared as 66 um : 46 um of edge length
-LEFT_LANES = LANES - BOTTOM_LANES
 
 # ROUTING GRID (the platform's track offsets and pitches)
-M4_Y_OFFSET = 0.012
-M4_PITCH = 0.048
-M5_X_OFFSET = 0.012
-M5_PITCH = 0.048
+TRACK_OFFSET = 0.012       # M4 in y and M5 in x
+TRACK_PITCH = 0.048
 M7_X_OFFSET = 0.016
 M7_PITCH = 0.064
 
 PIN_WIDTH = 0.024
 PIN_DEPTH = 0.240
-PIN_TRACKS = 4             # tracks between the four pins of a lane
-LANE_TRACKS = 16           # tracks from one lane to the next
-CLK_GAP_TRACKS = 24        # tracks from the last lane pin to clk
+CLK_GAP_TRACKS = 2         # the lanes fill the left edge, so clk sits just above the last one
 MARGIN = 0.480             # pin access strip left free of OBS along the bottom and left edges
 
 SUPPLY_WIDTH = 0.544
-SUPPLY_STRIPES = 16        # VDD and VSS alternating
 SUPPLY_PITCH_TRACKS = 64
 SUPPLY_FIRST_TRACK = 36
 
@@ -41,52 +41,95 @@ def fmt(value):
     return f"{value:.3f}"
 
 
-def signal_pins():
-    """Yield (name, direction, layer, rect) for every signal pin."""
-    # Bottom edge, lane 0 at the right (outer) corner, vertical M5 shapes.
-    span = LANE_TRACKS * (BOTTOM_LANES - 1) + PIN_TRACKS * 3
-    center_track = round((WIDTH / 2 - M5_X_OFFSET) / M5_PITCH)
-    right_track = center_track + span // 2
-    for lane in range(BOTTOM_LANES):
-        for index, name in enumerate(lane_pins(lane)):
-            track = right_track - LANE_TRACKS * lane - PIN_TRACKS * index
-            x = M5_X_OFFSET + M5_PITCH * track
-            rect = (x - PIN_WIDTH / 2, 0.0, x + PIN_WIDTH / 2, PIN_DEPTH)
-            yield name, "INPUT" if name.startswith("tx") else "OUTPUT", "M5", rect
-
-    # Left edge, from the inner corner upwards, horizontal M4 shapes, clk above the last lane.
-    span = LANE_TRACKS * (LEFT_LANES - 1) + PIN_TRACKS * 3 + CLK_GAP_TRACKS
-    tracks = int((HEIGHT - M4_Y_OFFSET) / M4_PITCH) + 1
-    bottom_track = (tracks - span) // 2
-    for offset in range(LEFT_LANES):
-        lane = BOTTOM_LANES + offset
-        for index, name in enumerate(lane_pins(lane)):
-            track = bottom_track + LANE_TRACKS * offset + PIN_TRACKS * index
-            y = M4_Y_OFFSET + M4_PITCH * track
-            rect = (0.0, y - PIN_WIDTH / 2, PIN_DEPTH, y + PIN_WIDTH / 2)
-            yield name, "INPUT" if name.startswith("tx") else "OUTPUT", "M4", rect
-    track = bottom_track + span
-    y = M4_Y_OFFSET + M4_PITCH * track
-    yield "clk", "INPUT", "M4", (0.0, y - PIN_WIDTH / 2, PIN_DEPTH, y + PIN_WIDTH / 2)
+def nm(value):
+    return round(value * 1000.0)
 
 
-def write_lef(path):
+def um(value_nm):
+    return value_nm / 1000.0
+
+
+def tcl_round(value):
+    # Tcl's round() takes halves away from zero, where Python's takes them to the even integer.
+    whole = math.floor(value)
+    return whole + 1 if value - whole >= 0.5 else whole
+
+
+def snap_to_track(value):
+    return nm(TRACK_OFFSET) + tcl_round((value - TRACK_OFFSET) / TRACK_PITCH) * nm(TRACK_PITCH)
+
+
+class Outline:
+    def __init__(self, tile_width, tile_height, horizontal_lanes):
+        self.horizontal_lanes = horizontal_lanes
+        self.notch_x = tile_width / 2.0
+        self.notch_y = tile_height / 2.0
+        self.width = tile_width - self.notch_x - 2 * PHY_CLEARANCE
+        self.height = tile_height - self.notch_y - 2 * PHY_CLEARANCE
+        self.origin_x = nm(self.notch_x + PHY_CLEARANCE)     # lower-left corner in the tile's frame
+        self.origin_y = nm(self.notch_y + PHY_CLEARANCE)
+        self.width_nm = nm(self.width)
+        self.height_nm = nm(self.height)
+        if abs(self.width * 1000.0 - self.width_nm) > 1e-6 or abs(self.height * 1000.0 - self.height_nm) > 1e-6:
+            raise SystemExit(f"PHY of {self.width} by {self.height} um is off the 1 nm grid")
+        if not 0 < horizontal_lanes < LANES:
+            raise SystemExit(f"lane split {horizontal_lanes} outside 1..{LANES - 1}")
+
+    def signal_pins(self):
+        """Yield (name, direction, layer, rect in nm) for every signal pin, in the PHY's frame."""
+        half = nm(PIN_WIDTH) // 2
+        depth = nm(PIN_DEPTH)
+
+        # Bottom edge, lane 0 at the right (outer) corner, vertical M5 shapes.
+        horizontal_start = self.notch_x + PHY_CLEARANCE + self.width
+        horizontal_step = self.width / self.horizontal_lanes
+        for lane in range(self.horizontal_lanes):
+            for bit, name in enumerate(lane_pins(lane)):
+                along = horizontal_start - (lane + (bit + 0.5) / 4.0) * horizontal_step
+                x = snap_to_track(along) - self.origin_x
+                yield name, "INPUT" if name.startswith("tx") else "OUTPUT", "M5", (x - half, 0, x + half, depth)
+
+        # Left edge, from the inner corner upwards, horizontal M4 shapes, clk above the last lane.
+        vertical_start = self.notch_y + PHY_CLEARANCE
+        vertical_step = self.height / (LANES - self.horizontal_lanes)
+        y = 0
+        for lane in range(self.horizontal_lanes, LANES):
+            for bit, name in enumerate(lane_pins(lane)):
+                slot = lane - self.horizontal_lanes + (bit + 0.5) / 4.0
+                y = snap_to_track(vertical_start + slot * vertical_step) - self.origin_y
+                yield name, "INPUT" if name.startswith("tx") else "OUTPUT", "M4", (0, y - half, depth, y + half)
+        y += CLK_GAP_TRACKS * nm(TRACK_PITCH)
+        if y + half > self.height_nm:
+            raise SystemExit("no room for clk above the last lane on the left edge")
+        yield "clk", "INPUT", "M4", (0, y - half, depth, y + half)
+
+    def supply_stripes(self):
+        """Yield (net, rect in um) for the M7 stripes, as many as fit inside the right margin."""
+        stripe = 0
+        while True:
+            x = M7_X_OFFSET + M7_PITCH * (SUPPLY_FIRST_TRACK + SUPPLY_PITCH_TRACKS * stripe)
+            if x + SUPPLY_WIDTH / 2 > self.width - MARGIN:
+                return
+            net = "VDD" if stripe % 2 == 0 else "VSS"
+            yield net, (x - SUPPLY_WIDTH / 2, MARGIN, x + SUPPLY_WIDTH / 2, self.height - MARGIN)
+            stripe += 1
+
+
+def write_lef(path, outline):
     lines = [f"# {GENERATED}", "VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "",
              "MACRO bond_phy", "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", "  FOREIGN bond_phy 0 0 ;",
-             f"  SIZE {fmt(WIDTH)} BY {fmt(HEIGHT)} ;", "  SYMMETRY X Y ;"]
+             f"  SIZE {fmt(outline.width)} BY {fmt(outline.height)} ;", "  SYMMETRY X Y ;"]
 
-    for name, direction, layer, rect in signal_pins():
+    for name, direction, layer, rect in outline.signal_pins():
         use = "CLOCK" if name == "clk" else "SIGNAL"
         lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;", "    PORT",
-                  f"      LAYER {layer} ;", "        RECT " + " ".join(fmt(v) for v in rect) + " ;",
+                  f"      LAYER {layer} ;", "        RECT " + " ".join(fmt(um(v)) for v in rect) + " ;",
                   "    END", f"  END {name}"]
 
     # Supply stripes on M7, vertical, for the top's M8 straps to drop onto.
     stripes = {"VDD": [], "VSS": []}
-    for stripe in range(SUPPLY_STRIPES):
-        x = M7_X_OFFSET + M7_PITCH * (SUPPLY_FIRST_TRACK + SUPPLY_PITCH_TRACKS * stripe)
-        net = "VDD" if stripe % 2 == 0 else "VSS"
-        stripes[net].append((x - SUPPLY_WIDTH / 2, MARGIN, x + SUPPLY_WIDTH / 2, HEIGHT - MARGIN))
+    for net, rect in outline.supply_stripes():
+        stripes[net].append(rect)
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT",
                   "      LAYER M7 ;"]
@@ -96,7 +139,7 @@ def write_lef(path):
     lines.append("  OBS")
     for layer in range(1, 8):
         lines += [f"    LAYER M{layer} ;",
-                  f"      RECT {fmt(MARGIN)} {fmt(MARGIN)} {fmt(WIDTH)} {fmt(HEIGHT)} ;"]
+                  f"      RECT {fmt(MARGIN)} {fmt(MARGIN)} {fmt(outline.width)} {fmt(outline.height)} ;"]
     lines += ["  END", "END bond_phy", "", "END LIBRARY", ""]
     path.write_text("\n".join(lines))
 
@@ -149,7 +192,7 @@ def timing_block(kind, template, groups):
     return lines
 
 
-def write_lib(path, corner):
+def write_lib(path, corner, outline):
     c = CORNERS[corner]
     energy_half = c["clk_energy"] * 1000.0  # fJ per edge
     setup = constraint(c["setup"], 0.12, -0.05)
@@ -210,7 +253,7 @@ def write_lib(path, corner):
         "    downto : true;",
         "  }",
         "  cell (bond_phy) {",
-        f"    area : {WIDTH * HEIGHT:.1f};",
+        f"    area : {outline.width * outline.height:.1f};",
         "    is_macro_cell : true;",
         "    dont_use : true;",
         "    dont_touch : true;",
@@ -273,11 +316,17 @@ def write_lib(path, corner):
 def main():
     parser = argparse.ArgumentParser(description="Write the bond PHY's LEF and Liberty views.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "views" / "bond_phy"))
-    out = Path(parser.parse_args().out)
+    parser.add_argument("--tile-width", type=float, default=TILE_WIDTH, help="tile bounding box width, um")
+    parser.add_argument("--tile-height", type=float, default=TILE_HEIGHT, help="tile bounding box height, um")
+    parser.add_argument("--horizontal-lanes", type=int, default=HORIZONTAL_LANES,
+                        help="lanes on the horizontal notch edge, from lane 0")
+    args = parser.parse_args()
+    outline = Outline(args.tile_width, args.tile_height, args.horizontal_lanes)
+    out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    write_lef(out / "bond_phy.lef")
+    write_lef(out / "bond_phy.lef", outline)
     for corner in CORNERS:
-        write_lib(out / f"bond_phy_{corner}.lib", corner)
+        write_lib(out / f"bond_phy_{corner}.lib", corner, outline)
 
 
 if __name__ == "__main__":
