@@ -206,9 +206,11 @@ Tile ports
      - 4
      - The tile's ``EVENT`` register bits, registered
 
-The tile accepts one configuration request in every cycle. A write takes effect at the
-edge that samples it, and a read returns the value that the register holds at that edge.
-Requests are ignored and ``cfg_rvalid`` stays low while ``rst_n`` is low.
+The tile accepts one configuration request in every cycle and registers it at the edge
+that samples it. A write takes effect one edge later, and a read returns the value that
+the register holds at that later edge, on ``cfg_rdata`` with ``cfg_rvalid`` two cycles
+after the request. A request in the first cycle after ``rst_n`` rises is taken. A
+request made while ``rst_n`` is low, or in the cycle before it falls, gets no answer.
 
 Bond PHY ports
 --------------
@@ -640,3 +642,49 @@ Partner contract
 The link partner registers each direction once in its PHY as ours does, runs the same
 PRBS-7 generators and checkers and the same receive pipeline, answers MARK, REQ,
 BTEST, train and restore as above, and never starts a step of its own.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``COMMIT`` or a list write during a step
+     - The step finishes. The next step is chosen from the lists as they are then, and a
+       choice in progress starts again. ``STATUS`` bit 3 clears on any list write.
+   * - ``COMMIT`` while the link is not live
+     - The lists are stored only. Train and restore apply them.
+   * - STOP during a step
+     - The step goes on. STOP holds back data flits only, never link control.
+   * - Bond-test start during a step
+     - The test waits until the step ends, and no new step starts while a test is asked
+       for or running. A start while the link is not live, or before the partner has been
+       seen, is ignored.
+   * - Train during traffic
+     - Flits in flight and in the receive FIFO are lost, pending link control is dropped,
+       a step in progress is abandoned, both maps return to identity, and the step
+       numbers and the receiver's recorded result return to 0 and none. The train slots
+       that arrive before train is accepted are bad slots and count in ``CRC_ERR``.
+   * - A failed step
+     - A NAK retries the step under a new step number, and a timeout sends MARK (or REQ)
+       again under the same number. After four tries the step is reported failed
+       (``EVENT`` bit 2, ``STATUS`` result 2) and remapping stops until the next ``COMMIT``.
+   * - A clear and a count in the same cycle
+     - A ``LANE_ERR`` or ``CRC_ERR`` clear and an error in the same cycle leave a count
+       of 1. An ``EVENT`` clear and a new event in the same cycle leave the bit set.
+   * - ``CRC_ERR``
+     - Counts bad slots only while the link is live and the partner has been seen, and
+       not during the partner's bond test.
+   * - APB access, commit and poller on one tile port
+     - The APB access goes first, then the commit, then the poller, which resumes where
+       it stopped. A ``COMMIT`` to a channel whose commit is still running starts it again.
+   * - Core reset during an APB access
+     - The access completes with ``apb_pslverr`` high and ``apb_prdata`` 0 once the APB
+       side sees the reset. A request that the core side sees during reset is never
+       performed. Accesses to core registers fail until ``STATUS`` bit 0 reads 1.
+   * - APB reset during an access
+     - The access is dropped. A write may or may not take effect, and never twice.
+   * - Threshold reached and ``IRQ_STATUS`` cleared in the same cycle
+     - The bit stays set.

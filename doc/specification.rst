@@ -239,11 +239,12 @@ Resets
      - The APB slave and the APB side of the bridge
      - 4 ``apb_clk`` cycles (20 ns)
 
-The core reset must last long enough for its synchronizer (two cycles), the tile's own
-reset register (one), and for the APB side to see it through its own two-flop
-synchronizer, so that a handshake in flight is abandoned. While the core domain is in
-reset, ``fab_wr_ready`` and ``fab_rd_valid`` are low, and an APB access to a core
-register completes with ``apb_pslverr`` high. After the core reset the link trains
+The core reset must last long enough for its synchronizer (two cycles), the pipeline that
+carries it to each tile and its skid buffers (two), the tile's own reset register (one), and
+for the APB side to see it through its own two-flop synchronizer, so that a handshake in
+flight is abandoned. While the core domain is in reset, ``fab_wr_ready`` and
+``fab_rd_valid`` are low, and an APB access to a core register completes with
+``apb_pslverr`` high. After the core reset the link trains
 again, and the fabric ports become ready when it is live. A core reset of the partner
 alone is seen as train.
 
