@@ -1,0 +1,103 @@
+{
+  "top": "lrc_tile",
+  "files": [
+    "rtl/lrc_pkg.sv",
+    "rtl/lrc_tile.sv",
+    "rtl/lrc_tile_bond_rx.sv",
+    "rtl/lrc_tile_cfg.sv",
+    "rtl/lrc_tile_freeze.sv",
+    "rtl/lrc_tile_lane_checker.sv",
+    "rtl/lrc_tile_lanes.sv",
+    "rtl/lrc_tile_link.sv",
+    "rtl/lrc_tile_prbs_gen.sv",
+    "rtl/lrc_tile_remap.sv",
+    "rtl/lrc_tile_rx_decode.sv",
+    "rtl/lrc_tile_rx_fifo.sv",
+    "rtl/lrc_tile_rx_xbar.sv",
+    "rtl/lrc_tile_train_detect.sv",
+    "rtl/lrc_tile_tx_path.sv",
+    "rtl/lrc_tile_tx_xbar.sv",
+    "rtl/lrc_tile_word_rx.sv",
+    "rtl/lrc_clock_gate.sv",
+    "rtl/lrc_clock_mux.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "scan_clk_a",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk_b",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb",
+    "files": [
+      "rtl/lrc_clock_buf.sv",
+      "rtl/lrc_clock_inv.sv",
+      "rtl/lrc_reset_sync.sv",
+      "rtl/lrc_sync.sv",
+      "rtl/lrc_top_apb_bridge.sv",
+      "rtl/lrc_top_apb_slave.sv",
+      "rtl/lrc_top_cfg_master.sv",
+      "rtl/lrc_top_cfg_pipe.sv",
+      "rtl/lrc_top_commit.sv",
+      "rtl/lrc_top_irq.sv",
+      "rtl/lrc_top_map_table.sv",
+      "rtl/lrc_top_phase_gen.sv",
+      "rtl/lrc_top_poller.sv",
+      "rtl/lrc_top_skid.sv",
+      "rtl/sanidine_lrc.sv",
+      "tb/lrc_bench_pkg.sv",
+      "tb/bond_phy_model.sv",
+      "tb/lrc_ref_model.sv",
+      "tb/lrc_partner.sv",
+      "tb/tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=bond_test",
+      "+test=remap",
+      "+test=freeze",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=crc_error"
+    ],
+    "seconds": 40
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/lrc_ref_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile/config.tcl",
+    "sdc": [
+      "sdc/lrc_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,116 @@
+include = "signoff/sanidine_lrc.limits.toml"
+design = "designs/sanidine_lrc.json"
+patience = 3
+
+# An early run can point the tile's views at those of the placed tile with -D tile_views=FOLDER.
+[vars]
+tile_views = "build/lrc_tile/views"
+
+[files]
+synth = "build/sanidine_lrc/synth/sanidine_lrc.v"
+def = "build/sanidine_lrc/final/sanidine_lrc.def"
+gds = "build/sanidine_lrc/final/sanidine_lrc.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/sanidine_lrc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/sanidine_lrc_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/sanidine_lrc_capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "lrc_tile"
+lef = "$tile_views/lrc_tile.lef"
+gds = "build/lrc_tile/final/lrc_tile.gds"
+lib = { slow = "$tile_views/lrc_tile_ss.lib", typical = "$tile_views/lrc_tile_tt.lib", fast = "$tile_views/lrc_tile_ff.lib" }
+report = "build/signoff/lrc_tile/report.json"
+
+[[macro]]
+name = "bond_phy"
+lef = "views/bond_phy/bond_phy.lef"
+lib = { slow = "views/bond_phy/bond_phy_ss.lib", typical = "views/bond_phy/bond_phy_tt.lib", fast = "views/bond_phy/bond_phy_ff.lib" }
+model = ["tb/bond_phy_model.sv"]
+
+# PORT BUDGETS
+# Shares outside the die in the test modes and at the chain ends, derived in the constraints.
+[[timing.port]]
+name = ["fab_*", "apb_p*", "irq", "scan_in*", "scan_out*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.083]
+output_ns = [0.0, 0.083]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["core_clk", "apb_clk", "test_clk", "core_rst_n", "apb_rst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted at any time and released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "outside pins that the tester holds, into the same reset synchronizers, which stay out of the chains and also clear asynchronously in the test modes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_toggle*", "u_apb_bridge.ack_toggle*", "u_apb_reset_sync.stage_out*", "u_core_reset_sync.stage_out*", "u_cfg_master.u_irq.irq_q*"]
+reason = "request and acknowledge toggles of the APB handshake, the released resets of each domain and the interrupt level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.addr_hold*", "u_apb_bridge.write_hold*", "u_apb_bridge.wdata_hold*", "u_apb_bridge.rdata_hold*", "u_apb_bridge.err_hold*"]
+reason = "access and response words, held while the synchronized toggle that loads them on the other side is in flight"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched after the first global placement, and the tiles' chains arrive with their layout"
+
+# POWER
+# VDD and VSS bumps alternate at a 50 um pitch over the whole die, centred at x = 25 + 50 i and
+# y = 25 + 50 j from the die origin, VDD where i + j is even. Each point lies on the bump's own M9
+# strap, which the top grid puts 1.5 um left (VDD) or right (VSS) of the centre. The list must
+# follow the top floorplan's die size and grid.
+[power]
+sources.VDD = [
+  ["M9", 23.5, 25], ["M9", 23.5, 125], ["M9", 23.5, 225], ["M9", 73.5, 75], ["M9", 73.5, 175], ["M9", 73.5, 275],
+  ["M9", 123.5, 25], ["M9", 123.5, 125], ["M9", 123.5, 225], ["M9", 173.5, 75], ["M9", 173.5, 175], ["M9", 173.5, 275],
+  ["M9", 223.5, 25], ["M9", 223.5, 125], ["M9", 223.5, 225], ["M9", 273.5, 75], ["M9", 273.5, 175], ["M9", 273.5, 275],
+  ["M9", 323.5, 25], ["M9", 323.5, 125], ["M9", 323.5, 225], ["M9", 373.5, 75], ["M9", 373.5, 175], ["M9", 373.5, 275],
+  ["M9", 423.5, 25], ["M9", 423.5, 125], ["M9", 423.5, 225], ["M9", 473.5, 75], ["M9", 473.5, 175], ["M9", 473.5, 275],
+  ["M9", 523.5, 25], ["M9", 523.5, 125], ["M9", 523.5, 225], ["M9", 573.5, 75], ["M9", 573.5, 175], ["M9", 573.5, 275],
+  ["M9", 623.5, 25], ["M9", 623.5, 125], ["M9", 623.5, 225], ["M9", 673.5, 75], ["M9", 673.5, 175], ["M9", 673.5, 275],
+]
+sources.VSS = [
+  ["M9", 26.5, 75], ["M9", 26.5, 175], ["M9", 26.5, 275], ["M9", 76.5, 25], ["M9", 76.5, 125], ["M9", 76.5, 225],
+  ["M9", 126.5, 75], ["M9", 126.5, 175], ["M9", 126.5, 275], ["M9", 176.5, 25], ["M9", 176.5, 125], ["M9", 176.5, 225],
+  ["M9", 226.5, 75], ["M9", 226.5, 175], ["M9", 226.5, 275], ["M9", 276.5, 25], ["M9", 276.5, 125], ["M9", 276.5, 225],
+  ["M9", 326.5, 75], ["M9", 326.5, 175], ["M9", 326.5, 275], ["M9", 376.5, 25], ["M9", 376.5, 125], ["M9", 376.5, 225],
+  ["M9", 426.5, 75], ["M9", 426.5, 175], ["M9", 426.5, 275], ["M9", 476.5, 25], ["M9", 476.5, 125], ["M9", 476.5, 225],
+  ["M9", 526.5, 75], ["M9", 526.5, 175], ["M9", 526.5, 275], ["M9", 576.5, 25], ["M9", 576.5, 125], ["M9", 576.5, 225],
+  ["M9", 626.5, 75], ["M9", 626.5, 175], ["M9", 626.5, 275], ["M9", 676.5, 25], ["M9", 676.5, 125], ["M9", 676.5, 225],
+]
