@@ -154,3 +154,67 @@ Second review
      - A record is accepted only if the flit rebuilt from a good copy differs from the
        received one in at most one position
      - ``remap`` with a stuck bond under a record copy; ``crc_error``
+
+Protocol models
+---------------
+
+The link and receive-pipeline models (``make model``) were run on the rules of the
+interface note. Each row is a counterexample that the models found, with the rule that
+removes it in the models and its state in the RTL. The cases are kept in
+``tests/cases/`` under the names given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Failing case
+     - Rule in the models
+     - RTL
+   * - A step off a failed bond right after the new bond was vacated fails its PRBS
+       history on every try (``step_off_failed_bond_after_vacated_bond``,
+       ``retry_after_nak_on_same_new_bond``)
+     - A MARK waits until its new bond has carried PRBS for 20 slots
+     - Open
+   * - A bond stuck at 0 passes the PRBS-7 check and compares equal on zero data
+       (``stuck_new_bond_on_constant_data``)
+     - Check the new bond's history on every step, and fail a lane on seven equal bits
+     - Open
+   * - After a reset of our tile a reused step number is answered from the partner's
+       old state (``reset_reuses_step_number``)
+     - Accepting train clears step numbers, the recorded result and any step
+     - In the RTL
+   * - A lost STOP overflows the FIFO (``lost_stop_overflows_fifo``)
+     - STOP sent in two slots, which uses the FIFO's spare entry
+     - Being added
+   * - A lost JUMP or JUMPED leaves one end in restore (``lost_jump``, ``lost_jumped``)
+     - Repeat JUMP until the partner is seen live, and take a link-control flit through
+       the target map as JUMPED
+     - Open
+   * - The tail of the partner's train is accepted again in restore
+       (``train_tail_accepted_in_restore``)
+     - A second train form after acceptance, and only the first form accepted in restore
+     - Open; the RTL listens for train only after 128 slots of restore
+   * - A core reset clears the lists, so restore restores empty ones
+       (``core_reset_loses_lists``)
+     - Keep the lists through a core reset
+     - Open
+   * - A second failure under another record copy during a repair stops every MARK
+       (``second_failure_during_repair``)
+     - Retrain when a step gets no answer after its retries
+     - Open
+   * - A COMMIT during restore leaves the ends on different maps
+       (``commit_during_restore``)
+     - Restore sends the lists it started with
+     - Differs: the RTL clears the echoes and restores the new lists; not modelled
+   * - Two consecutive mismatches kill twice and deliver a flit twice
+       (``consecutive_mismatches_kill_twice``)
+     - Only the first hold-off of a step kills
+     - In the RTL (one hold-off per guard window)
+   * - A lost IDLE run leaves the lag, and a second freeze overruns it
+       (``lost_idle_leaves_lag``, ``freeze_while_lagged``)
+     - The link state reports the lag, and a MARK decoded while lagged gets NAK
+     - Partly: the RTL sends NAK when lagged; the lag is not reported
+   * - A data flit two positions from a valid link-control flit is read as link control
+       with one stuck bond (``data_flit_read_as_link_control``)
+     - Mark link control with CRC XOR 0x555D in place of the complement
+     - Open

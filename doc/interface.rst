@@ -496,9 +496,17 @@ Flow control
 ------------
 
 The receiver sends STOP when its receive FIFO holds a flit and GO when the FIFO is
-empty again, and it repeats the state in every link-control flit. The partner's
-transmitter sends no data flit later than eight cycles after the STOP enters its PHY
-(its T3 at edge 9 in the specification's table). A transmitter that has
+empty again. A new state is sent in two consecutive link-control flits. Both are STOP or
+GO flits unless ACK, NAK or an IDLE run is pending, whose flits then carry the state in
+their place. The state is sent again, so that a lost STOP or GO costs time only:
+
+* While the state is STOP, a STOP flit is sent once 16 slots have passed since the last
+  link-control flit.
+* While the state is GO, a GO flit is sent once 32 slots have passed since the last
+  link-control flit or the last data flit received, whichever is later.
+
+The partner's transmitter sends no data flit later than eight cycles after the STOP
+enters its PHY (its T3 at edge 9 in the specification's table). A transmitter that has
 seen STOP sends no data flit until it sees GO. The derivation of the FIFO depth and the
 levels is in the specification, section Flow control.
 

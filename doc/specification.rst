@@ -18,7 +18,8 @@ A slot per cycle per direction at 1.2 GHz carries 272 bits, so the bonds run at
 2.4 Gb/s each and a direction at 326.4 Gb/s raw. The 128 data positions carry
 256 bits (307.2 Gb/s), of which 224 are payload (268.8 Gb/s). The fabric streams accept
 one flit per cycle, so the payload rate is met when no link-control flit is sent.
-Link control takes a slot only for a step, a change of flow-control state or a bond test.
+Link control takes a slot only for a step, a change of flow-control state, a repeat of
+that state while a stream is stopped or starved, or a bond test.
 
 Tile
 ----
@@ -136,12 +137,18 @@ this path, counted in edges after the edge at which the first flit enters the FI
 
 The partner's last data flit leaves its T3 at edge 8 and enters our FIFO eight cycles
 later, at edge 16 (T4, two PHY registers, R1 to R4). Flits arrive at one a cycle until
-then, so 16 flits can enter after the first one. The FIFO therefore holds 18 flits: the
-first, the 16 in flight and one spare. STOP is sent as soon as the FIFO holds a flit,
-and GO once it is empty again. The ``fab_rd`` output register and the top's two skid
-entries hold three more flits and are not counted. Every link-control flit repeats the
-state, so a lost STOP or GO costs time only. The plan's 16 entries assumed about 14
-slots of round trip, and the registered PHYs and the two decode stages make it 16.
+then, so 16 flits can enter after the first one. STOP is sent as soon as the FIFO holds
+a flit, and GO once it is empty again, each in two consecutive link-control flits. If
+the first STOP is lost, the second stops the partner one slot later. The FIFO therefore
+holds 18 flits: the first, the 16 in flight and one for the second STOP. The ``fab_rd``
+output register and the top's two skid entries hold three more flits and are not
+counted. The plan's 16 entries assumed about 14 slots of round trip, and the registered
+PHYs and the two decode stages make it 16.
+
+A lost STOP or GO costs time only, because the state is sent again (interface note,
+section Flow control). While the read stream is stopped and the write stream is full,
+STOP takes one write slot in 16. GO is sent again only when no data flit has arrived
+for 32 slots, so a flowing read stream costs the write stream nothing.
 
 Remap
 -----

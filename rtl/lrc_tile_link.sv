@@ -70,6 +70,9 @@ module lrc_tile_link
   localparam int TEST_BITS = SLOT_INDEX_BITS;
   localparam int TEST_END  = BTEST_SLOTS;
 
+  localparam int FLOW_STOP_REPEAT = 16;
+  localparam int FLOW_GO_REPEAT   = 32;
+
   localparam logic signed [SLOT_INDEX_BITS-1:0] TEST_ONE  = 1;
   localparam logic signed [SLOT_INDEX_BITS-1:0] TEST_LAST = SLOT_INDEX_BITS'(BTEST_SLOTS - 1);
 
@@ -295,20 +298,30 @@ module lrc_tile_link
   logic       btest_pending;
   logic       tx_free;
   logic       flow_change;
+  logic       flow_copy;        // second flit of a new state owed
+  logic [4:0] flow_quiet;       // quiet slots less one, saturating
+  logic       flow_repeat;
+  logic       flow_due;
+  logic       control_sent;
   logic       data_allowed;
   logic       urgent;
   logic       normal;
   logic       take;
 
+  // A lost STOP or GO must cost time only. A new state goes out in two flits, STOP is sent
+  // again after 16 slots without link control, and GO after 32 in which no data flit arrived.
   assign stop_now     = (fifo_count != 5'd0);
   assign flow_change  = (stop_now != stop_sent);
+  assign flow_repeat  = stop_now ? (flow_quiet >= 5'(FLOW_STOP_REPEAT - 1)) : (flow_quiet == 5'(FLOW_GO_REPEAT - 1));
+  assign flow_due     = flow_change || flow_copy || flow_repeat;
   assign tx_free      = live && !tx_hold;
   assign data_allowed = partner_seen && !partner_stop_now && (test == TEST_OFF || test == TEST_WAIT) && data_ready;
   assign urgent       = (source == SOURCE_RUN) || (source == SOURCE_ANSWER);
   assign normal       = (source == SOURCE_STEP) || (source == SOURCE_BTEST);
-  assign take         = tx_free && (urgent || (!flow_change && (normal || !data_allowed)));
-  assign choose_flow  = tx_free && !urgent && flow_change;
-  assign choose_data  = tx_free && !urgent && !flow_change && !normal && data_allowed;
+  assign take         = tx_free && (urgent || (!flow_due && (normal || !data_allowed)));
+  assign choose_flow  = tx_free && !urgent && flow_due;
+  assign choose_data  = tx_free && !urgent && !flow_due && !normal && data_allowed;
+  assign control_sent = tx_free && !choose_data;
   assign step_sent    = take && (source == SOURCE_STEP);
   assign write_enable = live_seen && (test == TEST_OFF || test == TEST_WAIT);
   assign tx_record    = record[RECORD_BODY-1:0];
@@ -357,6 +370,8 @@ module lrc_tile_link
       answer_pending <= 1'b0;
       btest_pending  <= 1'b0;
       stop_sent      <= 1'b0;
+      flow_copy      <= 1'b0;
+      flow_quiet     <= '0;
       partner_stop   <= 1'b0;
       partner_seen   <= 1'b0;
     end else begin
@@ -370,9 +385,19 @@ module lrc_tile_link
       answer_pending <= answer_after || answer_request;
       btest_pending  <= btest_after || (test == TEST_WAIT && !step_busy)
                      || (rx_test_load && test == TEST_OFF);
-      if (take || choose_flow) begin
+      if (control_sent) begin
         stop_sent <= stop_now;
+        flow_copy <= flow_change;
       end
+
+      // Every link-control flit carries the state and restarts the count. Under GO a data flit
+      // received shows that the partner runs, and restarts it too.
+      if (control_sent || (rx_data_in && !stop_now)) begin
+        flow_quiet <= '0;
+      end else if (flow_quiet != 5'(FLOW_GO_REPEAT - 1)) begin
+        flow_quiet <= flow_quiet + 5'd1;
+      end
+
       partner_stop <= partner_stop_now;
       if (rx_control || rx_data_in) begin
         partner_seen <= 1'b1;

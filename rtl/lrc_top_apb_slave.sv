@@ -72,12 +72,16 @@ module lrc_top_apb_slave (
   } state_t;
 
   state_t      state;
+  logic        pready_q;
   logic        setup;
   logic        respond;
   logic        respond_err;
   logic [31:0] respond_data;
 
-  assign setup = apb_psel && !apb_penable && (state == IDLE);
+  // The reset synchronizer holds this slave in reset through the first setup phase after
+  // apb_rst_n rises. An access phase that finds the slave idle and answers nothing is that
+  // missed access, so it is started one cycle late and completes with one wait state.
+  assign setup = apb_psel && (!apb_penable || !pready_q) && (state == IDLE);
 
   always_comb begin
     issue        = 1'b0;
@@ -139,7 +143,6 @@ module lrc_top_apb_slave (
   end
 
   // RESPONSE REGISTERS
-  logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
   logic        prdata_clk;
