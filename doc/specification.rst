@@ -81,7 +81,10 @@ bits six and seven before it), which is 00 on a PRBS-7 pattern. In the live stat
 checker of an idle lane counts each slot with a nonzero residue in its 8-bit saturating
 ``LANE_ERR``, once the lane has been idle for 32 slots. The delay covers the round trip
 in which the transmitter still drives data on a bond that the receiver has just vacated.
-A lane that carries data is not checked. The same checker compares lane b2 with lane b
+A lane that carries data is not checked. The lane counters and the crossbar
+select registers load through an enable rather than a clock gate. Gating them took some
+400 gates a tile, and the testbench then ran four times slower than the sign-off bench
+allows, for the clock power of about 2,100 small registers. The same checker compares lane b2 with lane b
 during a step, checks the backgrounds of the bond test and detects train.
 
 Freeze
@@ -326,9 +329,11 @@ Floorplan
 ---------
 
 The tile is an L: a bounding box of W by H with W about 1.4 H, less its top-right
-quarter, which holds the PHY at the top. At the first estimate of 25,000 cells and
-about 5,600 um2 of cell area, 52% utilization of the L's 3/4 W H gives
-W = 142 um and H = 102 um. Bond pins sit on the two notch edges in lane order, from
+quarter, which holds the PHY at the top. The plan estimated 25,000 cells. The first
+synthesis gave 55,600 cells and 13,800 flops (8,311 um2), and placement with scan flops
+and repair 9,680 um2 of cells. At 52% utilization of the L, whose area is 3/4 W H, this
+gives W = 190.512 um and H = 136.08 um, on the row and site grid. The PHY is 90.256 by
+63.04 um and sits 2.5 um inside both notch edges. Bond pins sit on the two notch edges in lane order, from
 the outer corner to the inner corner and up the vertical edge, transmit and receive of
 each lane side by side, so each nine-lane crossbar window is local. The crossbars,
 checkers and generators sit in bands along the notch edges, CRC, replay buffer, FIFO

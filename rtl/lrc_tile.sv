@@ -99,7 +99,6 @@ module lrc_tile
     .clk_a            (clk_a),
     .clk_b            (clk_b),
     .rst_n            (rst_q),
-    .scan_en          (scan_en),
     .bond_rx          (bond_rx),
     .bond_tx          (bond_tx),
     .rx_flit_slot     (rx_flit_slot),

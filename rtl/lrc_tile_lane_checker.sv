@@ -4,7 +4,6 @@ module lrc_tile_lane_checker
 (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       scan_en,
   input  logic [2:0] check_mode,
   input  logic [1:0] btest_expect,
   input  logic [1:0] lane_now,         // slot n, in R1
@@ -34,8 +33,6 @@ module lrc_tile_lane_checker
   logic                   settled;
   logic                   background_error;
   logic                   count_up;
-  logic                   count_load;
-  logic                   count_clk;
   logic [SETTLE_BITS-1:0] idle_slots;
   logic [CLEAN_BITS-1:0]  clean_slots;
 
@@ -90,21 +87,13 @@ module lrc_tile_lane_checker
   assign count_up = (check_mode == CHECK_LIVE && settled && idle && residue_error)
                  || (check_mode == CHECK_BTEST && background_error);
   assign count_rise = count_up && (count_clear || count != 8'hFF);
-  assign count_load = !rst_n || count_clear || count_rise;
 
-  lrc_clock_gate u_count_gate (
-    .clk         (clk),
-    .enable      (count_load),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
-
-  always_ff @(posedge count_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else if (count_clear) begin
       count <= {7'd0, count_up};
-    end else begin
+    end else if (count_rise) begin
       count <= count + 8'd1;
     end
   end

@@ -5,7 +5,6 @@ module lrc_tile_lanes
   input  logic         clk_a,                 // group A: receive lanes, replay, receive selects, checkers
   input  logic         clk_b,                 // group B: transmit selects, generators, bond_tx register
   input  logic         rst_n,                 // synchronous, already registered by lrc_tile
-  input  logic         scan_en,               // test enable of the clock gates
 
   // BONDS
   input  logic [271:0] bond_rx,               // tile port, captured into R1 on clk_a
@@ -94,7 +93,6 @@ module lrc_tile_lanes
   lrc_tile_rx_xbar u_rx_xbar (
     .clk             (clk_a),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
     .lagged_slot     (lagged_slot),
     .select_write    (rx_sel_write),
     .select_position (rx_sel_position),
@@ -123,7 +121,6 @@ module lrc_tile_lanes
     lrc_tile_lane_checker u_checker (
       .clk              (clk_a),
       .rst_n            (rst_n),
-      .scan_en          (scan_en),
       .check_mode       (check_mode),
       .btest_expect     (btest_expect),
       .lane_now         (raw_slot[2*j +: 2]),
@@ -209,7 +206,6 @@ module lrc_tile_lanes
   lrc_tile_tx_xbar u_tx_xbar (
     .clk             (clk_b),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
     .flit            (tx_flit),
     .select_write    (tx_sel_write),
     .select_bond     (tx_sel_bond),

@@ -4,7 +4,6 @@ module lrc_tile_rx_xbar
 (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic                            scan_en,
   input  logic [SLOT_BITS-1:0]            lagged_slot,
   input  logic                            select_write,
   input  logic [6:0]                      select_position,
@@ -21,7 +20,6 @@ module lrc_tile_rx_xbar
     logic          frozen;
     logic          written;
     logic          load;
-    logic          select_clk;
     logic [3:0]    select;
     logic [3:0]    select_used;
     logic [1:0]    picked;
@@ -31,20 +29,16 @@ module lrc_tile_rx_xbar
     assign load    = !rst_n || select_identity || frozen || written;
 
     // SELECT REGISTER
-    lrc_clock_gate u_select_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (select_clk)
-    );
 
-    always_ff @(posedge select_clk) begin
-      if (!rst_n || select_identity) begin
-        select <= '0;
-      end else if (frozen) begin
-        select <= freeze_select;
-      end else begin
-        select <= select_value;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        if (!rst_n || select_identity) begin
+          select <= '0;
+        end else if (frozen) begin
+          select <= freeze_select;
+        end else begin
+          select <= select_value;
+        end
       end
     end
 

@@ -4,7 +4,6 @@ module lrc_tile_tx_xbar
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       scan_en,
   input  logic [FLIT_BITS-1:0]       flit,             // T3
   input  logic                       select_write,
   input  logic [7:0]                 select_bond,
@@ -38,7 +37,6 @@ module lrc_tile_tx_xbar
 
     logic       written;
     logic       load;
-    logic       select_clk;
     logic [3:0] select;
     logic       carries;
     logic [1:0] carried;
@@ -49,18 +47,14 @@ module lrc_tile_tx_xbar
     assign load    = !rst_n || select_identity || written;
 
     // SELECT REGISTER
-    lrc_clock_gate u_select_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (select_clk)
-    );
 
-    always_ff @(posedge select_clk) begin
-      if (!rst_n || select_identity) begin
-        select <= IDENTITY;
-      end else begin
-        select <= select_value;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        if (!rst_n || select_identity) begin
+          select <= IDENTITY;
+        end else begin
+          select <= select_value;
+        end
       end
     end
 
