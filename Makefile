@@ -1,0 +1,40 @@
+# Sanidine-LRC build, layout and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export ROOT := $(CURDIR)
+BUILD := build
+THREADS ?= 8
+
+include tools/tools.mk
+include scripts/checks.mk
+include flow/flow.mk
+include flow/top/top.mk
+-include model/model.mk
+
+SIGNOFF ?= signoff
+TILE_CONFIG := signoff/lrc_tile.toml
+TOP_CONFIG := signoff/sanidine_lrc.toml
+
+.PHONY: help ci ci-bench ci-early-tile ci-early-top lock signoff
+
+help:
+	@echo "make ci        checks of every landing (bench, tile to global placement, equivalence, early sign-off)"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make model     protocol models (outside CI)"
+
+# CHECKS OF EVERY LANDING
+ci: ci-bench ci-tile-place equiv-tile-place ci-early-tile ci-early-top
+	@echo "ci: all steps passed"
+
+ci-bench:
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench
+
+ci-early-tile: $(BUILD)/lrc_tile/place/lrc_tile.def
+	$(SIGNOFF) run $(TILE_CONFIG) --early $<
+
+ci-early-top: $(BUILD)/sanidine_lrc/synth/sanidine_lrc.v
+	$(SIGNOFF) run $(TOP_CONFIG) --early $<
+
+lock:
+	$(SIGNOFF) lock
