@@ -1,6 +1,8 @@
 BUILD ?= build
 PYTHON3 ?= python3
 OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+IMAGE_CONVERT ?= convert
 
 # TILE INPUTS
 TILE_PD := $(BUILD)/lrc_tile
@@ -31,9 +33,15 @@ $(eval $(call tile_stage,floorplan,$(TILE_PD_NETLIST) $(TILE_FLOW_SDC) $(TILE_FL
 $(eval $(call tile_stage,pins,$(TILE_PD)/floorplan/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/pins.tcl))
 $(eval $(call tile_stage,pdn,$(TILE_PD)/pins/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/pdn.tcl))
 $(eval $(call tile_stage,place,$(TILE_PD)/pdn/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/place.tcl))
+$(eval $(call tile_stage,cts,$(TILE_PD)/place/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/cts.tcl))
+$(eval $(call tile_stage,route,$(TILE_PD)/cts/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/route.tcl))
+$(eval $(call tile_stage,final,$(TILE_PD)/route/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/final.tcl))
 
 $(TILE_PD)/floorplan/lrc_tile.def $(TILE_PD)/pins/lrc_tile.def $(TILE_PD)/pdn/lrc_tile.def: %.def: %.odb
 $(TILE_PD)/place/lrc_tile.def $(TILE_PD)/place/lrc_tile.v: $(TILE_PD)/place/lrc_tile.odb
+$(TILE_PD)/cts/lrc_tile.def $(TILE_PD)/route/lrc_tile.def: %.def: %.odb
+$(TILE_PD)/final/lrc_tile.def $(TILE_PD)/final/lrc_tile.v $(TILE_PD)/final/lrc_tile_ss.spef \
+  $(TILE_PD)/final/lrc_tile_ff.spef: $(TILE_PD)/final/lrc_tile.odb
 
 # Placed timing in each mode, by that mode's own constraints
 TILE_MODES := func shift capture
@@ -46,7 +54,58 @@ $(TILE_PD)/place/lrc_tile.png: $(TILE_PD)/place/lrc_tile.def scripts/layout_pict
 	QT_QPA_PLATFORM=offscreen TILE_BUILD=$(TILE_PD) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
 	  > $(TILE_PD)/place/picture.log 2>&1 || { tail -20 $(TILE_PD)/place/picture.log; exit 1; }
 
+# Timing of the clock tree and final stages in each mode at each corner, one corner a session
+TILE_CORNERS := ss ff
+define tile_corner_timing
+$(TILE_PD)/$(1)/%_$(2).timing.log: $(TILE_PD)/$(1)/lrc_tile.odb sdc/lrc_tile_%.sdc flow/tile/timing.tcl $(TILE_FLOW_COMMON) \
+  $(if $(filter final,$(1)),$(TILE_PD)/final/lrc_tile_ss.spef)
+	@$(TILE_PD_ENV) TILE_STAGE=$(1) TILE_MODE=$$* TILE_CORNER=$(shell echo $(2) | tr a-z A-Z) \
+	  $(PNR) $(PNR_FLAGS) flow/tile/timing.tcl > $$@.new 2>&1 || { tail -30 $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@grep -h "^setup \|^hold " $$@ | sed "s/^/$$* /"
+endef
+$(foreach stage,cts final,$(foreach corner,$(TILE_CORNERS),$(eval $(call tile_corner_timing,$(stage),$(corner)))))
+
+# GDS
+# The kit's cells go in as instances of their own layouts, streamed with the platform's layer map.
+TILE_KIT := $(FLOW_HOME)/platforms/asap7
+TILE_VT_TAGS := R L SL
+$(TILE_PD)/final/lrc_tile.gds: $(TILE_PD)/final/lrc_tile.def scripts/def_to_gds.py
+	$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $< --tech $(TILE_KIT)/KLayout/asap7.lyt \
+	  --lef $(TILE_KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach tag,$(TILE_VT_TAGS),--lef $(TILE_KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  $(foreach tag,$(TILE_VT_TAGS),--gds $(TILE_KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+	  --top lrc_tile --output $@.new > $(TILE_PD)/final/gds.log 2>&1 || { tail -20 $(TILE_PD)/final/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(TILE_PD)/final/gds.log
+
+# Picture of the routed tile for the README. The drawing is reduced to 32 colours, which keeps
+# it under 200 KB.
+$(TILE_PD)/final/lrc_tile.png: $(TILE_PD)/final/lrc_tile.def flow/tile/picture.tcl flow/tile/config.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TILE_PD)/final/picture_full.png \
+	  $(OPENROAD) -exit -no_init flow/tile/picture.tcl > $(TILE_PD)/final/picture.log 2>&1 \
+	  || { tail -20 $(TILE_PD)/final/picture.log; exit 1; }
+	$(IMAGE_CONVERT) $(TILE_PD)/final/picture_full.png -colors 32 $@
+	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 KB"; rm -f $@; exit 1; }
+
+# VIEWS
+# Each Liberty view comes from a session with its corner alone. The abstract takes its pins
+# from the tool and its obstructions, over the L, from scripts/tile_abstract.py.
+TILE_VIEW_CORNERS := ss tt ff
+$(TILE_PD)/views/lrc_tile_%.lib: $(TILE_PD)/final/lrc_tile.odb flow/tile/views.tcl $(TILE_FLOW_COMMON) $(TILE_FLOW_SDC)
+	@mkdir -p $(@D)
+	@$(TILE_PD_ENV) TILE_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) $(PNR_FLAGS) flow/tile/views.tcl \
+	  > $(TILE_PD)/views/views_$*.log 2>&1 || { tail -30 $(TILE_PD)/views/views_$*.log; rm -f $@; exit 1; }
+	@test -s $@
+
+$(TILE_PD)/views/lrc_tile_pins.lef: $(TILE_PD)/views/lrc_tile_tt.lib
+
+$(TILE_PD)/views/lrc_tile.lef: $(TILE_PD)/views/lrc_tile_pins.lef $(TILE_PD)/final/lrc_tile.def scripts/tile_abstract.py
+	$(KLAYOUT_PYTHON) scripts/tile_abstract.py --pins $< --def $(TILE_PD)/final/lrc_tile.def \
+	  --layers M1 M2 M3 M4 M5 M6 --output $@
+
 .PHONY: tile-floorplan tile-pins tile-pdn tile-place tile-place-timing tile-picture check-tile-floorplan ci-tile-place FORCE
+.PHONY: tile-cts tile-route tile-final tile-gds tile-views tile-cts-timing tile-final-timing tile-final-picture
 FORCE:
 
 tile-floorplan: $(TILE_PD)/floorplan/lrc_tile.odb
@@ -55,6 +114,16 @@ tile-pdn: $(TILE_PD)/pdn/lrc_tile.odb
 tile-place: $(TILE_PD)/place/lrc_tile.odb
 tile-place-timing: $(foreach mode,$(TILE_MODES),$(TILE_PD)/place/$(mode).timing.log)
 tile-picture: $(TILE_PD)/place/lrc_tile.png
+tile-cts: $(TILE_PD)/cts/lrc_tile.odb
+tile-route: $(TILE_PD)/route/lrc_tile.odb
+tile-final: $(TILE_PD)/final/lrc_tile.odb
+tile-gds: $(TILE_PD)/final/lrc_tile.gds
+tile-final-picture: $(TILE_PD)/final/lrc_tile.png
+tile-views: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_PD)/views/lrc_tile_$(corner).lib) $(TILE_PD)/views/lrc_tile.lef \
+  $(TILE_PD)/final/lrc_tile.v $(TILE_PD)/final/lrc_tile_ss.spef $(TILE_PD)/final/lrc_tile_ff.spef \
+  $(TILE_PD)/final/lrc_tile.gds $(TILE_PD)/final/lrc_tile.png
+tile-cts-timing: $(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_CORNERS),$(TILE_PD)/cts/$(mode)_$(corner).timing.log))
+tile-final-timing: $(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_CORNERS),$(TILE_PD)/final/$(mode)_$(corner).timing.log))
 
 check-tile-floorplan: $(TILE_PD)/place/lrc_tile.def
 	$(PYTHON3) scripts/check_floorplan.py --config flow/tile/config.tcl $<

@@ -29,13 +29,34 @@ proc read_sdc_strict {file} {
   }
 }
 
+# An input port that drives nothing is listed as an open end once its delay counts from a
+# reference pin of the tree, though no path starts there. Such ports are named and let through.
 proc check_constrained {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
   set channel [open $report]
-  set text [string trim [read $channel]]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
-  if {$text ne ""} {
-    puts $text
+  set block [ord::get_db_block]
+  set open {}
+  set unread {}
+  foreach line $lines {
+    set name [string trim $line]
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+      continue
+    }
+    set port [$block findBTerm $name]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    if {$net ne "NULL" && [$port getIoType] eq "INPUT" && [$net getITermCount] == 0} {
+      lappend unread $name
+    } elseif {$name ne ""} {
+      lappend open $line
+    }
+  }
+  if {[llength $unread] > 0} {
+    puts "[llength $unread] input ports drive nothing: [lrange $unread 0 7]"
+  }
+  if {[llength $open] > 0} {
+    puts [join $open \n]
     error "timing constraints leave endpoints open, see $report"
   }
 }

@@ -18,10 +18,25 @@ proc read_netlist {} {
   setup_timing
 }
 
-proc read_stage {stage {sdc ""}} {
-  foreach lib $::liberty_files {
-    read_liberty $lib
+# Liberty of each corner in timing_corners (name and kit tag, such as {slow SS fast FF}): the
+# slow list with the corner's tag in its file names. Without the variable, the slow list alone.
+proc read_timing_libraries {} {
+  if {![info exists ::timing_corners]} {
+    foreach lib $::liberty_files {
+      read_liberty $lib
+    }
+    return
   }
+  define_corners {*}[dict keys $::timing_corners]
+  dict for {corner tag} $::timing_corners {
+    foreach lib $::liberty_files {
+      read_liberty -corner $corner [string map [list _SS_ _${tag}_] $lib]
+    }
+  }
+}
+
+proc read_stage {stage {sdc ""}} {
+  read_timing_libraries
   read_db $::build_dir/$stage/$::design.odb
   read_sdc_strict [expr {$sdc eq "" ? $::flow_sdc : $sdc}]
   setup_timing

@@ -40,3 +40,27 @@ proc report_placed_timing {folder name} {
     puts [format "cells of flavour %-2s %6d (%.1f %%)" $tag $count [expr {100.0 * $count / $cells}]]
   }
 }
+
+# Setup and hold of each loaded corner: worst slack over every path group, and the total and
+# count of the ends that fail.
+proc report_corner_slack {} {
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach {side check} {max setup min hold} {
+      set worst "none"
+      foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "none" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set failing [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+                     -endpoint_path_count 1 -slack_max 0.0]
+      set total 0.0
+      foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      puts [format "%-5s %-6s worst %8s ps, total %10.1f ps over %d ends" $check $corner \
+              [expr {$worst eq "none" ? $worst : [format %.1f $worst]}] $total [llength $failing]]
+    }
+  }
+}

@@ -166,35 +166,43 @@ proc order_chains {flops chain_count} {
   return $chains
 }
 
-proc stitch_scan_chains {chains_per_group} {
+# Every scan flop joins the group of the clock mux that its clock comes from, and each group is
+# cut into chains_per_group chains, numbered from first_chain in the order of the groups.
+proc stitch_scan_chains {chains_per_group {groups {A B}} {first_chain 0}} {
   set block [ord::get_db_block]
 
-  set members [dict create A {} B {}]
+  set members [dict create]
+  foreach group $groups {
+    dict set members $group {}
+  }
   set orphans {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
     set group [clock_group [[$inst findITerm CLK] getNet]]
-    if {$group eq ""} {
+    if {$group eq "" || ![dict exists $members $group]} {
       lappend orphans [$inst getName]
       continue
     }
     dict lappend members $group $inst
   }
   if {[llength $orphans] > 0} {
-    error "scan stitch: [llength $orphans] scan flops reach neither clock mux, first: [lindex $orphans 0]"
+    error "scan stitch: [llength $orphans] scan flops reach no clock mux of the groups $groups, first: [lindex $orphans 0]"
   }
 
   set scan_enable [$block findNet scan_en]
-  set chain 0
-  foreach group {A B} {
+  set chain $first_chain
+  foreach group $groups {
     set flops [dict get $members $group]
     if {[llength $flops] < $chains_per_group} {
       error "scan stitch: group $group has only [llength $flops] scan flops"
     }
     foreach order [order_chains $flops $chains_per_group] {
       set previous [$block findNet scan_in\[$chain\]]
+      if {$previous eq "NULL"} {
+        error "scan stitch: no net on scan_in\[$chain\]"
+      }
       foreach inst $order {
         foreach pin {SI SE} {
           set iterm [$inst findITerm $pin]

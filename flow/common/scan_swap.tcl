@@ -16,7 +16,18 @@ proc scan_twin {master_name} {
   return [list [dict get $twins $base]$flavour [string match "*Qx4" $base] $flavour]
 }
 
-proc swap_scan_flops {exclude_pattern} {
+proc excluded_from_scan {name patterns} {
+  foreach pattern $patterns {
+    if {[string match -nocase $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Flops whose names match one of the patterns stay plain, and blocks (LEF class BLOCK) are
+# left to their own views.
+proc swap_scan_flops {exclude_patterns} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set swapped 0
@@ -26,12 +37,12 @@ proc swap_scan_flops {exclude_pattern} {
 
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential]} {
+    if {![$master isSequential] || [$master isBlock]} {
       continue
     }
     set name [$inst getName]
     set twin [scan_twin [$master getName]]
-    if {[string match -nocase $exclude_pattern $name]} {
+    if {[excluded_from_scan $name $exclude_patterns]} {
       lappend excluded $name
       continue
     }

@@ -88,3 +88,23 @@ set scan_exclude_pattern {*_sync[./]*}          ;# flops inside the synchronizer
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+
+# CLOCK TREE
+# The tree is built with the slow corner loaded, where edges are slowest, to a slew that keeps
+# the clock pins under sign-off's 60 ps at the typical corner.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 60
+set hold_margin 10
+
+# ROUTE AND FILL
+set congestion_iterations 100
+# Decap first, largest first, and plain fillers for the gaps left, in each flavour so that a
+# gap takes the implant of its neighbours. The taps stay as placed.
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -16,6 +16,11 @@ stitch_scan_chains $scan_chains_per_group
 # FINAL GLOBAL PLACEMENT
 global_placement -skip_initial_place -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
+
+# PORT BUFFERS
+# Each switching port meets one buffer, which sign-off asks for and which holds the PHY's
+# and the spine's wires apart from the logic.
+buffer_ports
 repair_design -case_ports
 
 # DETAILED PLACEMENT AND SETUP REPAIR
