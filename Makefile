@@ -27,8 +27,8 @@ ci: ci-bench ci-tile-place equiv-tile-place ci-early-tile ci-early-top
 	@echo "ci: all steps passed"
 
 ci-bench:
-	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench
-	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
 
 ci-early-tile: $(BUILD)/lrc_tile/place/lrc_tile.def
 	$(SIGNOFF) run $(TILE_CONFIG) --early $<

@@ -2,6 +2,11 @@ include = "signoff/lrc_tile.limits.toml"
 design = "designs/lrc_tile.json"
 patience = 3
 
+
+# SCAN GROUPS
+# scan_clk_b is scan_clk_a delayed by half a period, both from the top's Johnson counter.
+related_clocks = [["scan_clk_a", "scan_clk_b"]]
+
 [files]
 synth = "build/lrc_tile/synth/lrc_tile.v"
 def = "build/lrc_tile/final/lrc_tile.def"
@@ -62,3 +67,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[31:8]"]
+reason = "the tile's registers are at most 8 bits wide; the port keeps the 32-bit configuration data path of the interface"
