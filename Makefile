@@ -38,3 +38,16 @@ ci-early-top: $(BUILD)/sanidine_lrc/synth/sanidine_lrc.v
 
 lock:
 	$(SIGNOFF) lock
+
+# EVERY LEVEL TO SIGN-OFF
+# The top stops at placement until its routing stages exist, so its sign-off run fails
+# on every layout check; each such miss stands in signoff/pending.
+signoff: tile-views tile-gds tile-final-picture
+	status=0; \
+	$(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) scan-shift-tile SCAN_TILE_NETLIST=$(BUILD)/lrc_tile/final/lrc_tile.v || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) top-place check-top-floorplan || status=1; \
+	$(MAKE) scan-shift-top || status=1; \
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) || status=1; \
+	exit $$status

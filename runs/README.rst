@@ -1,0 +1,110 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS in func unless the row says
+otherwise; hold is at FF. Each record named in the last column has the paths or report
+lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Tile, first synthesis
+     - ``5c7f113``
+     - synthesis
+     - -34 (estimate, func SDC)
+     - 
+     - 
+     - 
+     - 
+     - 8,311
+     - ``synth_first.rst``
+   * - Top, first synthesis
+     - ``28ad442``
+     - synthesis
+     - -39 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 3,891
+     - ``synth_first.rst``
+   * - Tile, first placement
+     - ``5c7f113``, flow of ``d482d1b``
+     - detailed placement
+     - +15.9
+     - 0
+     - not timed
+     - 
+     - 
+     - 9,680
+     - 
+   * - Top, first placement
+     - ``28ad442``, flow of ``e8200ed``
+     - detailed placement
+     - -2,521.5
+     - -595,722.6
+     - not timed
+     - 
+     - 
+     - 5,262
+     - ``top_place_first.rst``
+   * - Tile, first pass to GDS and whole sign-off
+     - ``5c7f113``, flow of ``f2b57cd``
+     - GDS, views, sign-off
+     - +27.8 (sign-off)
+     - 0
+     - +8.3
+     - 0
+     - 0 beyond the stock classes
+     - 10,182
+     - ``tile_first_pass.rst``
+   * - Bench through sign-off, both levels
+     - ``5b217b3``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_first.rst``
+   * - CI, tile to placement
+     - ``5b217b3``
+     - detailed placement
+     - +25.5
+     - 0
+     - not timed
+     - 
+     - 
+     - 9,907.8 (52.9% of the L)
+     - 
+   * - Top, placement after the configuration pipes
+     - ``9171a42``, flow of this landing
+     - detailed placement
+     - +22.3
+     - 0
+     - not timed
+     - 
+     - 
+     - 
+     - ``top_place_first.rst``
+   * - CI with mutants, both levels
+     - ``f354e12``
+     - early sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 36 minutes; mutants tile 43% and 60%, top 67% and 55%
