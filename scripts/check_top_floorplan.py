@@ -234,19 +234,20 @@ def check_notches(tiles, phys, settings, units, failures):
         (x1, y1, x2, y2), orient = tiles[tile]
         box, phy_orient = phys[tile]
         middle_x = (x1 + x2) // 2
+        middle_y = (y1 + y2) // 2
         if orient == "FS":
-            notch = (middle_x, y1, x2, (y1 + y2) // 2)
-            edge_gap = notch[3] - box[3]
+            notch = (middle_x, y1, x2, middle_y)
+            expected = (middle_x + clearance, middle_y - clearance - (box[3] - box[1]))
         else:
-            notch = (middle_x, (y1 + y2) // 2, x2, y2)
-            edge_gap = box[1] - notch[1]
-        side_gap = box[0] - notch[0]
+            notch = (middle_x, middle_y, x2, y2)
+            expected = (middle_x + clearance, middle_y + clearance)
         inside = notch[0] <= box[0] and box[2] <= notch[2] and notch[1] <= box[1] and box[3] <= notch[3]
         if not inside:
             failures.add("notch", f"u_phy{tile} leaves the notch of u_tile{tile}")
-        if min(edge_gap, side_gap) < clearance - 1:
-            failures.add("notch", f"u_phy{tile} is {side_gap / units:.3f} and {edge_gap / units:.3f} um from "
-                                  f"the notch edges, under {clearance / units} um")
+        if abs(box[0] - expected[0]) > 1 or abs(box[1] - expected[1]) > 1:
+            failures.add("notch", f"u_phy{tile} at ({box[0] / units:.3f}, {box[1] / units:.3f}), not "
+                                  f"{clearance / units} um from both notch edges at "
+                                  f"({expected[0] / units:.3f}, {expected[1] / units:.3f})")
         if phy_orient != orient:
             failures.add("orientation", f"u_phy{tile} is {phy_orient}, its tile {orient}")
 
@@ -384,7 +385,7 @@ def check_chains(design, failures):
             continue
         strangers = []
         for flop in members:
-            match = re.match(r"u_skid_(?:wr|rd)(\d)\.", flop)
+            match = re.match(r"u_(?:skid_(?:wr|rd)|cfg_pipe)(\d)\.", flop)
             if match and int(match.group(1)) not in own:
                 strangers.append(flop)
             elif not match and group != 0:

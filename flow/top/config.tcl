@@ -24,6 +24,40 @@ proc lef_size {file macro} {
   error "no SIZE of $macro in $file"
 }
 
+# Inner corner of a macro's notch, from its obstructions on one layer: the right edge of the leg
+# that reaches the top and the top edge of the leg that reaches the right side
+proc lef_notch {file macro layer} {
+  lassign [lef_size $file $macro] width height
+  set channel [open $file]
+  set inside 0
+  set current ""
+  set notch_x ""
+  set notch_y ""
+  while {[gets $channel line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      MACRO {set inside [expr {[lindex $words 1] eq $macro}]}
+      LAYER {set current [lindex $words 1]}
+      RECT {
+        if {$inside && $current eq $layer} {
+          lassign [lrange $words 1 4] x1 y1 x2 y2
+          if {$y2 >= $height - 1e-6 && ($notch_x eq "" || $x2 > $notch_x)} {
+            set notch_x $x2
+          }
+          if {$x2 >= $width - 1e-6 && ($notch_y eq "" || $y2 > $notch_y)} {
+            set notch_y $y2
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  if {$notch_x eq "" || $notch_y eq ""} {
+    error "no $layer obstruction of $macro in $file reaches its top and its right side"
+  }
+  return [list $notch_x $notch_y]
+}
+
 proc snap_up {value pitch {offset 0.0}} {
   set steps [expr {ceil(($value - $offset) / $pitch - 1e-6)}]
   return [expr {round(($offset + $steps * $pitch) * 1000.0) / 1000.0}]
@@ -67,9 +101,10 @@ set tile_columns 4
 set phy_clearance 2.5                   ;# from the PHY to both notch edges
 
 # GRIDS
-# A macro's pins lie on the M4 and M5 tracks (offset 0.012, pitch 0.048) of its own origin, so
-# every origin is a multiple of 0.048 and a mirrored one puts its top edge 0.024 off that grid.
-# Tiles in R0 also start on a multiple of the row height, which makes 2.16 um in y.
+# A tile's pins lie on the M4 and M5 tracks (offset 0.012, pitch 0.048) of its own origin, so
+# every tile origin is a multiple of 0.048 and a mirrored one puts its top edge 0.024 off that
+# grid. Tiles in R0 also start on a multiple of the row height, which makes 2.16 um in y. The
+# PHYs follow their tiles (see phy_place).
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
@@ -139,8 +174,19 @@ for {set column 1} {$column < $tile_columns} {incr column} {
 set channel_width [expr {round(($tile_x(1) - $tile_x(0) - $tile_width) * 1000.0) / 1000.0}]
 set die_width [snap_up [expr {$tile_x(3) + $tile_width + $macro_halo + $core_margin_x}] $macro_grid_x]
 
-# Tile t is in row t / 4 and column t % 4; its PHY sits in the notch, 2.5 um or a little
-# more from both notch edges, on the track grid.
+# Tile t is in row t / 4 and column t % 4. Its notch is the corner of its bounding box that its
+# M1 obstructions leave free, top right in R0 and bottom right after the mirror (MX). The PHY sits
+# in the notch exactly phy_clearance from both notch edges: its pins are drawn to meet the tile's
+# bond pins at that offset, so it is not snapped to any grid.
+lassign [lef_notch $tile_lef $tile_master M1] notch_x notch_y
+if {$phy_width + 2 * $phy_clearance > $tile_width - $notch_x + 1e-6
+    || $phy_height + 2 * $phy_clearance > $tile_height - $notch_y + 1e-6} {
+  error "the $phy_master ($phy_width x $phy_height) does not fit the notch of the $tile_master with $phy_clearance um"
+}
+set phy_offset_x [expr {$notch_x + $phy_clearance}]
+set phy_offset_y(R0) [expr {$notch_y + $phy_clearance}]
+set phy_offset_y(MX) [expr {$tile_height - $notch_y - $phy_clearance - $phy_height}]
+
 proc tile_place {tile} {
   set row [expr {$tile / 4}]
   set column [expr {$tile % 4}]
@@ -149,14 +195,8 @@ proc tile_place {tile} {
 
 proc phy_place {tile} {
   lassign [tile_place $tile] x y orientation
-  set phy_x [snap_up [expr {$x + $::tile_width / 2.0 + $::phy_clearance}] $::track_pitch]
-  if {$orientation eq "R0"} {
-    set phy_y [snap_up [expr {$y + $::tile_height / 2.0 + $::phy_clearance}] $::track_pitch]
-  } else {
-    set top [expr {$y + $::tile_height / 2.0 - $::phy_clearance}]
-    set phy_top [expr {floor(($top - 0.024) / $::track_pitch + 1e-6) * $::track_pitch + 0.024}]
-    set phy_y [expr {round(($phy_top - $::phy_height) * 1000.0) / 1000.0}]
-  }
+  set phy_x [expr {round(($x + $::phy_offset_x) * 1000.0) / 1000.0}]
+  set phy_y [expr {round(($y + $::phy_offset_y($orientation)) * 1000.0) / 1000.0}]
   return [list $phy_x $phy_y $orientation]
 }
 
@@ -181,6 +221,7 @@ set pin_edge_clearance 2.0
 set supply_pin_layer M9
 set bump_pitch 50.0
 set bump_offset 25.0
+set bump_pad_size 16.0
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
@@ -203,6 +244,7 @@ set m9_resistance 8.9e-3                ;# the platform gives M8 and M9 none
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M2-M7
+set long_wire_layers M6-M7
 set top_routing_layer M7
 
 # SCAN
@@ -218,3 +260,13 @@ set scan_exclude_pattern {*.[sj][to][ah][gn][es]*}   ;# .stage_* and .johns*
 # PLACEMENT
 set place_density 0.55
 set place_seed 1
+set place_effort high
+set place_area_per_period 20
+
+# Configuration pipes
+# Each channel's pipe has two stages each way. They and the channel's request registers in the
+# control column go to regions along the way from the column to the tile, each region this long
+# along its strip or the column.
+set pipe_stages 2
+set pipe_region_length 6.0
+set pipe_region_gap 2.0

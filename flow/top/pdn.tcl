@@ -60,6 +60,155 @@ add_pdn_connect -grid phy_grid -layers {M7 M8}
 
 pdngen
 
+# BUMP COLUMNS
+# VDD and VSS bumps alternate along every bump column (VDD where column + row is even, counted
+# from the die's lower left), so no continuous strap can lie under all the bumps of one column. The pair of M9 straps that pdngen draws beside a column (VDD 1.5 um to
+# its left, VSS to its right) is replaced by one strap on the column itself, cut halfway between
+# bumps, each piece on its bump's net and joined to that net's M8 straps below it. Every bump
+# centre then lies on a strap of its own net.
+set block [ord::get_db_block]
+set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
+set half_width [ord::microns_to_dbu [expr {$mesh_strap_width / 2.0}]]
+set bump_gap [ord::microns_to_dbu 1.0]
+set strap_via ""
+set columns {}
+for {set column 0} {$bump_offset + $column * $bump_pitch < $die_width} {incr column} {
+  lappend columns [ord::microns_to_dbu [expr {$bump_offset + $column * $bump_pitch}]]
+}
+set rows {}
+for {set row 0} {$bump_offset + $row * $bump_pitch < $die_height} {incr row} {
+  lappend rows [ord::microns_to_dbu [expr {$bump_offset + $row * $bump_pitch}]]
+}
+set pair_offset [ord::microns_to_dbu $mesh_pair_offset]
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set side [expr {$net_name eq "VDD" ? -1 : 1}]
+  set beside {}
+  foreach x $columns {
+    lappend beside [expr {$x + $side * $pair_offset}]
+  }
+  set removed 0
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"} {
+          set strap_via $via
+          if {[$sbox xCenter] in $beside} {
+            odb::dbSBox_destroy $sbox
+          }
+        }
+      } elseif {[$sbox getTechLayer] eq $m9 && [$sbox xCenter] in $beside} {
+        set strap_bottom [$sbox yMin]
+        set strap_top [$sbox yMax]
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m9 && ([$box xMin] + [$box xMax]) / 2 in $beside} {
+        odb::dbBPin_destroy $bpin
+        break
+      }
+    }
+  }
+  if {$removed != [llength $columns]} {
+    error "bump columns: found $removed $net_name M9 straps beside [llength $columns] columns"
+  }
+}
+
+# M8 straps of each net, by the centre line
+foreach net_name {VDD VSS} {
+  set m8_straps($net_name) {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m8} {
+        lappend m8_straps($net_name) [list [$sbox yCenter] [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+}
+
+foreach x $columns {
+  set column [lsearch -exact $columns $x]
+  foreach y $rows {
+    set row [lsearch -exact $rows $y]
+    set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set net [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set bottom [expr {$row == 0 ? $strap_bottom : $y - [ord::microns_to_dbu [expr {$bump_pitch / 2.0}]] + $bump_gap / 2}]
+    set top [expr {$row == [llength $rows] - 1 ? $strap_top : $y + [ord::microns_to_dbu [expr {$bump_pitch / 2.0}]] - $bump_gap / 2}]
+    odb::dbSBox_create $swire $m9 [expr {$x - $half_width}] $bottom [expr {$x + $half_width}] $top STRIPE
+    set bpin [odb::dbBPin_create [$block findBTerm $net_name]]
+    odb::dbBox_create $bpin $m9 [expr {$x - $half_width}] $bottom [expr {$x + $half_width}] $top
+    $bpin setPlacementStatus FIRM
+    set vias 0
+    foreach strap $m8_straps($net_name) {
+      lassign $strap centre left right
+      if {$centre - $half_width >= $bottom && $centre + $half_width <= $top && $left <= $x - $half_width
+          && $right >= $x + $half_width} {
+        odb::dbSBox_create $swire $strap_via $x $centre STRIPE
+        incr vias
+      }
+    }
+    if {$vias == 0} {
+      error "bump columns: the $net_name strap under the bump at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) meets no M8 strap"
+    }
+  }
+}
+puts "bump columns: [llength $columns] columns of [llength $rows] bumps on straps of their own nets"
+
+# SOURCE LISTS
+# The sign-off configuration feeds each net at points on its M9 wires: power_sources.toml has one
+# point at each bump centre, and power_sources_pads.toml one at every via from M8 to M9 of the
+# bump's net under its pad, which is closer to how a bump feeds the grid.
+file mkdir $build_dir/pdn
+set pad_half [ord::microns_to_dbu [expr {$bump_pad_size / 2.0}]]
+foreach net_name {VDD VSS} {
+  set strap_vias($net_name) {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox getBlockVia] eq $strap_via} {
+        lappend strap_vias($net_name) [list [$sbox xCenter] [$sbox yCenter]]
+      }
+    }
+  }
+}
+foreach {file pads} {power_sources.toml 0 power_sources_pads.toml 1} {
+  set channel [open $build_dir/pdn/$file w]
+  foreach net_name {VDD VSS} {
+    set points {}
+    foreach x $columns {
+      set column [lsearch -exact $columns $x]
+      foreach y $rows {
+        set row [lsearch -exact $rows $y]
+        if {(($column + $row) % 2 == 0) != ($net_name eq "VDD")} {
+          continue
+        }
+        if {!$pads} {
+          lappend points [list $x $y]
+          continue
+        }
+        foreach via $strap_vias($net_name) {
+          lassign $via via_x via_y
+          if {abs($via_x - $x) <= $pad_half && abs($via_y - $y) <= $pad_half} {
+            lappend points $via
+          }
+        }
+      }
+    }
+    set entries [lmap point $points {
+      format {["%s", %g, %g]} $supply_pin_layer {*}[lmap value $point {ord::dbu_to_microns $value}]
+    }]
+    puts $channel "sources.$net_name = \[\n  [join $entries ",\n  "],\n\]"
+  }
+  close $channel
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage pdn

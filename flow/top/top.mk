@@ -35,18 +35,27 @@ $(eval $(call top_stage,place,$(TOP_PD)/pdn/sanidine_lrc.odb $(TOP_FLOW_SDC) $(T
 $(TOP_PD)/floorplan/sanidine_lrc.def $(TOP_PD)/pins/sanidine_lrc.def $(TOP_PD)/pdn/sanidine_lrc.def: %.def: %.odb
 $(TOP_PD)/place/sanidine_lrc.def $(TOP_PD)/place/sanidine_lrc.v: $(TOP_PD)/place/sanidine_lrc.odb
 
+# Placed timing in each mode, by that mode's own constraints
+TOP_MODES := func shift capture
+$(TOP_PD)/place/%.timing.log: $(TOP_PD)/place/sanidine_lrc.odb sdc/sanidine_lrc_%.sdc sdc/sanidine_lrc_common.sdc \
+  flow/top/timing.tcl $(TOP_FLOW_COMMON)
+	@$(TOP_PD_ENV) TOP_MODE=$* $(PNR) $(PNR_FLAGS) flow/top/timing.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -h "^setup " $@
+
 # The picture is drawn by OpenROAD from the DEF, which is all that it reads of this flow.
-$(TOP_PD)/place/sanidine_lrc.png: $(TOP_PD)/place/sanidine_lrc.def scripts/layout_picture.tcl flow/top/config.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_CONFIG=flow/top/config.tcl PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
-	  $(TOP_PD_ENV) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
+$(TOP_PD)/place/sanidine_lrc.png: $(TOP_PD)/place/sanidine_lrc.def flow/top/picture.tcl flow/top/config.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	  $(TOP_PD_ENV) $(OPENROAD) -exit -no_init flow/top/picture.tcl \
 	  > $(TOP_PD)/place/picture.log 2>&1 || { tail -20 $(TOP_PD)/place/picture.log; exit 1; }
 
-.PHONY: top-floorplan top-pins top-pdn top-place top-picture check-top-floorplan ci-top-place
+.PHONY: top-floorplan top-pins top-pdn top-place top-place-timing top-picture check-top-floorplan ci-top-place
 
 top-floorplan: $(TOP_PD)/floorplan/sanidine_lrc.odb
 top-pins: $(TOP_PD)/pins/sanidine_lrc.odb
 top-pdn: $(TOP_PD)/pdn/sanidine_lrc.odb
 top-place: $(TOP_PD)/place/sanidine_lrc.odb
+top-place-timing: $(foreach mode,$(TOP_MODES),$(TOP_PD)/place/$(mode).timing.log)
 top-picture: $(TOP_PD)/place/sanidine_lrc.png
 
 check-top-floorplan: $(TOP_PD)/place/sanidine_lrc.def
