@@ -135,54 +135,7 @@ global_placement -density $place_density -random_seed $place_seed
 # SCAN CHAINS
 # Every scan flop joins the group of the clock mux that its clock comes from, and each group is
 # cut into two chains by location, both ends of a chain at the left of its group's area.
-set block [ord::get_db_block]
-set members [dict create]
-foreach group $scan_groups {
-  dict set members $group {}
-}
-set orphans {}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set group [clock_group [[$inst findITerm CLK] getNet]]
-  if {$group eq ""} {
-    lappend orphans [$inst getName]
-    continue
-  }
-  dict lappend members $group $inst
-}
-if {[llength $orphans] > 0} {
-  error "scan stitch: [llength $orphans] scan flops reach no group's clock mux, first: [lindex $orphans 0]"
-}
-
-set scan_enable [$block findNet scan_en]
-set chain $scan_first_chain
-foreach group $scan_groups {
-  foreach order [order_chains [dict get $members $group] $scan_chains_per_group] {
-    set previous [$block findNet scan_in\[$chain\]]
-    foreach inst $order {
-      foreach pin {SI SE} {
-        set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne "NULL"} {
-          $iterm disconnect
-        }
-      }
-      [$inst findITerm SI] connect $previous
-      [$inst findITerm SE] connect $scan_enable
-      set previous [[$inst findITerm QN] getNet]
-    }
-    set port [$block findBTerm scan_out\[$chain\]]
-    set old_net [$port getNet]
-    if {$old_net ne "NULL"} {
-      $port disconnect
-      remove_dead_drivers $old_net
-    }
-    $port connect $previous
-    puts [format "scan stitch: chain %3d, group %s, %d flops" $chain $group [llength $order]]
-    incr chain
-  }
-}
+stitch_scan_chains $scan_chains_per_group $scan_groups $scan_first_chain
 
 # FINAL GLOBAL PLACEMENT
 global_placement -skip_initial_place -timing_driven -density $place_density -random_seed $place_seed
