@@ -108,3 +108,13 @@ lines, the diagnosis and the fix.
      - 
      - 
      - 36 minutes; mutants tile 43% and 60%, top 67% and 55%
+   * - Top, placement rerun on regenerated tile views
+     - ``63b7c52``
+     - detailed placement
+     - -53.2 (``scan_in`` ports to tiles 3 and 7)
+     - -2,145.5
+     - not timed
+     - 
+     - 
+     - 
+     - 

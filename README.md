@@ -26,7 +26,7 @@ run, the top has been placed but not routed, and the open items stand in
 | Mutants caught | 85% of 30, 70% of 20 control | tile 43% and 60%, top 67% and 55%: open | `f354e12`, CI |
 | Tile setup at SS, func | slack not negative | +27.8 ps (hold at FF +8.3 ps) | `5c7f113`, tile first pass |
 | Tile setup at SS, func, placed | within 5% of 0.833 ns | +25.5 ps | `5b217b3`, CI |
-| Top setup at SS, func, placed | within 5% of 0.833 ns | +22.3 ps | `9171a42` RTL, top placement (flow of this landing) |
+| Top setup at SS, func, placed | within 5% of 0.833 ns (-42 ps) | -53.2 ps: open (+22.3 ps on the earlier tile views) | `63b7c52`, top placement rerun |
 | Tile cells (synthesis) | 25,000 planned, 75,000 allowed | 57,734 | `5b217b3`, CI |
 | Top cells of its own (synthesis) | 16,000 planned, 48,000 allowed | 26,776 | `5b217b3`, CI |
 | Tile utilization of the L | 52% | 52.9% | `5b217b3`, CI |
@@ -38,7 +38,9 @@ run, the top has been placed but not routed, and the open items stand in
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL (structure, crossings, bench, mutants) | `5c7f113`, tile first pass |
 | Sign-off, top | SIGNOFF PASS | not run (no routed top) | |
 
-The tile's first pass ran on the RTL before the flow-control and APB fixes and the lane
+The top's rerun at `63b7c52` misses on functional-mode paths from `scan_in` ports to the
+far tiles' chain inputs (83 ps port budget), after the tile's views were regenerated from
+its current layout; the earlier +22.3 ps came from the previous views. The tile's first pass ran on the RTL before the flow-control and APB fixes and the lane
 block's change from clock gates to enables, so its layout is one RTL change behind.
 
 ## Layout of the repository
