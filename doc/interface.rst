@@ -561,7 +561,7 @@ hold-off in the next cycle. The hold-off returns the stepping position to its ol
 for the crossbar's next slot, within two cycles of the mismatch. Only lane b2 of the step
 in progress can freeze. Mismatches on other lanes count and raise events only.
 
-The receive replay buffer holds the last ``REPLAY_DEPTH`` raw slots (6) before the
+The receive replay buffer holds the last ``REPLAY_DEPTH`` raw slots (4) before the
 crossbar. The two slots that passed the crossbar with the new select after the first
 mismatching slot, that slot included, are discarded and run again from the replay
 buffer with the old select. The receive pipeline then runs that many slots behind the

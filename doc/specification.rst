@@ -98,8 +98,10 @@ with the checkers, and the hold-off flop sits beside the receive crossbar.
 
 At the hold-off, the slot that mismatched is in R3 and the next one in R2. Both are
 discarded, and the crossbar reads the raw slots again from the replay buffer, so the lag
-becomes 2. The replay buffer holds ``REPLAY_DEPTH`` = 6 slots of 272 bits, three times the
-lag of one freeze, so a second freeze before the lag is taken back still finds its slots.
+becomes 2. The replay buffer holds ``REPLAY_DEPTH`` = 4 slots of 272 bits, twice the lag of
+one freeze. The partner's IDLE run after each NAK takes the lag back, and a MARK decoded
+while the lag is not 0 is answered NAK, so no step starts on a lagged pipeline and the lag
+never exceeds 2. The freeze still raises no hold-off without room for two more slots.
 
 Receive FIFO
 ~~~~~~~~~~~~
@@ -214,7 +216,7 @@ The cost of a step is the slots of each stream that carry no data because of it.
      - 1 (MARK) + 2 (re-run) + 5 (IDLE run)
      - 2 (REQ, NAK)
 
-The worst is 8 slots, within the limit of ``REPLAY_DEPTH`` + 4 = 10. No cost waits on
+The worst is 8 slots, at the limit of ``REPLAY_DEPTH`` + 4 = 8. No cost waits on
 the round trip, because the duplicate runs until the answer arrives.
 
 Train and restore

@@ -4,7 +4,7 @@
 -- bond up.  Other positions are not stepping and cannot fail a slot.
 
 const
-  REPLAY_DEPTH : 6;                  -- raw slots held, R1 included
+  REPLAY_DEPTH : 4;                  -- raw slots held, R1 included
   OFFSET : 4;                        -- duplicate starts this many slots after MARK
   QWIN : 8;                          -- qualification window
   GWIN : 8;                          -- guard window

@@ -26,7 +26,7 @@ package lrc_pkg;
   localparam int CFG_RESPONSE_DELAY = 3 + 2 * CFG_PIPE_STAGES;  // from a tile access at the top to its read data
 
   // RECEIVE PIPELINE
-  localparam int REPLAY_DEPTH   = 6;
+  localparam int REPLAY_DEPTH   = 4;
   localparam int RX_FIFO_DEPTH  = 18;  // 16 flits of STOP round trip, the first and a spare
 
   // CRC-16, polynomial x^16 + x^12 + x^5 + 1, first bit is body bit 239
