@@ -262,7 +262,6 @@ def check_keepouts(design, tiles, phys, sizes, units, settings, failures):
             for column in range(1, 4):
                 left, right = tiles[4 * row + column - 1][0], tiles[4 * row + column][0]
                 channels.append((left[2], left[1], right[0], left[3]))
-        channels.append((tiles[0][0][0], tiles[0][0][3], tiles[3][0][2], tiles[4][0][1]))
     inside_macro = 0
     logic_in_channels = []
     for name, component in design["components"].items():

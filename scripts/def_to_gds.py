@@ -14,6 +14,8 @@ def parse_arguments():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt) with the layer map")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cell LEFs")
     parser.add_argument("--gds", action="append", required=True, help="GDS files of the cells")
+    parser.add_argument("--abstract", action="append", default=[],
+                        help="black box that has no layout and is drawn from its LEF")
     parser.add_argument("--top", required=True, help="name of the top cell")
     parser.add_argument("--output", required=True)
     return parser.parse_args()
@@ -50,7 +52,8 @@ def main():
     known = {cell.name for library in libraries for cell in library.each_cell()}
     top = tops[0]
     placed = {layout.cell(instance.cell_index).name for instance in top.each_inst()}
-    missing = sorted(name for name in placed if name not in known and not name.startswith("VIA"))
+    missing = sorted(name for name in placed
+                     if name not in known and name not in arguments.abstract and not name.startswith("VIA"))
     if missing:
         sys.exit(f"def_to_gds: {len(missing)} placed cells have no layout, first {missing[:5]}")
     cells = sum(1 for name in placed if name in known)

@@ -81,10 +81,6 @@ set_false_path -hold -from $reset_ports
 set fabric_budget 415                   ;# functional, from the specification
 set apb_budget 2250                     ;# functional, from the specification
 
-# The chain ends carry no data in the functional mode, but the scan flops and the tiles keep their
-# timing arcs. 10% of the period keeps them timed and leaves the route to the far tiles its room.
-set chain_budget 83
-
 # The tester takes 40% of the 5 ns phase period at every port in the test modes.
 set test_budget 2000
 

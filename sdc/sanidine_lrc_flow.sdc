@@ -63,13 +63,8 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max $apb_budget $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# SCAN CHAIN ENDS
-set_input_delay {*}$core -max $chain_budget $chain_inputs
-set_input_delay {*}$core -min 0 $chain_inputs
-set_output_delay {*}$core -max $chain_budget $chain_outputs
-set_output_delay {*}$core -min 0 $chain_outputs
-
 # TEST MODES
+# The chain ends are timed on their phases alone, as the functional mode only bounds them.
 foreach phase {0 1 2 3} {
   set on_phase [at_mean_arrival scan_ph$phase]
   set_input_delay {*}$on_phase -max $test_budget -add_delay $fabric_inputs_on($phase)

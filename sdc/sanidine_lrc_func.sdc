@@ -44,7 +44,11 @@ set_output_delay {*}$apb -max $apb_budget $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN CHAIN ENDS
-set_input_delay {*}$core -max $chain_budget $chain_inputs
-set_input_delay {*}$core -min 0 $chain_inputs
-set_output_delay {*}$core -max $chain_budget $chain_outputs
-set_output_delay {*}$core -min 0 $chain_outputs
+# With scan_en held at 0 no scan flop takes its scan input, and the tester neither drives scan_in
+# nor samples scan_out in this mode. The chain ends are therefore quasi-static ports, bounded by
+# one period of the scan phases, at which they do carry data, with the tree latencies left out,
+# and hold is not checked.
+set_max_delay 5000 -ignore_clock_latency -from $chain_inputs
+set_max_delay 5000 -ignore_clock_latency -to $chain_outputs
+set_false_path -hold -from $chain_inputs
+set_false_path -hold -to $chain_outputs

@@ -1,4 +1,4 @@
-include = "signoff/sanidine_lrc.limits.toml"
+include = ["signoff/sanidine_lrc.limits.toml", "signoff/sanidine_lrc.power.toml"]
 design = "designs/sanidine_lrc.json"
 patience = 3
 
@@ -39,20 +39,13 @@ lib = { slow = "views/bond_phy/bond_phy_ss.lib", typical = "views/bond_phy/bond_
 model = ["tb/bond_phy_model.sv"]
 
 # PORT BUDGETS
-# Shares outside the die in the test modes and at the chain ends, derived in the constraints.
+# Shares outside the die in the test modes, derived in the constraints. In the functional mode the
+# chain ends are bounded like the resets and carry no budget.
 [[timing.port]]
 name = ["fab_*", "apb_p*", "irq", "scan_in*", "scan_out*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.083]
-output_ns = [0.0, 0.083]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -92,25 +85,10 @@ reason = "the top's chains are stitched after the first global placement, and th
 
 # POWER
 # VDD and VSS bumps alternate at a 50 um pitch over the whole die, centred at x = 25 + 50 i and
-# y = 25 + 50 j from the die origin, VDD where i + j is even. Each point lies on the bump's own M9
-# strap, which the top grid puts 1.5 um left (VDD) or right (VSS) of the centre. The list must
-# follow the top floorplan's die size and grid.
-[power]
-sources.VDD = [
-  ["M9", 23.5, 25], ["M9", 23.5, 125], ["M9", 23.5, 225], ["M9", 73.5, 75], ["M9", 73.5, 175], ["M9", 73.5, 275],
-  ["M9", 123.5, 25], ["M9", 123.5, 125], ["M9", 123.5, 225], ["M9", 173.5, 75], ["M9", 173.5, 175], ["M9", 173.5, 275],
-  ["M9", 223.5, 25], ["M9", 223.5, 125], ["M9", 223.5, 225], ["M9", 273.5, 75], ["M9", 273.5, 175], ["M9", 273.5, 275],
-  ["M9", 323.5, 25], ["M9", 323.5, 125], ["M9", 323.5, 225], ["M9", 373.5, 75], ["M9", 373.5, 175], ["M9", 373.5, 275],
-  ["M9", 423.5, 25], ["M9", 423.5, 125], ["M9", 423.5, 225], ["M9", 473.5, 75], ["M9", 473.5, 175], ["M9", 473.5, 275],
-  ["M9", 523.5, 25], ["M9", 523.5, 125], ["M9", 523.5, 225], ["M9", 573.5, 75], ["M9", 573.5, 175], ["M9", 573.5, 275],
-  ["M9", 623.5, 25], ["M9", 623.5, 125], ["M9", 623.5, 225], ["M9", 673.5, 75], ["M9", 673.5, 175], ["M9", 673.5, 275],
-]
-sources.VSS = [
-  ["M9", 26.5, 75], ["M9", 26.5, 175], ["M9", 26.5, 275], ["M9", 76.5, 25], ["M9", 76.5, 125], ["M9", 76.5, 225],
-  ["M9", 126.5, 75], ["M9", 126.5, 175], ["M9", 126.5, 275], ["M9", 176.5, 25], ["M9", 176.5, 125], ["M9", 176.5, 225],
-  ["M9", 226.5, 75], ["M9", 226.5, 175], ["M9", 226.5, 275], ["M9", 276.5, 25], ["M9", 276.5, 125], ["M9", 276.5, 225],
-  ["M9", 326.5, 75], ["M9", 326.5, 175], ["M9", 326.5, 275], ["M9", 376.5, 25], ["M9", 376.5, 125], ["M9", 376.5, 225],
-  ["M9", 426.5, 75], ["M9", 426.5, 175], ["M9", 426.5, 275], ["M9", 476.5, 25], ["M9", 476.5, 125], ["M9", 476.5, 225],
-  ["M9", 526.5, 75], ["M9", 526.5, 175], ["M9", 526.5, 275], ["M9", 576.5, 25], ["M9", 576.5, 125], ["M9", 576.5, 225],
-  ["M9", 626.5, 75], ["M9", 626.5, 175], ["M9", 626.5, 275], ["M9", 676.5, 25], ["M9", 676.5, 125], ["M9", 676.5, 225],
-]
+# y = 25 + 50 j from the die origin, VDD where i + j is even. Each bump is taken as a 16 um pad
+# over the M9 straps of its net, and feeds them at every via from M8 to M9 under the pad. The
+# power-grid stage of the layout writes that list, and [[rebuilt]] holds the committed copy
+# (signoff/sanidine_lrc.power.toml, included above) to the one of the current layout.
+[[rebuilt]]
+committed = "signoff/sanidine_lrc.power.toml"
+built = "build/sanidine_lrc/pdn/power_sources_pads.toml"

@@ -20,9 +20,11 @@ proc read_netlist {} {
 
 # Liberty of each corner in timing_corners (name and kit tag, such as {slow SS fast FF}): the
 # slow list with the corner's tag in its file names. Without the variable, the slow list alone.
+# Macros' views (macro_liberty_files, named *_ss.lib) follow the same corners.
 proc read_timing_libraries {} {
+  set macro_files [expr {[info exists ::macro_liberty_files] ? $::macro_liberty_files : {}}]
   if {![info exists ::timing_corners]} {
-    foreach lib $::liberty_files {
+    foreach lib [concat $::liberty_files $macro_files] {
       read_liberty $lib
     }
     return
@@ -31,6 +33,9 @@ proc read_timing_libraries {} {
   dict for {corner tag} $::timing_corners {
     foreach lib $::liberty_files {
       read_liberty -corner $corner [string map [list _SS_ _${tag}_] $lib]
+    }
+    foreach lib $macro_files {
+      read_liberty -corner $corner [string map [list _ss.lib _[string tolower $tag].lib] $lib]
     }
   }
 }

@@ -151,8 +151,8 @@ set core_margin_y 0.54
 set macro_halo 1.08                     ;# keep-out around every macro for pin access
 
 # Rows beside a macro need 14 um of length to get a tap. Row pieces shorter than that are
-# dropped, which empties the channels between the tiles, and the rows in the gap between the
-# tile rows fall within the tiles' vertical row halo. The channels then hold wires alone.
+# dropped, which empties the channels between the tiles. The gap between the tile rows keeps its
+# rows.
 set row_min_width 14.0
 
 # DIE
@@ -186,6 +186,18 @@ if {$phy_width + 2 * $phy_clearance > $tile_width - $notch_x + 1e-6
 set phy_offset_x [expr {$notch_x + $phy_clearance}]
 set phy_offset_y(R0) [expr {$notch_y + $phy_clearance}]
 set phy_offset_y(MX) [expr {$tile_height - $notch_y - $phy_clearance - $phy_height}]
+
+# The PHY's clock pin is its corner at the inner notch corner, on the edge that faces the gap
+# between the rows. The PHY clock multiplexers of a column go to a window of the gap centred on
+# that corner.
+set phy_clock_window_width 16.2
+
+proc phy_clock_window {column} {
+  set centre [expr {$::tile_x($column) + $::phy_offset_x}]
+  set half [expr {$::phy_clock_window_width / 2.0}]
+  return [list [snap_up [expr {$centre - $half}] $::site_width $::core_margin_x] \
+               [snap_up [expr {$centre + $half}] $::site_width $::core_margin_x]]
+}
 
 proc tile_place {tile} {
   set row [expr {$tile / 4}]
@@ -244,7 +256,6 @@ set m9_resistance 8.9e-3                ;# the platform gives M8 and M9 none
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M2-M7
-set long_wire_layers M6-M7
 set top_routing_layer M7
 
 # SCAN
@@ -270,3 +281,23 @@ set place_area_per_period 20
 set pipe_stages 2
 set pipe_region_length 6.0
 set pipe_region_gap 2.0
+
+# CLOCK TREES
+# As in the tile: built at the slow corner to a slew that keeps the clock pins under sign-off's
+# 60 ps at the typical one. The tiles' own insertion delays come from their views, and the
+# tree starts their clock pins that much earlier.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 60
+set clock_max_skew 30
+set hold_margin 15                      ;# flat timing reads hold inside a tile a few ps worse
+
+# ROUTE AND FILL
+set congestion_iterations 100
+set fill_cells {}
+foreach tag {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -44,9 +44,10 @@ foreach inst [concat [dict values $tiles] [dict values $phys]] {
 
 # KEEP-OUTS
 # Each tile's bounding box and a halo around it, which covers its notch with the PHY, and the
-# channels between the tiles and between the rows. The channels are kept hard and without rows
-# (see the taps below), because the detailed placer ignores soft keep-outs and legalized the
-# configuration registers of the far tiles into them, beside the tiles' left-edge pins.
+# channels between the tiles of a row. The channels are kept hard and without rows (see the taps
+# below), because the detailed placer ignores soft keep-outs and legalized the configuration
+# registers of the far tiles into them, beside the tiles' left-edge pins. The gap between the
+# rows keeps its rows: the PHYs' clock pins face it, and the clock tree reaches them along it.
 set row_top(0) [expr {$tile_row_y(0) + $tile_height}]
 set row_top(1) [expr {$tile_row_y(1) + $tile_height}]
 foreach tile [lsort -integer [dict keys $tiles]] {
@@ -57,10 +58,10 @@ foreach tile [lsort -integer [dict keys $tiles]] {
 for {set column 1} {$column < $tile_columns} {incr column} {
   set left [expr {$tile_x([expr {$column - 1}]) + $tile_width + $macro_halo}]
   set right [expr {$tile_x($column) - $macro_halo}]
-  create_blockage -region [list $left [expr {$tile_row_y(0) - $macro_halo}] $right [expr {$row_top(1) + $macro_halo}]]
+  foreach row {0 1} {
+    create_blockage -region [list $left [expr {$tile_row_y($row) - $macro_halo}] $right [expr {$row_top($row) + $macro_halo}]]
+  }
 }
-create_blockage -region [list [expr {$tile_x(0) - $macro_halo}] [expr {$row_top(0) + $macro_halo}] \
-                           [expr {$tile_x(3) + $tile_width + $macro_halo}] [expr {$tile_row_y(1) - $macro_halo}]]
 
 # SCAN FLOPS
 # The pattern takes the synchronizer stages (.stage_meta, .stage_out) and the Johnson counter
@@ -88,7 +89,7 @@ foreach lib $macro_liberty_files {
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y [expr {$row_gap / 2.0 + $row_height}] -row_min_width $row_min_width
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 report_design_area
 save_stage floorplan

@@ -2,9 +2,6 @@ source flow/top/config.tcl
 source flow/common/read_design.tcl
 set_thread_count $thread_count
 
-foreach lib $macro_liberty_files {
-  read_liberty $lib
-}
 read_stage pins
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
@@ -180,6 +177,8 @@ foreach net_name {VDD VSS} {
 }
 foreach {file pads} {power_sources.toml 0 power_sources_pads.toml 1} {
   set channel [open $build_dir/pdn/$file w]
+  puts $channel "# Supply sources of the top, written by the power-grid stage of the layout flow"
+  puts $channel "\[power\]"
   foreach net_name {VDD VSS} {
     set points {}
     foreach x $columns {

@@ -2,9 +2,6 @@ source flow/top/config.tcl
 source flow/common/read_design.tcl
 set_thread_count $thread_count
 
-foreach lib $macro_liberty_files {
-  read_liberty $lib
-}
 read_stage floorplan
 
 proc channel_ports {stream channel} {

@@ -2,11 +2,9 @@ source flow/top/config.tcl
 source flow/common/read_design.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/reports.tcl
+source flow/top/checks.tcl
 set_thread_count $thread_count
 
-foreach lib $macro_liberty_files {
-  read_liberty $lib
-}
 read_stage pdn
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
@@ -118,16 +116,29 @@ foreach {channel spot box} $boxes {
   puts [format "pipe region %s: %d cells in %s" [$region getName] [llength [dict get $members $channel,$spot]] $box]
 }
 
-# LONG WIRES
-# The chain ends of the far tiles cross most of the die within the functional mode's port
-# budget, so they are kept to M6 and M7, where a wire is about 40 % faster.
-set chain_nets {}
-for {set tile 0} {$tile < 8} {incr tile} {
-  if {$tile % $tile_columns != 0} {
-    lappend chain_nets {*}[get_nets -of_objects [get_pins [list u_tile$tile/scan_in* u_tile$tile/scan_out*]]]
+# PHY CLOCK MULTIPLEXERS
+# The clock multiplexer of the PHYs of column c (tiles c and c + 4) goes to that column's window
+# in the gap between the rows.
+for {set column 0} {$column < $tile_columns} {incr column} {
+  lassign [phy_clock_window $column] left right
+  set region [odb::dbRegion_create $block phy_clock$column]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $left [expr {$tile_row_y(0) + $tile_height + $macro_halo}] \
+                                            $right [expr {$tile_row_y(1) - $macro_halo}]] {ord::microns_to_dbu $value}]
+  set count 0
+  foreach tile [list $column [expr {$column + $tile_columns}]] {
+    foreach inst [$block getInsts] {
+      if {[string match "u_phy_clk_mux$tile.*" [$inst getName]]} {
+        $region addInst $inst
+        incr count
+      }
+    }
   }
+  if {$count == 0} {
+    error "no clock multiplexer cells of the PHYs of column $column"
+  }
+  puts "phy clock region $column: $count cells"
 }
-set_net_routing -layers $long_wire_layers $chain_nets
 
 # FIRST GLOBAL PLACEMENT
 global_placement -density $place_density -random_seed $place_seed
@@ -156,49 +167,7 @@ detailed_placement
 global_connect
 
 # PLACEMENT CHECK
-# The checker takes the outline of a macro for its area, so it reports every tile as overlapped
-# by the PHY in its notch and names only the tile. Those eight reports are let through when the
-# tile's own PHY is the one macro over its outline, and any other fault stops the stage.
-file mkdir $build_dir/place
-set placement_report $build_dir/place/placement.json
-file delete $placement_report
-set category ""
-set faults {}
-if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
-  set channel [open $placement_report]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^"(\w+)": \{"description"} $line -> name]} {
-      set category $name
-    } elseif {[regexp {^\{"shape"} $line]} {
-      set names [lmap {whole name} [regexp -all -inline {"name": "([^"]+)"} $line] {set name}]
-      if {!($category eq "Macro_overlap_failures" && [regexp {^u_tile\d$} $names])} {
-        lappend faults "$category: $names"
-      }
-    }
-  }
-  close $channel
-}
-
-set macros [lsearch -all -inline -not -exact [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
-foreach tile_inst $macros {
-  if {![regexp {^u_tile(\d)$} [$tile_inst getName] -> tile]} {
-    continue
-  }
-  set tile_box [$tile_inst getBBox]
-  foreach inst $macros {
-    set box [$inst getBBox]
-    if {$inst ne $tile_inst && [$box xMin] < [$tile_box xMax] && [$box xMax] > [$tile_box xMin]
-        && [$box yMin] < [$tile_box yMax] && [$box yMax] > [$tile_box yMin] && [$inst getName] ne "u_phy$tile"} {
-      lappend faults "[$inst getName] overlaps u_tile$tile"
-    }
-  }
-}
-if {[llength $faults] > 0} {
-  puts [join [lrange $faults 0 9] \n]
-  error "[llength $faults] placement faults besides the PHYs in their notches, see $placement_report"
-}
-puts "placement check: legal but for the eight PHYs in their tiles' notches"
+check_top_placement $build_dir/place
 
 # TIMING
 estimate_parasitics -placement

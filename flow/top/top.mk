@@ -31,9 +31,16 @@ $(eval $(call top_stage,floorplan,$(TOP_PD_NETLIST) $(TOP_FLOW_SDC) $(TOP_FLOW_C
 $(eval $(call top_stage,pins,$(TOP_PD)/floorplan/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/pins.tcl))
 $(eval $(call top_stage,pdn,$(TOP_PD)/pins/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/pdn.tcl))
 $(eval $(call top_stage,place,$(TOP_PD)/pdn/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/place.tcl))
+$(eval $(call top_stage,clock,$(TOP_PD)/place/sanidine_lrc.odb sdc/sanidine_lrc_func.sdc sdc/sanidine_lrc_common.sdc $(TOP_FLOW_COMMON) flow/top/clock.tcl))
+$(eval $(call top_stage,cts,$(TOP_PD)/clock/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/cts.tcl))
+$(eval $(call top_stage,route,$(TOP_PD)/cts/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/route.tcl))
+$(eval $(call top_stage,final,$(TOP_PD)/route/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/final.tcl))
 
 $(TOP_PD)/floorplan/sanidine_lrc.def $(TOP_PD)/pins/sanidine_lrc.def $(TOP_PD)/pdn/sanidine_lrc.def: %.def: %.odb
 $(TOP_PD)/place/sanidine_lrc.def $(TOP_PD)/place/sanidine_lrc.v: $(TOP_PD)/place/sanidine_lrc.odb
+$(TOP_PD)/cts/sanidine_lrc.def $(TOP_PD)/route/sanidine_lrc.def: %.def: %.odb
+$(TOP_PD)/final/sanidine_lrc.def $(TOP_PD)/final/sanidine_lrc.v $(TOP_PD)/final/sanidine_lrc_ss.spef \
+  $(TOP_PD)/final/sanidine_lrc_ff.spef: $(TOP_PD)/final/sanidine_lrc.odb
 
 # Placed timing in each mode, by that mode's own constraints
 TOP_MODES := func shift capture
@@ -43,13 +50,47 @@ $(TOP_PD)/place/%.timing.log: $(TOP_PD)/place/sanidine_lrc.odb sdc/sanidine_lrc_
 	@mv $@.new $@
 	@grep -h "^setup " $@
 
+# Timing of the clock tree and final stages in each mode at each corner, one corner a session
+TOP_CORNERS := ss ff
+define top_corner_timing
+$(TOP_PD)/$(1)/%_$(2).timing.log: $(TOP_PD)/$(1)/sanidine_lrc.odb sdc/sanidine_lrc_%.sdc sdc/sanidine_lrc_common.sdc \
+  flow/top/timing.tcl $(TOP_FLOW_COMMON) $(if $(filter final,$(1)),$(TOP_PD)/final/sanidine_lrc_ss.spef)
+	@$(TOP_PD_ENV) TOP_STAGE=$(1) TOP_MODE=$$* TOP_CORNER=$(shell echo $(2) | tr a-z A-Z) \
+	  $(PNR) $(PNR_FLAGS) flow/top/timing.tcl > $$@.new 2>&1 || { tail -30 $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@grep -h "^setup \|^hold " $$@ | sed "s/^/$$* /"
+endef
+$(foreach stage,cts final,$(foreach corner,$(TOP_CORNERS),$(eval $(call top_corner_timing,$(stage),$(corner)))))
+
+# GDS
+# The tiles go in as their own GDS. The PHY is a black box with no layout, and stays the
+# abstract of its LEF.
+$(TOP_PD)/final/sanidine_lrc.gds: $(TOP_PD)/final/sanidine_lrc.def $(BUILD)/lrc_tile/final/lrc_tile.gds scripts/def_to_gds.py
+	$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $< --tech $(TILE_KIT)/KLayout/asap7.lyt \
+	  --lef $(TILE_KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach tag,$(TILE_VT_TAGS),--lef $(TILE_KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  --lef $(TOP_TILE_LEF) --lef views/bond_phy/bond_phy.lef \
+	  $(foreach tag,$(TILE_VT_TAGS),--gds $(TILE_KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+	  --gds $(BUILD)/lrc_tile/final/lrc_tile.gds --abstract bond_phy \
+	  --top sanidine_lrc --output $@.new > $(TOP_PD)/final/gds.log 2>&1 || { tail -20 $(TOP_PD)/final/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(TOP_PD)/final/gds.log
+
 # The picture is drawn by OpenROAD from the DEF, which is all that it reads of this flow.
 $(TOP_PD)/place/sanidine_lrc.png: $(TOP_PD)/place/sanidine_lrc.def flow/top/picture.tcl flow/top/config.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
 	  $(TOP_PD_ENV) $(OPENROAD) -exit -no_init flow/top/picture.tcl \
 	  > $(TOP_PD)/place/picture.log 2>&1 || { tail -20 $(TOP_PD)/place/picture.log; exit 1; }
 
+$(TOP_PD)/final/sanidine_lrc.png: $(TOP_PD)/final/sanidine_lrc.def flow/top/picture.tcl flow/top/config.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TOP_PD)/final/picture_full.png PICTURE_WIDTH=1000 \
+	  $(TOP_PD_ENV) $(OPENROAD) -exit -no_init flow/top/picture.tcl \
+	  > $(TOP_PD)/final/picture.log 2>&1 || { tail -20 $(TOP_PD)/final/picture.log; exit 1; }
+	$(IMAGE_CONVERT) $(TOP_PD)/final/picture_full.png -colors 32 $@
+	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 KB"; rm -f $@; exit 1; }
+
 .PHONY: top-floorplan top-pins top-pdn top-place top-place-timing top-picture check-top-floorplan ci-top-place
+.PHONY: top-clock top-cts top-route top-final top-gds top-cts-timing top-final-timing top-final-picture
 
 top-floorplan: $(TOP_PD)/floorplan/sanidine_lrc.odb
 top-pins: $(TOP_PD)/pins/sanidine_lrc.odb
@@ -57,6 +98,14 @@ top-pdn: $(TOP_PD)/pdn/sanidine_lrc.odb
 top-place: $(TOP_PD)/place/sanidine_lrc.odb
 top-place-timing: $(foreach mode,$(TOP_MODES),$(TOP_PD)/place/$(mode).timing.log)
 top-picture: $(TOP_PD)/place/sanidine_lrc.png
+top-clock: $(TOP_PD)/clock/sanidine_lrc.odb
+top-cts: $(TOP_PD)/cts/sanidine_lrc.odb
+top-route: $(TOP_PD)/route/sanidine_lrc.odb
+top-final: $(TOP_PD)/final/sanidine_lrc.odb
+top-gds: $(TOP_PD)/final/sanidine_lrc.gds
+top-final-picture: $(TOP_PD)/final/sanidine_lrc.png
+top-cts-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_PD)/cts/$(mode)_$(corner).timing.log))
+top-final-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_PD)/final/$(mode)_$(corner).timing.log))
 
 check-top-floorplan: $(TOP_PD)/place/sanidine_lrc.def
 	$(PYTHON3) scripts/check_top_floorplan.py --config flow/top/config.tcl $<
