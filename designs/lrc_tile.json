@@ -47,6 +47,7 @@
   "bench": {
     "top": "tb",
     "files": [
+      "rtl/lrc_addr_pkg.sv",
       "rtl/lrc_clock_buf.sv",
       "rtl/lrc_clock_inv.sv",
       "rtl/lrc_reset_sync.sv",

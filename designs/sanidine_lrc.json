@@ -2,6 +2,7 @@
   "top": "sanidine_lrc",
   "files": [
     "rtl/lrc_pkg.sv",
+    "rtl/lrc_addr_pkg.sv",
     "rtl/bond_phy.sv",
     "rtl/lrc_clock_buf.sv",
     "rtl/lrc_clock_gate.sv",

@@ -18,6 +18,7 @@ module lrc_top_apb_bridge (
   input  logic        core_rst_n,
   output logic        request,
   output logic [11:0] request_addr,   // byte address bits 13:2
+  output logic [7:0]  request_ports,  // tile ports of the access, one per channel
   output logic        request_write,
   output logic [31:0] request_wdata,
   input  logic        response,
@@ -128,8 +129,11 @@ module lrc_top_apb_bridge (
     .gated_clk   (capture_clk)
   );
 
+  // The tile ports are decoded from the held access on its way in, so that the wide port
+  // multiplexers of the master start from a register.
   always_ff @(posedge capture_clk) begin
     request_addr  <= addr_hold;
+    request_ports <= lrc_addr_pkg::access_ports(addr_hold, write_hold, wdata_hold[7:0]);
     request_write <= write_hold;
     request_wdata <= wdata_hold;
   end

@@ -7,6 +7,7 @@ module lrc_top_cfg_master (
   // APB ACCESS FROM THE BRIDGE
   input  logic                               request,
   input  logic [11:0]                        request_addr,   // byte address bits 13:2
+  input  logic [lrc_pkg::CHANNELS-1:0]       request_ports,  // tile ports of the access
   input  logic                               request_write,
   input  logic [31:0]                        request_wdata,
   output logic                               response,
@@ -25,39 +26,33 @@ module lrc_top_cfg_master (
 );
 
   import lrc_pkg::*;
+  import lrc_addr_pkg::*;
 
   localparam logic [7:0] TILE_BTEST = 8'h94;
 
   localparam logic [2:0] REG_IRQ_STATUS  = 3'd2;
   localparam logic [2:0] REG_IRQ_ENABLE  = 3'd3;
   localparam logic [2:0] REG_THRESHOLD   = 3'd4;
-  localparam logic [2:0] REG_BTEST_START = 3'd5;
   localparam logic [2:0] REG_COMMIT      = 3'd6;
   localparam logic [2:0] REG_POLL_CTRL   = 3'd7;
 
   // ACCESS DECODE
-  // The APB side forwards named core addresses only: top registers at 0x08 to 0x1C, the table
-  // at 0x100 to 0x2FC and the tile windows at 0x1000 to 0x2FFC.
   logic       is_tile;
   logic       is_map;
   logic       is_top;
-  logic [2:0] tile_channel;
   logic [2:0] map_channel;
   logic [3:0] map_entry;
   logic [2:0] top_reg;
   logic       top_write;
-  logic       btest_start;
   logic       tile_read;
 
-  assign is_tile      = request_addr[11] != request_addr[10];
-  assign is_map       = !is_tile && (request_addr[7] != request_addr[6]);
+  assign is_tile      = is_tile_access(request_addr);
+  assign is_map       = is_map_access(request_addr);
   assign is_top       = !is_tile && !is_map;
-  assign tile_channel = {request_addr[11], request_addr[9:8]};
   assign map_channel  = {request_addr[7], request_addr[5:4]};
   assign map_entry    = request_addr[3:0];
   assign top_reg      = request_addr[2:0];
   assign top_write    = request && is_top && request_write;
-  assign btest_start  = top_write && (top_reg == REG_BTEST_START);
   assign tile_read    = request && is_tile && !request_write;
 
   // TOP REGISTERS
@@ -130,8 +125,7 @@ module lrc_top_cfg_master (
   logic [CHANNELS-1:0]      count_hit;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_arbiter
-    assign apb_port[c]    = (request && is_tile && tile_channel == 3'(c))
-                         || (btest_start && request_wdata[c]);
+    assign apb_port[c]    = request && request_ports[c];
     assign commit_hold[c] = apb_port[c] || map_read[c];
     assign poll_free[c]   = !apb_port[c] && !commit_busy[c];
     assign cfg_count[c]   = cfg_rdata[c][7:0];
@@ -195,15 +189,16 @@ module lrc_top_cfg_master (
     always_comb begin
       next_valid = apb_port[c] || commit_write[c] || poll_read[c];
       next_write = apb_port[c] ? request_write : commit_write[c];
+      // An APB access on a port is a tile access or a bond-test start
       if (apb_port[c]) begin
-        next_addr = btest_start ? TILE_BTEST : request_addr[7:0];
+        next_addr = is_tile ? request_addr[7:0] : TILE_BTEST;
       end else if (commit_write[c]) begin
         next_addr = commit_addr[c];
       end else begin
         next_addr = poll_addr[c];
       end
       if (apb_port[c]) begin
-        next_wdata = btest_start ? 32'd1 : request_wdata;
+        next_wdata = is_tile ? request_wdata : 32'd1;
       end else begin
         next_wdata = {24'd0, commit_data[c]};
       end
@@ -271,7 +266,13 @@ module lrc_top_cfg_master (
     endcase
   end
 
-  assign tile_rdata = cfg_rvalid[tile_channel] ? cfg_rdata[tile_channel] : 32'd0;
+  // The ports of a tile read hold the one channel read until the next access.
+  always_comb begin
+    tile_rdata = 32'd0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      tile_rdata |= cfg_rdata[c] & {32{cfg_rvalid[c] && request_ports[c]}};
+    end
+  end
 
   always_comb begin
     if (tile_read_flight[CFG_RESPONSE_DELAY-1]) begin

@@ -112,6 +112,7 @@ module sanidine_lrc
   logic        handshake_err;
   logic        request;
   logic [11:0] request_addr;
+  logic [7:0]  request_ports;
   logic        request_write;
   logic [31:0] request_wdata;
   logic        response;
@@ -153,6 +154,7 @@ module sanidine_lrc
     .core_rst_n      (core_rst_n_sync),
     .request         (request),
     .request_addr    (request_addr),
+    .request_ports   (request_ports),
     .request_write   (request_write),
     .request_wdata   (request_wdata),
     .response        (response),
@@ -174,6 +176,7 @@ module sanidine_lrc
     .scan_en        (scan_en),
     .request        (request),
     .request_addr   (request_addr),
+    .request_ports  (request_ports),
     .request_write  (request_write),
     .request_wdata  (request_wdata),
     .response       (response),
