@@ -61,6 +61,7 @@ package lrc_bench_pkg;
   int         up_bridge_and [CHANNELS];
   bit         up_test_only  [CHANNELS]; // apply the faults above only to the partner's bond test
   lane_mask_t up_noise  [CHANNELS];     // random bits, as an open bond
+  lane_mask_t up_flip   [CHANNELS];     // the earlier bit inverted in one slot of every 16
   lane_mask_t down_stuck0 [CHANNELS];   // PHY to partner
   lane_mask_t down_stuck1 [CHANNELS];
 
@@ -87,6 +88,8 @@ package lrc_bench_pkg;
   logic [3:0] drop_input_kind  [CHANNELS];  // ignore the next record of this kind from the tile
   logic [3:0] drop_output_kind [CHANNELS];  // break the next record of this kind that the partner sends
   bit    drop_output_first_idle [CHANNELS]; // break the first IDLE of the next run after a NAK
+  bit    control_sweep [CHANNELS];      // invert one position of each link-control flit, the next each time
+  int    control_sweep_position [CHANNELS];
 
   // PARTNER OBSERVATIONS
   int         partner_link    [CHANNELS];  // 0 train, 1 restore, 2 live
@@ -290,6 +293,7 @@ package lrc_bench_pkg;
       if (up_stuck0[c][j]) s[2*j +: 2] = 2'b00;
       if (up_stuck1[c][j]) s[2*j +: 2] = 2'b11;
       if (up_noise[c][j]) s[2*j +: 2] = 2'($urandom());
+      if (up_flip[c][j] && cycle % 16 == 0) s[2*j] = ~s[2*j];
     end
     return s;
   endfunction

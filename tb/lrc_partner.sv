@@ -406,6 +406,9 @@ module lrc_partner (
             flit[1:0] = ~flit[1:0];
             flit[81:80] = ~flit[81:80];
             flit[161:160] = ~flit[161:160];
+          end else if (control_sweep[ch]) begin
+            flit[2*control_sweep_position[ch] +: 2] = ~flit[2*control_sweep_position[ch] +: 2];
+            control_sweep_position[ch] = (control_sweep_position[ch] + 1) % POSITIONS;
           end
         end
       endcase
@@ -701,6 +704,9 @@ module lrc_partner (
       partner_dropped_records[ch]++;
       return;
     end
+    if (!synced && (f.state_step != 4'd0 || f.state_result != RESULT_NONE))
+      fail($sformatf("channel %0d: the first link-control flit after train reports step %0d result %0d, expected 0 and none",
+                     ch, f.state_step, f.state_result));
     synced = 1;
     if (f.state_stop && !tile_stop) partner_stop_seen[ch]++;
     tile_stop = f.state_stop;

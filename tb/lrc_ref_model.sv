@@ -180,11 +180,13 @@ package lrc_ref_model;
   longint unsigned step_starts [CHANNELS][$];
   bit              step_is_retry [CHANNELS][$];   // the step repeats a NAKed one
 
+  // Train and reset return the step numbers to 0, so the next step of each direction is 1.
   function automatic void maps_identity(input int c);
     for (int d = 0; d < 2; d++) begin
       for (int p = 0; p < POSITIONS; p++) step_map[c][d][p] = p;
       step_open[c][d] = 0;
-      step_numbered[c][d] = 0;
+      step_number[c][d] = 0;
+      step_numbered[c][d] = 1;
       last_nak_position[c][d] = -1;
     end
   endfunction

@@ -573,6 +573,7 @@ module tb;
       up_stuck0[c] = '0;
       up_stuck1[c] = '0;
       up_noise[c] = '0;
+      up_flip[c] = '0;
       up_bridge_or[c] = -1;
       up_bridge_and[c] = -1;
       up_test_only[c] = 0;
@@ -596,6 +597,8 @@ module tb;
       drop_input_kind[c] = '0;
       drop_output_kind[c] = '0;
       drop_output_first_idle[c] = 0;
+      control_sweep[c] = 0;
+      control_sweep_position[c] = 0;
       partner_link[c] = 0;
       partner_synced[c] = 0;
       partner_bad[c] = 0;
@@ -840,6 +843,9 @@ module tb;
       if (data[3]) fail($sformatf("channel %0d: a lane count rose in a clean bond test", c));
     end
     drain();
+    for (int c = 0; c < CHANNELS; c++) check_partner_clean(c, '0);
+
+    failed_bond_checks();
     for (int c = 0; c < CHANNELS; c++) check_partner_clean(c, '0);
   endtask
 
@@ -1286,6 +1292,8 @@ module tb;
       check_partner_clean(c, '0);
       $display("backpressure: channel %0d partner FIFO peak %0d", c, partner_fifo_peak[c]);
     end
+
+    select_sweep();
   endtask
 
   // APB
@@ -1324,6 +1332,10 @@ module tb;
       tile_expect(c, 135, 32'h0, "LANE_ERR[135] reset");
     end
     check_selects(0, 0);
+    for (int c = 1; c < CHANNELS; c++) begin
+      tile_expect(c, T_TX_SEL, 32'h0, "TX_SEL[0] reset");
+      tile_expect(c, T_RX_SEL, 32'h0, "RX_SEL[0] reset");
+    end
 
     // Read and write, with the unused bits
     $display("[%0d] apb: Read and write, with the unused bits", cycle);
@@ -1504,6 +1516,333 @@ module tb;
     if (reads_dropped[0] != 1 || reads_dropped[4] != 3)
       fail($sformatf("dropped read flits: channel 0 %0d, channel 4 %0d, expected 1 and 3", reads_dropped[0], reads_dropped[4]));
     for (int c = 0; c < CHANNELS; c++) check_partner_clean(c, '0);
+    for (int c = 0; c < CHANNELS; c++) tile_expect(c, T_BTEST, 32'h0, "BTEST in a run that starts no bond test");
+
+    single_bond_checks();
+  endtask
+
+  // LANES AND MAPS
+  task automatic channel_traffic(input logic [7:0] mask, input bit on);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c]) begin
+        write_on[c] = on;
+        read_source_on[c] = on;
+      end
+  endtask
+
+  // Takes the channels of mask down with LINK_EN, stores new lists and brings them up again, so
+  // that restore jumps to the target maps. The streams must be drained first. The partner counts
+  // the slots of a tile that is down as bad, and the train pattern as errors on its idle bonds, so
+  // both counts restart once the link is live again.
+  task automatic relink(input logic [7:0] mask, input logic [7:0] tx [CHANNELS][8], input logic [7:0] rx [CHANNELS][8]);
+    logic [31:0] data;
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) tile_write(c, T_CTRL, 32'h0);
+    core_cycles(8);
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) link_enabled[c] = 0;
+    commit_lists(mask, tx, rx);
+    core_cycles(60);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!mask[c]) continue;
+      tile_read(c, T_STATUS, data);
+      if (data[7:0] != 8'h0) fail($sformatf("channel %0d: STATUS %h with LINK_EN clear", c, data));
+      link_enabled[c] = 1;
+      tile_write(c, T_CTRL, 32'h1);
+    end
+    wait_live(mask);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!mask[c]) continue;
+      for (int i = 0; i < 100 && !partner_synced[c]; i++) core_cycles(4);
+      partner_bad[c] = 0;
+      for (int j = 0; j < LANES; j++) partner_lane_err[c][j] = 0;
+      tile_read(c, T_STATUS, data);
+      if (!data[3]) fail($sformatf("channel %0d: STATUS %h, maps not at target after restore", c, data));
+    end
+  endtask
+
+  task automatic wait_event(input int c, input int index, input int limit, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      tile_read(c, T_EVENT, data);
+      if (data[index]) return;
+      core_cycles(40);
+    end
+    fail($sformatf("channel %0d: %s, EVENT %h", c, what, data));
+  endtask
+
+  // Noise on the idle receive bonds of a list must raise their counts.
+  task automatic check_idle_counts(input int c, input logic [7:0] list [8]);
+    logic [31:0] data;
+    for (int e = 0; e < 8; e++) begin
+      if (list[e] == 8'hFF) continue;
+      tile_write(c, int'(list[e]), 32'h0);
+      up_noise[c][list[e]] = 1;
+    end
+    core_cycles(120);
+    up_noise[c] = '0;
+    core_cycles(8);
+    for (int e = 0; e < 8; e++) begin
+      if (list[e] == 8'hFF) continue;
+      tile_read(c, int'(list[e]), data);
+      if (data[7:0] < 8'd2) fail($sformatf("channel %0d: LANE_ERR[%0d] of a noisy idle bond reads %0d", c, list[e], data));
+      tile_write(c, int'(list[e]), 32'h0);
+    end
+    tile_read(c, T_EVENT, data);
+    if (!data[3]) fail($sformatf("channel %0d: EVENT %h, no lane count rose under noise", c, data));
+    tile_write(c, T_EVENT, 32'hF);
+  endtask
+
+  // A failed bond stuck at 0, released once the link is live, leaves a few errors on its idle lane
+  // as the pattern returns, so the counts at both ends are cleared after the release.
+  task automatic release_stuck(input logic [7:0] mask, input logic [7:0] rx [CHANNELS][8]);
+    lane_mask_t released [CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      released[c] = down_stuck0[c];
+      up_stuck0[c] = '0;
+      down_stuck0[c] = '0;
+    end
+    core_cycles(16);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!mask[c]) continue;
+      for (int j = 0; j < LANES; j++) if (released[c][j]) partner_lane_err[c][j] = 0;
+      for (int e = 0; e < 8; e++) if (rx[c][e] != 8'hFF) tile_write(c, int'(rx[c][e]), 32'h0);
+      tile_write(c, T_EVENT, 32'hF);
+    end
+  endtask
+
+  // Eight failed bonds that carry the same restore bits (j mod 8 equal): train still finds 128
+  // lanes, and restore decodes those bits from the nine good bonds.
+  function automatic lane_mask_t class_bonds(input int residue, input int first, output logic [7:0] list [8]);
+    lane_mask_t bonds;
+    bonds = '0;
+    for (int e = 0; e < 8; e++) begin
+      list[e] = 8'(residue + 8 * (first + e));
+      bonds[residue + 8 * (first + e)] = 1;
+    end
+    return bonds;
+  endfunction
+
+  task automatic failed_bond_checks();
+    logic [7:0]  tx [CHANNELS][8];
+    logic [7:0]  rx [CHANNELS][8];
+    logic [31:0] data;
+    int          probe [5];
+    probe = '{63, 67, 87, 111, 133};
+    for (int c = 0; c < CHANNELS; c++) up_test_only[c] = 0;
+    clear_lists(tx, rx);
+
+    // Train and restore with eight failed bonds of one restore bit in either direction
+    $display("[%0d] bond_test: Train and restore with eight failed bonds of one restore bit", cycle);
+    up_stuck0[0] = class_bonds(5, 0, rx[0]);
+    for (int e = 0; e < 8; e++) tx[0][e] = 8'(e);
+    up_stuck0[1] = class_bonds(2, 9, rx[1]);
+    rx[2][0] = 5;
+    down_stuck0[4] = class_bonds(2, 0, tx[4]);
+    rx[4][0] = 87;
+    rx[4][1] = 133;
+    relink(8'h17, tx, rx);
+    clear_tile_events(8'h17);
+    channel_traffic(8'h17, 1);
+    core_cycles(300);
+    for (int c = 0; c < 5; c++)
+      if (c != 3) tile_expect(c, T_EVENT, 32'h0, "EVENT after traffic on the restored maps");
+    release_stuck(8'h17, rx);
+
+    // Bond test with every bond toward the tiles stuck, at 1 where j mod 8 is 6 and at 0 elsewhere,
+    // so that every count is exact: the 14 checked slots of the DBn row, or saturated
+    $display("[%0d] bond_test: Bond test with every bond stuck", cycle);
+    for (int c = 0; c < CHANNELS; c++) begin
+      up_test_only[c] = 1;
+      for (int j = 0; j < LANES; j++) begin
+        up_stuck0[c][j] = (j % 8 != 6);
+        up_stuck1[c][j] = (j % 8 == 6);
+      end
+    end
+    bond_test_round(8'hFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      up_stuck0[c] = '0;
+      up_stuck1[c] = '0;
+      up_test_only[c] = 0;
+    end
+    for (int j = 0; j < LANES; j++) begin
+      tile_read(0, j, data);
+      if (data != ((j % 8 == 6) ? 32'd255 : 32'd14))
+        fail($sformatf("channel 0: LANE_ERR[%0d] reads %0d after the bond test, expected %0d", j, data, (j % 8 == 6) ? 255 : 14));
+    end
+    for (int c = 1; c < CHANNELS; c++)
+      foreach (probe[i]) begin
+        tile_read(c, probe[i], data);
+        if (data != ((probe[i] % 8 == 6) ? 32'd255 : 32'd14))
+          fail($sformatf("channel %0d: LANE_ERR[%0d] reads %0d after the bond test", c, probe[i], data));
+      end
+    clear_tile_events(8'hFF);
+
+    // Idle receive bonds count
+    $display("[%0d] bond_test: Idle receive bonds count", cycle);
+    check_idle_counts(0, rx[0]);
+    check_idle_counts(1, rx[1]);
+    check_idle_counts(2, rx[2]);
+    check_idle_counts(4, rx[4]);
+
+    // A step from a failed bond onto an idle bond with a clean history
+    $display("[%0d] bond_test: A step from a failed bond onto an idle bond", cycle);
+    rx[4][1] = 132;
+    commit_lists(8'h10, tx, rx);
+    wait_target(8'h10, 2000);
+
+    // Link-control flits with one position wrong
+    $display("[%0d] bond_test: Link-control flits with one position wrong", cycle);
+    traffic(0);
+    drain();
+    clear_tile_events(8'hFF);
+    for (int c = 0; c < CHANNELS; c++) control_sweep[c] = 1;
+    core_cycles(400);
+    for (int c = 0; c < CHANNELS; c++) begin
+      control_sweep[c] = 0;
+      tile_expect(c, T_CRC_ERR, 32'h0, "CRC_ERR after link-control flits with one position wrong");
+      tile_expect(c, T_EVENT, 32'h0, "EVENT after link-control flits with one position wrong");
+    end
+  endtask
+
+  task automatic single_bond_checks();
+    logic [7:0]  tx [CHANNELS][8];
+    logic [7:0]  rx [CHANNELS][8];
+    logic [31:0] data;
+    int          naked;
+    int          retried;
+    clear_lists(tx, rx);
+
+    // Lists that leave bonds 86 and 38 of channel 0 and bond 5 of channel 2 idle
+    $display("[%0d] crc_error: Lists that leave single bonds idle", cycle);
+    rx[0] = '{0, 13, 29, 38, 66, 77, 86, 95};
+    tx[0] = '{91, 92, 93, 94, 95, 96, 97, 127};
+    rx[2][0] = 5;
+    rx[1][0] = 126;
+
+    // Bond 66 stays stuck at 1 until 35 cycles after the partner goes live. The tile goes live a
+    // cycle or two later, and the residue shows the stuck bits for three slots more, so the
+    // errors end near idle slot 36 and only the last few of them count.
+    up_stuck1[0][66] = 1;
+    fork
+      begin
+        wait (partner_link[0] != 2);
+        wait (partner_link[0] == 2);
+        core_cycles(35);
+        up_stuck1[0][66] = 0;
+      end
+    join_none
+    relink(8'h07, tx, rx);
+    tile_read(0, 66, data);
+    if (data[7:0] == 8'd0 || data[7:0] > 8'd8)
+      fail($sformatf("channel 0: LANE_ERR[66] reads %0d, expected the errors from the 32nd idle slot on only", data));
+    clear_tile_events(8'h07);
+    channel_traffic(8'h07, 1);
+    core_cycles(200);
+    tile_expect(0, T_EVENT, 32'h0, "EVENT after traffic on the new maps");
+    tile_expect(2, T_EVENT, 32'h0, "EVENT after traffic on the new maps");
+    check_idle_counts(0, rx[0]);
+
+    // A read step onto a noisy bond fails after four tries, and remapping stops
+    $display("[%0d] crc_error: A read step onto a noisy bond fails after four tries", cycle);
+    up_noise[0][86] = 1;
+    rx[0] = '{0, 13, 29, 37, 66, 77, 84, 95};
+    rx[2][0] = 3;
+    rx[1][0] = 127;
+    commit_lists(8'h07, tx, rx);
+    wait_event(0, 2, 200, "a read step onto a noisy bond never failed");
+    up_noise[0][86] = 0;
+    tile_read(0, T_STATUS, data);
+    if (data[2] || data[13:12] != 2'd2) fail($sformatf("channel 0: STATUS %h after the failed step", data));
+    tile_write(0, T_EVENT, 32'hF);
+    core_cycles(400);
+    tile_expect(0, T_STATUS, data, "STATUS while remapping is stopped");
+    tile_expect(0, T_EVENT, 32'h0, "EVENT while remapping is stopped");
+    wait_target(8'h06, 2000);
+    check_selects(2, 15);
+
+    // A failed old bond: the new bond needs 16 clean slots of history
+    $display("[%0d] crc_error: A failed old bond: the new bond needs 16 clean slots of history", cycle);
+    up_flip[0][38] = 1;
+    apb_write(TOP_COMMIT, 32'h01);
+    wait_event(0, 2, 300, "a step onto a bond with errors in its history never failed");
+    tile_read(0, T_EVENT, data);
+    if (!data[1]) fail($sformatf("channel 0: EVENT %h, the clean steps before the failed one did not finish", data));
+    up_flip[0][38] = 0;
+    core_cycles(40);
+    tile_write(0, T_EVENT, 32'hF);
+    apb_write(TOP_COMMIT, 32'h01);
+    wait_target(8'h01, 4000);
+
+    // A NAKed write step and its retry while the partner sends link control only
+    $display("[%0d] crc_error: A NAKed write step and its retry while the partner sends link control only", cycle);
+    read_source_on[0] = 0;
+    naked = steps_naked[0][0];
+    retried = step_retries[0][0];
+    write_guard_hit[0] = -5;
+    write_guard_armed[0] = 1;
+    tx[0][7] = 8'hFF;
+    commit_lists(8'h01, tx, rx);
+    wait_target(8'h01, 4000);
+    if (steps_naked[0][0] == naked || step_retries[0][0] == retried) fail("channel 0: the upset write step was not NAKed and retried");
+
+    // A read step that fails qualification once
+    $display("[%0d] crc_error: A read step that fails qualification once", cycle);
+    read_source_on[0] = 1;
+    naked = steps_naked[0][1];
+    retried = step_retries[0][1];
+    read_guard_hit[0] = -5;
+    read_guard_armed[0] = 1;
+    rx[0][7] = 100;
+    commit_lists(8'h01, tx, rx);
+    wait_target(8'h01, 4000);
+    if (steps_naked[0][1] == naked || step_retries[0][1] == retried) fail("channel 0: the read step upset in qualification was not NAKed and retried");
+    check_selects(0, 0);
+
+    // Train after steps returns the step numbers and the recorded result to 0 and none
+    $display("[%0d] crc_error: Train after steps", cycle);
+    channel_traffic(8'h02, 0);
+    drain();
+    relink(8'h02, tx, rx);
+    channel_traffic(8'h02, 1);
+    rx[1][0] = 126;
+    commit_lists(8'h02, tx, rx);
+    wait_target(8'h02, 2000);
+
+    drain();
+    for (int c = 0; c < 3; c++) check_partner_clean(c, '0);
+  endtask
+
+  // Restore jumps to maps in which every bond from k on carries its position at select k, in
+  // both directions, and leaves the bonds below k idle.
+  task automatic select_sweep();
+    logic [7:0] tx [CHANNELS][8];
+    logic [7:0] rx [CHANNELS][8];
+    clear_lists(tx, rx);
+    $display("[%0d] backpressure: Idle spare bonds count", cycle);
+    for (int e = 0; e < 8; e++) rx[0][e] = 8'(POSITIONS + e);
+    check_idle_counts(0, rx[0]);
+    for (int k = 1; k <= 8; k++) begin
+      $display("[%0d] backpressure: Maps at select %0d", cycle, k);
+      for (int e = 0; e < 8; e++) begin
+        tx[0][e] = (e < k) ? 8'(99 - k + e) : 8'hFF;
+        rx[0][e] = (e < k) ? 8'(e) : 8'hFF;
+      end
+      if (k == 8) up_stuck0[0] = class_bonds(5, 9, rx[0]);
+      relink(8'h01, tx, rx);
+      // A second set of failed bonds of the same restore bits
+      if (k == 8) begin
+        release_stuck(8'h01, rx);
+        up_stuck0[0] = class_bonds(5, 2, rx[0]);
+        relink(8'h01, tx, rx);
+      end
+      release_stuck(8'h01, rx);
+      channel_traffic(8'h01, 1);
+      core_cycles(150);
+      tile_expect(0, T_EVENT, 32'h0, $sformatf("EVENT after traffic at select %0d", k));
+      check_idle_counts(0, rx[0]);
+      channel_traffic(8'h01, 0);
+      drain();
+    end
+    check_partner_clean(0, '0);
   endtask
 
   // MAIN
