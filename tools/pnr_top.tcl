@@ -1,0 +1,5 @@
+# Settings of the layout tool for the top, sourced by flow/top after each stage reads its design.
+# The tool buffers nets into and over hardened blocks for sharper edges against switching
+# neighbours, which no limit of the project asks for. At global route that took 8,600 buffers
+# on 7,900 nets and the incremental route overflowed, so those cures are off.
+set_signoff_parts -noise_cures 0
