@@ -346,8 +346,11 @@ edge. Signals use M1 to M6.
 The top places the tiles in two rows of four with channels of at most 12 um between
 them, the lower row in R0 and the upper row mirrored about the x axis, so the notches
 and PHYs face each other across the middle. The fabric spine runs in strips along the
-lower and upper die edges, and the control column stands at the left end. Signals use M1
-to M7. M8 and M9 carry power only, fed from VDD and VSS bumps that alternate at a
+lower and upper die edges, and the control column stands at the left end. The gap between
+the rows holds each PHY's clock multiplexer beside the PHY's clock pin, and the clock
+buffers that reach it. A PHY is clocked from its own tile's clock pin, through a delay
+that matches the tile's insertion delay, so that the bond registers on both sides see one
+edge. Signals use M1 to M7. M8 and M9 carry power only, fed from VDD and VSS bumps that alternate at a
 50 um pitch over the whole die.
 
 Power grid

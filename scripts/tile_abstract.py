@@ -13,7 +13,7 @@ def parse_arguments():
     parser.add_argument("--pins", required=True, help="abstract LEF whose pins are kept")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the tile")
     parser.add_argument("--layers", nargs="+", required=True, help="routing layers that the tile uses")
-    parser.add_argument("--clearance", type=float, default=0.048,
+    parser.add_argument("--clearance", type=float, default=0.096,
                         help="um kept free around each signal pin, so that the top reaches it")
     parser.add_argument("--output", required=True)
     return parser.parse_args()

@@ -1,3 +1,11 @@
+# TOOL SETTINGS
+# Settings that only the layout tool in use knows come from the file that TOP_TOOL_SETUP names.
+proc apply_tool_setup {} {
+  if {[info exists ::env(TOP_TOOL_SETUP)] && $::env(TOP_TOOL_SETUP) ne ""} {
+    source $::env(TOP_TOOL_SETUP)
+  }
+}
+
 # PLACEMENT CHECK
 # The checker takes the outline of a macro for its area, so it reports every tile as overlapped
 # by the PHY in its notch and names only the tile. Those eight reports are let through when the

@@ -1,6 +1,7 @@
 source flow/top/config.tcl
 source flow/common/read_design.tcl
 source flow/common/reports.tcl
+source flow/top/checks.tcl
 source flow/top/phy_clock.tcl
 set_thread_count $thread_count
 
@@ -12,6 +13,7 @@ set_thread_count $thread_count
 # different points of this tree put up to 1.1 ns between the registers of one scan phase.
 set timing_corners {slow SS fast FF}
 read_stage place sdc/sanidine_lrc_func.sdc
+apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers

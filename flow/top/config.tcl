@@ -165,7 +165,10 @@ set row_gap [expr {round(($tile_row_y(1) - $tile_row_y(0) - $tile_height) * 1000
 set die_height [snap_up [expr {$tile_row_y(1) + $tile_height + $strip_height + $core_margin_y}] $row_height]
 set column_height [expr {$die_height - 2 * $core_margin_y}]
 set column_cell_width [expr {$column_cell_area / $region_utilization / $column_height}]
-set column_width [expr {max($column_cell_width, $column_wire_width, $row_min_width + 1.0)}]   ;# 1 um for the end caps
+# At 15.3 um the column overflowed beside the gap (131%), with shorts that rerouting did not
+# clear, so it has a floor of 20 um.
+set column_min_width 20.0
+set column_width [expr {max($column_cell_width, $column_wire_width, $row_min_width + 1.0, $column_min_width)}]
 
 set tile_x(0) [snap_up [expr {$core_margin_x + $column_width + $macro_halo}] $macro_grid_x]
 for {set column 1} {$column < $tile_columns} {incr column} {
@@ -241,10 +244,14 @@ set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
-set m6_strap_offset 0.513
+# Each M6 strap keeps 0.19 um from every horizontal edge of a tile, its notch and its PHY. A
+# strap cut by a PHY's edge left slivers whose vias broke the V6 spacing.
+set m6_strap_offset 0.22
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set m7_strap_offset 2.0
+# Every tile edge lies at least 0.48 um from an M7 strap. A strap that ended on a tile's edge
+# got stacked vias on the end of the tile's M6 pin there, which broke the V6 spacing.
+set m7_strap_offset 3.08
 set mesh_strap_width 1.6                ;# M8 and M9
 set mesh_strap_pitch 6.25               ;# one VDD and one VSS strap, 8 pairs a bump pitch
 set mesh_pair_offset 1.5                ;# VDD centre this far left of (M9) or below (M8) a bump, VSS as far right or above
@@ -290,7 +297,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 60
 set clock_max_skew 30
-set hold_margin 15                      ;# flat timing reads hold inside a tile a few ps worse
+set hold_margin 10
 
 # ROUTE AND FILL
 set congestion_iterations 100

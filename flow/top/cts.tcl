@@ -8,6 +8,7 @@ set_thread_count $thread_count
 # Setup is repaired at the slow corner and hold at both
 set timing_corners {slow SS fast FF}
 read_stage clock
+apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers

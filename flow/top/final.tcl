@@ -1,11 +1,13 @@
 source flow/top/config.tcl
 source flow/common/read_design.tcl
 source flow/common/reports.tcl
+source flow/top/checks.tcl
 set_thread_count $thread_count
 
 set timing_corners {slow SS fast FF}
 set ::clock_tree_built 1
-read_stage route
+read_stage reroute
+apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
@@ -15,7 +17,13 @@ save_stage final
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/final/$design.v
 
 # PARASITICS
-extract_parasitics -ext_model_file $extraction_rules
+# Options that only the layout tool in use knows come from the file that TOP_EXTRACT_SETUP names
+set extraction_options {}
+if {[info exists ::env(TOP_EXTRACT_SETUP)] && $::env(TOP_EXTRACT_SETUP) ne ""} {
+  source $::env(TOP_EXTRACT_SETUP)
+}
+set options $::extraction_options
+extract_parasitics -ext_model_file $extraction_rules {*}$options
 foreach {corner tag} $timing_corners {
   write_spef $build_dir/final/${design}_[string tolower $tag].spef
 }

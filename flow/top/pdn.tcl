@@ -49,10 +49,12 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACROS
 # The tiles' supply pins are M6 straps, reached from the M7 straps above them. The PHYs' are
-# M7 straps, reached from the M8 mesh.
+# M7 straps, reached from the M8 mesh. The core grid keeps out of the clearance between a PHY
+# and its notch edges, where straps cut at both edges left slivers whose vias broke the V6
+# spacing.
 define_pdn_grid -macro -name tile_grid -cells $tile_master -voltage_domains CORE
 add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
-define_pdn_grid -macro -name phy_grid -cells $phy_master -voltage_domains CORE
+define_pdn_grid -macro -name phy_grid -cells $phy_master -voltage_domains CORE -halo $phy_clearance
 add_pdn_connect -grid phy_grid -layers {M7 M8}
 
 pdngen

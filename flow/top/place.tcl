@@ -6,6 +6,7 @@ source flow/top/checks.tcl
 set_thread_count $thread_count
 
 read_stage pdn
+apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers

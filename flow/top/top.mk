@@ -6,9 +6,9 @@ TOP_FLOW_SDC ?= sdc/sanidine_lrc_flow.sdc
 TOP_TILE_LEF ?= $(firstword $(wildcard $(BUILD)/lrc_tile/views/lrc_tile.lef) $(BUILD)/top_pd/lrc_tile.lef)
 TOP_TILE_LIB ?= $(firstword $(wildcard $(BUILD)/lrc_tile/views/lrc_tile_ss.lib $(BUILD)/top_pd/lrc_tile_ss.lib))
 TOP_FLOW_COMMON := flow/top/config.tcl $(sort $(wildcard flow/common/*.tcl)) $(TOP_TILE_LEF) $(TOP_TILE_LIB) \
-  views/bond_phy/bond_phy.lef views/bond_phy/bond_phy_ss.lib
+  views/bond_phy/bond_phy.lef views/bond_phy/bond_phy_ss.lib flow/top/checks.tcl $(PNR_TOP_SETUP)
 TOP_PD_ENV := TOP_BUILD=$(TOP_PD) TOP_NETLIST=$(TOP_PD_NETLIST) TOP_SDC=$(TOP_FLOW_SDC) \
-  TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB)
+  TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) TOP_TOOL_SETUP=$(PNR_TOP_SETUP) TOP_EXTRACT_SETUP=$(PNR_EXTRACT_SETUP)
 
 # As for the tile, a stage runs again only when the content of one of its inputs changes.
 # $(call top_stage,STAGE,INPUTS)
@@ -34,11 +34,12 @@ $(eval $(call top_stage,place,$(TOP_PD)/pdn/sanidine_lrc.odb $(TOP_FLOW_SDC) $(T
 $(eval $(call top_stage,clock,$(TOP_PD)/place/sanidine_lrc.odb sdc/sanidine_lrc_func.sdc sdc/sanidine_lrc_common.sdc $(TOP_FLOW_COMMON) flow/top/clock.tcl))
 $(eval $(call top_stage,cts,$(TOP_PD)/clock/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/cts.tcl))
 $(eval $(call top_stage,route,$(TOP_PD)/cts/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/route.tcl))
-$(eval $(call top_stage,final,$(TOP_PD)/route/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/final.tcl))
+$(eval $(call top_stage,reroute,$(TOP_PD)/route/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/reroute.tcl))
+$(eval $(call top_stage,final,$(TOP_PD)/reroute/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/final.tcl $(PNR_EXTRACT_SETUP)))
 
 $(TOP_PD)/floorplan/sanidine_lrc.def $(TOP_PD)/pins/sanidine_lrc.def $(TOP_PD)/pdn/sanidine_lrc.def: %.def: %.odb
 $(TOP_PD)/place/sanidine_lrc.def $(TOP_PD)/place/sanidine_lrc.v: $(TOP_PD)/place/sanidine_lrc.odb
-$(TOP_PD)/cts/sanidine_lrc.def $(TOP_PD)/route/sanidine_lrc.def: %.def: %.odb
+$(TOP_PD)/cts/sanidine_lrc.def $(TOP_PD)/route/sanidine_lrc.def $(TOP_PD)/reroute/sanidine_lrc.def: %.def: %.odb
 $(TOP_PD)/final/sanidine_lrc.def $(TOP_PD)/final/sanidine_lrc.v $(TOP_PD)/final/sanidine_lrc_ss.spef \
   $(TOP_PD)/final/sanidine_lrc_ff.spef: $(TOP_PD)/final/sanidine_lrc.odb
 
