@@ -7,6 +7,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/extra_checks.mk
 include flow/flow.mk
 include flow/top/top.mk
 -include model/model.mk
@@ -40,14 +41,21 @@ lock:
 	$(SIGNOFF) lock
 
 # EVERY LEVEL TO SIGN-OFF
-# The top stops at placement until its routing stages exist, so its sign-off run fails
-# on every layout check; each such miss stands in signoff/pending.
-signoff: tile-views tile-gds tile-final-picture
+# Each level is built to GDS and judged by the sign-off command, then by the project's own
+# checks of what the command does not measure. Every failure is shown, and the target fails
+# if any did.
+signoff: tile-views tile-gds tile-final-picture top-gds top-final-picture
 	status=0; \
 	$(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) scan-shift-tile SCAN_TILE_NETLIST=$(BUILD)/lrc_tile/final/lrc_tile.v || status=1; \
 	$(MAKE) four-state || status=1; \
-	$(MAKE) top-place check-top-floorplan || status=1; \
-	$(MAKE) scan-shift-top || status=1; \
+	$(MAKE) check-top-floorplan || status=1; \
+	$(MAKE) scan-shift-top SCAN_TOP_NETLIST=$(BUILD)/sanidine_lrc/final/sanidine_lrc.v \
+	  SCAN_TILE_NETLIST=$(BUILD)/lrc_tile/final/lrc_tile.v || status=1; \
+	$(MAKE) shift-clocks || status=1; \
+	$(MAKE) shift-ir || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(PYTHON3) scripts/vt_share.py $(BUILD)/lrc_tile/final/lrc_tile.v || status=1; \
+	$(PYTHON3) scripts/vt_share.py $(BUILD)/sanidine_lrc/final/sanidine_lrc.v || status=1; \
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) || status=1; \
 	exit $$status

@@ -1,0 +1,59 @@
+source scripts/flat_design.tcl
+
+proc slack_text {value} {
+  return [expr {$value eq "none" ? "none" : [format %.1f $value]}]
+}
+
+# Worst slack, total negative slack and count of failing ends of one path group or of all
+proc group_slack {side {group ""}} {
+  set scope [expr {$group eq "" ? {} : [list -path_group $group]}]
+  set worst "none"
+  foreach path [find_timing_paths -path_delay $side {*}$scope -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set total 0.0
+  set failing [find_timing_paths -path_delay $side {*}$scope -group_path_count 10000000 \
+                 -endpoint_path_count 1 -slack_max 0.0]
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return [list $worst $total [llength $failing]]
+}
+
+if {[catch {
+  set mode [input_setting CHECK_MODE]
+  set output [input_setting CHECK_OUTPUT]
+  # sta takes its thread count on the command line instead
+  if {[info commands set_thread_count] ne ""} {
+    set_thread_count [input_setting CHECK_THREADS]
+  }
+  set corner [read_flat_design $mode]
+  file mkdir $output
+
+  # SLACK BY CLOCK
+  foreach {side check} {max setup min hold} {
+    foreach clock [all_clocks] {
+      set name [get_full_name $clock]
+      lassign [group_slack $side $name] worst total count
+      puts [format "flat_timing mode=%s corner=%s check=%s clock=%s wns_ps=%s tns_ps=%.1f failing_ends=%d" \
+              $mode $corner $check $name [slack_text $worst] $total $count]
+    }
+    lassign [group_slack $side] worst total count
+    puts [format "flat_timing mode=%s corner=%s check=%s clock=all wns_ps=%s tns_ps=%.1f failing_ends=%d" \
+            $mode $corner $check [slack_text $worst] $total $count]
+  }
+
+  # PATHS
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
+    > $output/${mode}_${corner}.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+    > $output/${mode}_${corner}.hold.rpt
+  report_parasitic_annotation > $output/${mode}_${corner}.annotation.rpt
+} message]} {
+  puts "flat_timing error: $message"
+  exit 1
+}
+exit 0
