@@ -76,12 +76,25 @@ scheme = "qualified"
 from = ["u_apb_bridge.addr_hold*", "u_apb_bridge.write_hold*", "u_apb_bridge.wdata_hold*", "u_apb_bridge.rdata_hold*", "u_apb_bridge.err_hold*"]
 reason = "access and response words, held while the synchronized toggle that loads them on the other side is in flight"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "chain inputs, which only the scan flops' scan inputs read; scan_en holds them unselected in the functional mode, and the tester drives them only in the test modes"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched after the first global placement, and the tiles' chains arrive with their layout"
+
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are whole words, so the two byte-address bits are ignored as the interface states"
 
 # POWER
 # VDD and VSS bumps alternate at a 50 um pitch over the whole die, centred at x = 25 + 50 i and
