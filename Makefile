@@ -44,7 +44,7 @@ lock:
 # Each level is built to GDS and judged by the sign-off command, then by the project's own
 # checks of what the command does not measure. Every failure is shown, and the target fails
 # if any did.
-signoff: tile-views tile-gds tile-final-picture top-gds top-final-picture
+signoff: tile-views tile-gds tile-final-picture top-views top-gds top-final-picture
 	status=0; \
 	$(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) scan-shift-tile SCAN_TILE_NETLIST=$(BUILD)/lrc_tile/final/lrc_tile.v || status=1; \

@@ -77,6 +77,20 @@ $(TOP_PD)/final/sanidine_lrc.gds: $(TOP_PD)/final/sanidine_lrc.def $(BUILD)/lrc_
 	@mv $@.new $@
 	@tail -1 $(TOP_PD)/final/gds.log
 
+# VIEWS
+# Each Liberty view comes from a session with its corner alone; the abstract comes with the
+# typical one. The netlist and the SPEF of each corner are those of the final stage, and the
+# constraints of each mode are the files in sdc/.
+TOP_VIEW_CORNERS := ss tt ff
+$(TOP_PD)/views/sanidine_lrc_%.lib: $(TOP_PD)/final/sanidine_lrc.odb flow/top/views.tcl $(TOP_FLOW_COMMON) $(TOP_FLOW_SDC) \
+  $(PNR_EXTRACT_SETUP)
+	@mkdir -p $(@D)
+	@$(TOP_PD_ENV) TOP_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) $(PNR_FLAGS) flow/top/views.tcl \
+	  > $(TOP_PD)/views/views_$*.log 2>&1 || { tail -30 $(TOP_PD)/views/views_$*.log; rm -f $@; exit 1; }
+	@test -s $@
+
+$(TOP_PD)/views/sanidine_lrc.lef: $(TOP_PD)/views/sanidine_lrc_tt.lib
+
 # The picture is drawn by OpenROAD from the DEF, which is all that it reads of this flow.
 $(TOP_PD)/place/sanidine_lrc.png: $(TOP_PD)/place/sanidine_lrc.def flow/top/picture.tcl flow/top/config.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
@@ -91,7 +105,7 @@ $(TOP_PD)/final/sanidine_lrc.png: $(TOP_PD)/final/sanidine_lrc.def flow/top/pict
 	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 KB"; rm -f $@; exit 1; }
 
 .PHONY: top-floorplan top-pins top-pdn top-place top-place-timing top-picture check-top-floorplan ci-top-place
-.PHONY: top-clock top-cts top-route top-final top-gds top-cts-timing top-final-timing top-final-picture
+.PHONY: top-views top-clock top-cts top-route top-final top-gds top-cts-timing top-final-timing top-final-picture
 
 top-floorplan: $(TOP_PD)/floorplan/sanidine_lrc.odb
 top-pins: $(TOP_PD)/pins/sanidine_lrc.odb
@@ -100,6 +114,8 @@ top-place: $(TOP_PD)/place/sanidine_lrc.odb
 top-place-timing: $(foreach mode,$(TOP_MODES),$(TOP_PD)/place/$(mode).timing.log)
 top-picture: $(TOP_PD)/place/sanidine_lrc.png
 top-clock: $(TOP_PD)/clock/sanidine_lrc.odb
+top-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_PD)/views/sanidine_lrc_$(corner).lib) $(TOP_PD)/views/sanidine_lrc.lef \
+  $(TOP_PD)/final/sanidine_lrc.v $(TOP_PD)/final/sanidine_lrc_ss.spef $(TOP_PD)/final/sanidine_lrc_ff.spef
 top-cts: $(TOP_PD)/cts/sanidine_lrc.odb
 top-route: $(TOP_PD)/route/sanidine_lrc.odb
 top-final: $(TOP_PD)/final/sanidine_lrc.odb
