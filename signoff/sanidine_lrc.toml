@@ -50,6 +50,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
 name = ["core_clk", "apb_clk", "test_clk", "core_rst_n", "apb_rst_n"]
 driver = "BUFx2_ASAP7_75t_R"
 
