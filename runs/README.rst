@@ -118,3 +118,34 @@ lines, the diagnosis and the fix.
      - 
      - 
      - 
+   * - Tile, replay depth 4, to GDS and whole sign-off
+     - ``cd77d83``
+     - GDS, views, sign-off
+     - +28.7 (sign-off)
+     - 0
+     - +8.3
+     - 0
+     - 0 beyond the stock classes
+     - 10,133
+     - ``signoff_first_full.rst``
+   * - Top, placement with the chain ends bounded
+     - ``ec1a878``, flow of ``381e376``
+     - detailed placement
+     - +146.4
+     - 0
+     - not timed
+     - 
+     - 
+     - 
+     - ``top_first_pass.rst``
+   * - Top, first pass to GDS and whole sign-off
+     - ``ec1a878``, flow of ``381e376``
+     - GDS, sign-off
+     - -106.6 (sign-off)
+     - -79,750
+     - -44.3
+     - 0
+     - 116 router markers, 1 short
+     - 
+     - ``top_first_pass.rst``, ``signoff_first_full.rst``
+

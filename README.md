@@ -9,39 +9,46 @@ eight tiles in two mirrored rows and adds the APB slave, the repair-map table, t
 bond-test sequencer, the error-count poller and the fabric spine. Full scan runs on four
 staggered 200 MHz shift phases.
 
-![Routed tile](runs/lrc_tile_final.png)
+![Routed top](runs/sanidine_lrc_final.png)
 
-The routed tile above is 190.5 by 136.1 um, with the notch for the bond PHY at the top
-right. The design is **not signed off**. The tile has reached GDS and one whole sign-off
-run, the top has been placed but not routed, and the open items stand in
-`signoff/pending`. Each figure below names the commit and run that made it (records in
-`runs/`).
+The routed top above is 819.1 by 317.3 um: eight tiles (blue, as their abstracts) in two
+mirrored rows with the bond PHYs in their notches, the fabric spine in the strips along the
+lower and upper edges, and the control column at the left. The routed tile is in
+`runs/lrc_tile_final.png`. The design is **not signed off**. Both levels have reached GDS
+and one whole sign-off run each; the open items stand in `signoff/pending`. Each figure
+below names the commit and run that made it (records in `runs/`).
+
+The RTL is frozen at `ec1a878`. The outlines that 52% utilization of the tile's L gives
+are 190.512 by 136.08 um for the tile (25,925 um2 bounding box) and 819.072 by 317.25 um
+for the top (259,855 um2). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Payload per channel, write and read | 268.8 Gb/s | 268.91 and 268.91 | `5b217b3`, sign-off bench |
-| Read latency, bond port to fabric port | at most 6 cycles | 6 | `5b217b3`, sign-off bench |
-| Remap cost above the replay depth | at most 4 cycles | 1 (7 slots, depth 6) | `5b217b3`, sign-off bench |
-| Bench runs | all pass | 8 of 8 at both levels | `5b217b3`, sign-off bench |
-| Mutants caught | 85% of 30, 70% of 20 control | tile 43% and 60%, top 67% and 55%: open | `f354e12`, CI |
-| Tile setup at SS, func | slack not negative | +27.8 ps (hold at FF +8.3 ps) | `5c7f113`, tile first pass |
-| Tile setup at SS, func, placed | within 5% of 0.833 ns | +25.5 ps | `5b217b3`, CI |
-| Top setup at SS, func, placed | within 5% of 0.833 ns (-42 ps) | -53.2 ps: open (+22.3 ps on the earlier tile views) | `63b7c52`, top placement rerun |
-| Tile cells (synthesis) | 25,000 planned, 75,000 allowed | 57,734 | `5b217b3`, CI |
-| Top cells of its own (synthesis) | 16,000 planned, 48,000 allowed | 26,776 | `5b217b3`, CI |
-| Tile utilization of the L | 52% | 52.9% | `5b217b3`, CI |
-| SLVT share of cells (tile, placed) | at most 28% | 5.3% | `5b217b3`, CI |
-| Tile static IR drop, func, bond test | 0.7% | 0.41% | `5c7f113`, tile first pass |
-| Top static IR drop and shift IR | 1.7%, 3% in total | not measured | |
-| Shift-clock skew within a phase | under 100 ps | not measured | |
-| Phase offsets | within 10% of 1.25 ns | not measured | |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL (structure, crossings, bench, mutants) | `5c7f113`, tile first pass |
-| Sign-off, top | SIGNOFF PASS | not run (no routed top) | |
-
-The top's rerun at `63b7c52` misses on functional-mode paths from `scan_in` ports to the
-far tiles' chain inputs (83 ps port budget), after the tile's views were regenerated from
-its current layout; the earlier +22.3 ps came from the previous views. The tile's first pass ran on the RTL before the flow-control and APB fixes and the lane
-block's change from clock gates to enables, so its layout is one RTL change behind.
+| Payload per channel, write and read | 268.8 Gb/s | 268.91 and 268.91 | `517273a`, sign-off bench |
+| Read latency, bond port to fabric port | at most 6 cycles | 6 | `517273a`, sign-off bench |
+| Remap cost above the replay depth | at most 4 cycles | 3 (7 slots, depth 4) | `517273a`, sign-off bench |
+| Bench runs | all pass | 8 of 8 at both levels | `4fda6eb`, CI |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 24 and 16, top 24 and 17: open | `4fda6eb`, CI |
+| Coverage, lines and branches | 90% | tile 95.8% and 96.2%, top 95.2% and 95.1% | `517273a`, sign-off coverage |
+| Tile setup at SS, func | slack not negative | +28.7 ps (hold at FF +8.3 ps) | `cd77d83`, tile whole run |
+| Tile setup at SS, func, placed | within 5% of 0.833 ns | +34.5 ps | `cd77d83`, tile flow |
+| Top setup at SS, func, placed | within 5% of 0.833 ns (-42 ps) | +146.4 ps | `381e376`, top flow |
+| Top setup at SS, func, routed | slack not negative | -106.6 ps on 1,798 fabric inputs (hold at FF -44.3 ps): open | `381e376`, top whole run |
+| Flat timing, func | slack not negative | setup -217.8 ps at SS, hold -64.5 ps at FF | `e4f20b3`, flat-timing |
+| Flat timing, shift and capture | slack not negative | setup +162.7 ps at SS, hold -68.8 ps at FF | `e4f20b3`, flat-timing |
+| Tile cells (synthesis) | 25,000 planned, 75,000 allowed | 55,981 | `cd77d83`, tile flow |
+| Top cells of its own (synthesis) | 16,000 planned, 48,000 allowed | 26,848 | `ec1a878`, top flow |
+| Tile utilization of the L | 52% | 51.5% | `cd77d83`, floorplan check |
+| SLVT share of cells, routed | at most 28% | tile 8.1%, top 3.7% | `cd77d83` and `381e376`, vt_share |
+| Tile static IR drop, func, bond test | 0.7% | 0.44% (VDD), 0.49% (VSS) at 32.6 mW | `cd77d83` layout, bench of `517273a`, tile check run |
+| Top static IR drop, func, bond test | 1.7% | 0.97% (VDD), 0.88% (VSS), without the tiles' power: not a real figure yet (see `runs/signoff_first_full.rst`) | `381e376`, top whole run |
+| Static IR drop in shift, tile and top summed | 3% | 0.57% (VDD), 0.69% (VSS) | `e4f20b3`, shift-ir |
+| Shift-clock skew within a phase | under 100 ps | 135, 163, 46 and 92 ps at SS (73 ps at FF): open | `e4f20b3`, shift-clocks |
+| Phase offsets | within 10% of 1.25 ns | up to 175 ps off at SS (102 at FF): open | `e4f20b3`, shift-clocks |
+| Scan shift of every chain, four-state reset check | pass | pass (16 tile chains and the top's 8 on the routed netlists) | `e4f20b3`, scan-shift, four-state |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: structure, power, IR, a stale coverage row; open: mutants, gate simulation, record (all layout and timing checks pass; structure, power, IR and gate simulation pass in a later check run with the committed bench) | `cd77d83`, tile whole run |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: open slack, clocks, routing, LVS (one short), DRC (12 M4 spacing), macros (tool), mutants, levels, record; structure, crossings and sdc since listed; the rest failed only on stale pending rows | `381e376`, top whole run |
 
 ## Layout of the repository
 
