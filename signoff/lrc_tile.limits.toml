@@ -33,3 +33,7 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+[[goal]]
+figure = "die_area_um2"            # the L at 52% utilization, 190.512 x 136.08 um bounding box
+max = 25925

@@ -70,3 +70,11 @@ max = 6
 figure = "remap_overhead_cycles"   # a remap costs at most the replay depth plus four cycles
 value = "bench_remap_cycles - bench_replay_depth"
 max = 4
+
+[[goal]]
+figure = "bench_freeze_cycles"     # checker mismatch to its lane's select held, worst case
+max = 2
+
+[[goal]]
+figure = "die_area_um2"            # two mirrored rows of four tiles at the frozen tile outline, 819.072 x 317.25 um
+max = 259851
