@@ -218,3 +218,145 @@ removes it in the models and its state in the RTL. The cases are kept in
        with one stuck bond (``data_flit_read_as_link_control``)
      - Mark link control with CRC XOR 0x555D in place of the complement
      - Open
+
+Amended link rules
+------------------
+
+The amended link rules are the switches of the protocol models, the decisions where the
+documents are open and the marking of link control with CRC XOR 0x555D. They were read
+against the requirements, the interface note (section Bond link), the specification and
+the rows above. Two of their claims were computed again and hold. With 0x555D every data
+flit is at least three positions from every link-control flit, where the complement gives
+two (bits 118 and 160). The second train form gives the residue cycle 00, 10, 11, 01. The
+models and the RTL were not run for this review, and each case below was worked by hand
+from the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Proposed rule
+     - Bench case
+   * - ``ZERO_RUN`` fails good bonds. An uninverted PRBS-7 pattern holds one run of seven
+       1 bits in every 127, so 32 of the 127 phases of a 16-slot history contain it and
+       about one step in four is answered NAK on a good new bond. If the same check feeds
+       ``LANE_ERR``, every idle spare counts once in about 64 slots and saturates within
+       14 us
+     - serious
+     - A lane check fails on seven 0 bits in a row. The pattern never has more than six,
+       and a lane stuck at 1 already gives a nonzero residue
+     - ``remap`` with a step onto a good bond at each of the 127 pattern phases (every
+       step ACK) and onto a bond stuck at 0 (NAK). ``LANE_ERR`` of the idle spares stays
+       0 in ``workload``
+   * - A write-direction step freezes at the partner (lag 2), which sends NAK. While our
+       IDLE run goes out, our read FIFO takes its first flit, so the new STOP state rides
+       in the flits with ``skip`` 1 and 0. The partner decodes the flit with ``skip`` 4
+       and leaves out exactly those two, so it never sees STOP. The next STOP goes 16
+       slots later, and about 16 read flits more than the FIFO holds arrive. The place of
+       an IDLE run among pending link control is not given either, so an ACK or STOP sent
+       inside a run is left out in the same way
+     - serious
+     - An IDLE run, once begun, is sent without a break, after any ACK or NAK that was
+       pending when it began. A link state that changes during the run is sent again in
+       two STOP or GO flits straight after it
+     - ``backpressure`` with ``fab_rd_ready`` falling in each slot of the IDLE run that
+       follows a write-direction freeze. No flit is lost and the FIFO never overflows
+   * - The FIFO depth of 18 counts no lag. A read-direction step freezes at our tile
+       (lag 2), and ``fab_rd_ready`` falls before the partner's IDLE run arrives. Two more
+       flits are in flight behind R1, so 19 entries are needed, or 20 if the first STOP
+       is lost. If the partner's receiver is lagged too, by a freeze of the write
+       direction, STOP is decoded two cycles late and 22 are needed. The partner contract
+       of eight cycles after STOP does not hold while its receiver is lagged
+     - serious
+     - The FIFO is derived with a lag of 2 at each receiver, 1 + 16 + 2 + 2 + 1 = 22
+       entries (four more of 240 bits per tile). The partner contract becomes ten cycles
+     - ``backpressure`` with both directions frozen at once, the first STOP lost and the
+       read stream at full rate
+   * - A BTEST corrupted on its way to the partner starts the test at our end only. The
+       partner keeps sending read data, which our bypassed crossbar drops, and our
+       transmitter cannot send STOP for 560 slots. Our checkers compare live traffic with
+       the test pattern, so every lane counts errors. As written, our receive check also
+       starts at our own BTEST slot plus ``offset``, about a round trip before the
+       partner's pattern arrives
+     - serious
+     - Our tile sends STOP in two flits before BTEST and holds it through the test. The
+       check of each direction starts from that direction's own decoded BTEST plus
+       ``offset``. A direction whose BTEST is not decoded within 64 slots is reported as
+       not tested (new ``BTEST`` bit [2]) and its counts are left as they were
+     - ``bond_test`` with our BTEST lost, and again with the partner's answer lost, while
+       the read stream is busy. No read flit is lost and no ``LANE_ERR`` rises
+   * - ``LAG_FLAG`` names no record bit and no time to send it. After the IDLE with
+       ``skip`` 4 is lost, our read receiver stays lagged until our tile next sends link
+       control. Under steady read traffic with no step and no change of flow state it
+       sends none, so the read latency stays at eight cycles against the limit of six
+     - moderate
+     - The lag is record bit 47 (``state_lag``). A change of the lag is a new link state,
+       sent in two link-control flits at once and again every 16 slots while the lag is
+       not 0. The partner sends one IDLE run for each change that it sees, and another if
+       the flag is still set 32 slots after its run. The specification states the read
+       latency of eight cycles while the lag is 2
+     - ``freeze`` with the IDLE of ``skip`` 4 lost during steady read traffic. The lag
+       returns to 0 within 40 slots
+   * - ``RETRAIN`` acts only while a step is in progress, and the link model's commit
+       lists exactly the stuck bonds. A data bond fails unlisted, which only ``CRC_ERR``
+       shows because data lanes are not checked. A second bond under another record copy
+       fails before the bond test has run. No step is in progress, so nothing retrains,
+       no link-control flit or BTEST gets through, and a retrain would restore the same
+       lists. The channel stays live and loses every flit. The count of unanswered tries
+       before a retrain, and whether a timeout counts as a try, are not given
+     - moderate
+     - A live end that decodes no valid flit for 128 slots raises an event, and our tile
+       retrains. Our tile can ask for the bond test in restore with a word of its own
+       (kind 5, echoed), and both ends run the test a fixed number of slots after the
+       echo. Four MARKs (or REQs) of one step without an answer, each after the 64-slot
+       timeout, start the retrain. Only a NAK counts as a failed try
+     - ``remap`` with two unlisted failures under copies 0 and 1 and no step in
+       progress. The channel retrains, the test names both bonds, and a commit repairs
+       them
+   * - ``LISTS_KEPT`` keeps the map table and the tile's lists through ``core_rst_n``, and
+       nothing else clears them. At power-on they hold unknown values, the first restore
+       sends them, and the four-state simulation after reset has unknown selects. The
+       specification's reset table and the 0xFF reset values of the interface note say
+       otherwise, and the tile has a single reset port
+     - moderate
+     - ``apb_rst_n`` clears ``MAP`` to 0xFF. The top drives a new tile input,
+       ``list_rst_n``, from the APB reset synchronized to ``core_clk``, and it clears
+       ``TX_LIST``, ``RX_LIST`` and the restore copy. ``core_rst_n`` leaves them. The
+       reset table and the register tables say so
+     - ``resets`` with both resets from a random start state (identity maps after
+       restore), then a core reset alone (the lists held are restored)
+   * - How long an end sends train after accepting it in restore is not given, and the
+       64 slots count "in all". Our tile is reset while the partner is in restore after a
+       retrain. The partner accepts our train, but if its count from the earlier train is
+       kept it returns to restore without sending any. Our tile never sees train, and the
+       partner accepts ours again every 32 slots. The residue also fits neither form in
+       the three slots after a change of form, and the phase of the second form's cycle
+       is not given
+     - moderate
+     - An end that accepts train in live or restore sends 64 slots of the second form.
+       The second form's four-slot cycle starts at its first slot. A train detector keeps
+       its count across up to three slots at a change of form
+     - ``resets`` with a core reset of our tile in each slot of the partner's restore
+   * - The rules and the interface note disagree. The decision to keep a live end's
+       receive FIFO through train contradicts the row Train during traffic.
+       ``RESTORE_LATCH`` contradicts the row for a COMMIT while the link is not live.
+       ``JUMP_BY_LC`` does not say that the target map is that of the latched lists. Both
+       documents still give the complemented CRC and argue from it
+     - minor
+     - The FIFO is kept and delivered once live, and flits sent after a reset of either
+       end began are lost. A COMMIT before restore begins is applied by restore, and one
+       during restore by steps once live. JUMPED is any link-control flit decoded through
+       the target receive map of the latched lists. Link control carries CRC XOR 0x555D,
+       for a distance of three positions
+     - ``resets`` with read flits in the FIFO at a partner reset, and with a COMMIT during
+       restore
+   * - In the link model ``JUMP_BY_LC`` classifies through our receive map in restore,
+       which is the identity, not the target map of the latched lists. The rule fires
+       only where the two maps differ in at most one position, and never in start
+       configuration 4
+     - minor
+     - Classify through the target map of ``rlist[1]`` and run ``make model`` and
+       ``make model-rules`` again
+     - ``lost_jumped`` with a read list of bond 0
