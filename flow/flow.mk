@@ -35,7 +35,8 @@ $(eval $(call tile_stage,pdn,$(TILE_PD)/pins/lrc_tile.odb $(TILE_FLOW_SDC) $(TIL
 $(eval $(call tile_stage,place,$(TILE_PD)/pdn/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/place.tcl))
 $(eval $(call tile_stage,cts,$(TILE_PD)/place/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/cts.tcl))
 $(eval $(call tile_stage,route,$(TILE_PD)/cts/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/route.tcl))
-$(eval $(call tile_stage,final,$(TILE_PD)/route/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/final.tcl))
+$(eval $(call tile_stage,final,$(TILE_PD)/route/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/final.tcl \
+  scripts/spef_check.tcl))
 
 $(TILE_PD)/floorplan/lrc_tile.def $(TILE_PD)/pins/lrc_tile.def $(TILE_PD)/pdn/lrc_tile.def: %.def: %.odb
 $(TILE_PD)/place/lrc_tile.def $(TILE_PD)/place/lrc_tile.v: $(TILE_PD)/place/lrc_tile.odb
@@ -89,12 +90,16 @@ $(TILE_PD)/final/lrc_tile.png: $(TILE_PD)/final/lrc_tile.def flow/tile/picture.t
 	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 KB"; rm -f $@; exit 1; }
 
 # VIEWS
-# Each Liberty view comes from a session with its corner alone. The abstract takes its pins
+# Each Liberty view comes from a session with its corner alone, on the final stage's SPEF (the
+# typical corner reads the slow corner's file, as timing does). The abstract takes its pins
 # from the tool and its obstructions, over the L, from scripts/tile_abstract.py.
 TILE_VIEW_CORNERS := ss tt ff
-$(TILE_PD)/views/lrc_tile_%.lib: $(TILE_PD)/final/lrc_tile.odb flow/tile/views.tcl $(TILE_FLOW_COMMON) $(TILE_FLOW_SDC)
+TILE_VIEW_SPEF ?= $(TILE_PD)/final/lrc_tile_%.spef
+$(TILE_PD)/views/lrc_tile_%.lib: $(TILE_PD)/final/lrc_tile.odb flow/tile/views.tcl $(TILE_FLOW_COMMON) $(TILE_FLOW_SDC) \
+  $(subst %,ss,$(TILE_VIEW_SPEF)) $(subst %,ff,$(TILE_VIEW_SPEF)) scripts/spef_check.tcl
 	@mkdir -p $(@D)
-	@$(TILE_PD_ENV) TILE_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) $(PNR_FLAGS) flow/tile/views.tcl \
+	@$(TILE_PD_ENV) TILE_CORNER=$(shell echo $* | tr a-z A-Z) \
+	  TILE_VIEW_SPEF=$(subst %,$(if $(filter ff,$*),ff,ss),$(TILE_VIEW_SPEF)) $(PNR) $(PNR_FLAGS) flow/tile/views.tcl \
 	  > $(TILE_PD)/views/views_$*.log 2>&1 || { tail -30 $(TILE_PD)/views/views_$*.log; rm -f $@; exit 1; }
 	@test -s $@
 

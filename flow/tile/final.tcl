@@ -1,6 +1,7 @@
 source flow/tile/config.tcl
 source flow/common/read_design.tcl
 source flow/common/reports.tcl
+source scripts/spef_check.tcl
 set_thread_count $thread_count
 
 set timing_corners {slow SS fast FF}
@@ -19,7 +20,7 @@ foreach {corner tag} $timing_corners {
   write_spef $build_dir/final/${design}_[string tolower $tag].spef
 }
 foreach {corner tag} $timing_corners {
-  read_spef -corner $corner $build_dir/final/${design}_[string tolower $tag].spef
+  read_spef_checked $corner $build_dir/final/${design}_[string tolower $tag].spef
 }
 
 # TIMING

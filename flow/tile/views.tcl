@@ -1,5 +1,6 @@
 source flow/tile/config.tcl
 source flow/common/read_design.tcl
+source scripts/spef_check.tcl
 set_thread_count $thread_count
 
 # One corner a session, named by TILE_CORNER (SS, TT or FF): with several loaded, every view
@@ -11,7 +12,7 @@ set timing_corners [list [string tolower $tag] $tag]
 set views_without_clock_drivers 1
 set ::clock_tree_built 1
 read_stage final
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_spef_checked [lindex $timing_corners 0] $::env(TILE_VIEW_SPEF)
 
 # TIMING MODEL
 file mkdir $build_dir/views
