@@ -100,6 +100,10 @@ def main():
         for box in blocked[layer]:
             lines.append(f"      RECT {box.left / units:.3f} {box.bottom / units:.3f} "
                          f"{box.right / units:.3f} {box.top / units:.3f} ;\n")
+    # The outline as an overlap obstruction, so that an overlap check can tell the notch from the tile
+    corners = " ".join(f"{point.x / units:.3f} {point.y / units:.3f}" for point in outline.each_point_hull())
+    lines.append("    LAYER OVERLAP ;\n")
+    lines.append(f"      POLYGON {corners} ;\n")
     lines.append("  END\n")
     with open(arguments.output, "w") as stream:
         stream.write(text[:match.start()] + "".join(lines) + text[match.end():])
