@@ -109,8 +109,31 @@ $(TILE_PD)/views/lrc_tile.lef: $(TILE_PD)/views/lrc_tile_pins.lef $(TILE_PD)/fin
 	$(KLAYOUT_PYTHON) scripts/tile_abstract.py --pins $< --def $(TILE_PD)/final/lrc_tile.def \
 	  --layers M1 M2 M3 M4 M5 M6 --output $@
 
+# Each Liberty view against the routed tile of its corner, port by port. The view's tables sit on
+# a grid of slews and loads, which left up to 7.1 ps between view and layout at SS. A tolerance
+# of 10 ps covers that and is close to the 8 ps hold uncertainty, so an error that the top's
+# margins would not absorb is caught. The slow view read at FF is off by up to 289 ps.
+# TILE_CHECK_VIEW can name other views (% stands for the corner).
+TILE_VIEW_TOLERANCE := 10
+TILE_VIEW_CHECK_THREADS ?= 4
+TILE_CHECK_VIEW ?= $(TILE_PD)/views/lrc_tile_%.lib
+tile-view-check: $(foreach corner,$(TILE_VIEW_CORNERS),$(subst %,$(corner),$(TILE_CHECK_VIEW))) \
+  $(TILE_PD)/final/lrc_tile.odb scripts/check_tile_views.tcl scripts/spef_check.tcl
+	@status=0; \
+	for corner in $(TILE_VIEW_CORNERS); do \
+	  view="$(TILE_CHECK_VIEW)"; spef="$(TILE_VIEW_SPEF)"; \
+	  spef_corner=$$([ $$corner = ff ] && echo ff || echo ss); \
+	  log=$(TILE_PD)/views/check_$$corner.log; \
+	  $(TILE_PD_ENV) CHECK_CORNER=$$corner CHECK_VIEW="$${view//%/$$corner}" CHECK_SPEF="$${spef//%/$$spef_corner}" \
+	    CHECK_TOLERANCE=$(TILE_VIEW_TOLERANCE) CHECK_OUTPUT=$(TILE_PD)/views CHECK_THREADS=$(TILE_VIEW_CHECK_THREADS) \
+	    $(PNR) $(PNR_FLAGS) scripts/check_tile_views.tcl > $$log 2>&1 || status=1; \
+	  grep -h "^view_check .*result=\|^view_check error" $$log || { echo "tile-view-check: no result in $$log"; status=1; }; \
+	done; \
+	exit $$status
+
 .PHONY: tile-floorplan tile-pins tile-pdn tile-place tile-place-timing tile-picture check-tile-floorplan ci-tile-place FORCE
 .PHONY: tile-cts tile-route tile-final tile-gds tile-views tile-cts-timing tile-final-timing tile-final-picture
+.PHONY: tile-view-check
 FORCE:
 
 tile-floorplan: $(TILE_PD)/floorplan/lrc_tile.odb
