@@ -35,7 +35,8 @@ $(eval $(call tile_stage,pdn,$(TILE_PD)/pins/lrc_tile.odb $(TILE_FLOW_SDC) $(TIL
 $(eval $(call tile_stage,place,$(TILE_PD)/pdn/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/place.tcl))
 $(eval $(call tile_stage,cts,$(TILE_PD)/place/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/cts.tcl))
 $(eval $(call tile_stage,route,$(TILE_PD)/cts/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/route.tcl))
-$(eval $(call tile_stage,final,$(TILE_PD)/route/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/final.tcl))
+$(eval $(call tile_stage,final,$(TILE_PD)/route/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/final.tcl \
+  scripts/spef_check.tcl))
 
 $(TILE_PD)/floorplan/lrc_tile.def $(TILE_PD)/pins/lrc_tile.def $(TILE_PD)/pdn/lrc_tile.def: %.def: %.odb
 $(TILE_PD)/place/lrc_tile.def $(TILE_PD)/place/lrc_tile.v: $(TILE_PD)/place/lrc_tile.odb
@@ -89,12 +90,16 @@ $(TILE_PD)/final/lrc_tile.png: $(TILE_PD)/final/lrc_tile.def flow/tile/picture.t
 	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 KB"; rm -f $@; exit 1; }
 
 # VIEWS
-# Each Liberty view comes from a session with its corner alone. The abstract takes its pins
+# Each Liberty view comes from a session with its corner alone, on the final stage's SPEF (the
+# typical corner reads the slow corner's file, as timing does). The abstract takes its pins
 # from the tool and its obstructions, over the L, from scripts/tile_abstract.py.
 TILE_VIEW_CORNERS := ss tt ff
-$(TILE_PD)/views/lrc_tile_%.lib: $(TILE_PD)/final/lrc_tile.odb flow/tile/views.tcl $(TILE_FLOW_COMMON) $(TILE_FLOW_SDC)
+TILE_VIEW_SPEF ?= $(TILE_PD)/final/lrc_tile_%.spef
+$(TILE_PD)/views/lrc_tile_%.lib: $(TILE_PD)/final/lrc_tile.odb flow/tile/views.tcl $(TILE_FLOW_COMMON) $(TILE_FLOW_SDC) \
+  $(subst %,ss,$(TILE_VIEW_SPEF)) $(subst %,ff,$(TILE_VIEW_SPEF)) scripts/spef_check.tcl
 	@mkdir -p $(@D)
-	@$(TILE_PD_ENV) TILE_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) $(PNR_FLAGS) flow/tile/views.tcl \
+	@$(TILE_PD_ENV) TILE_CORNER=$(shell echo $* | tr a-z A-Z) \
+	  TILE_VIEW_SPEF=$(subst %,$(if $(filter ff,$*),ff,ss),$(TILE_VIEW_SPEF)) $(PNR) $(PNR_FLAGS) flow/tile/views.tcl \
 	  > $(TILE_PD)/views/views_$*.log 2>&1 || { tail -30 $(TILE_PD)/views/views_$*.log; rm -f $@; exit 1; }
 	@test -s $@
 
@@ -104,8 +109,31 @@ $(TILE_PD)/views/lrc_tile.lef: $(TILE_PD)/views/lrc_tile_pins.lef $(TILE_PD)/fin
 	$(KLAYOUT_PYTHON) scripts/tile_abstract.py --pins $< --def $(TILE_PD)/final/lrc_tile.def \
 	  --layers M1 M2 M3 M4 M5 M6 --output $@
 
+# Each Liberty view against the routed tile of its corner, port by port. The view's tables sit on
+# a grid of slews and loads, which left up to 7.1 ps between view and layout at SS. A tolerance
+# of 10 ps covers that and is close to the 8 ps hold uncertainty, so an error that the top's
+# margins would not absorb is caught. The slow view read at FF is off by up to 289 ps.
+# TILE_CHECK_VIEW can name other views (% stands for the corner).
+TILE_VIEW_TOLERANCE := 10
+TILE_VIEW_CHECK_THREADS ?= 4
+TILE_CHECK_VIEW ?= $(TILE_PD)/views/lrc_tile_%.lib
+tile-view-check: $(foreach corner,$(TILE_VIEW_CORNERS),$(subst %,$(corner),$(TILE_CHECK_VIEW))) \
+  $(TILE_PD)/final/lrc_tile.odb scripts/check_tile_views.tcl scripts/spef_check.tcl
+	@status=0; \
+	for corner in $(TILE_VIEW_CORNERS); do \
+	  view="$(TILE_CHECK_VIEW)"; spef="$(TILE_VIEW_SPEF)"; \
+	  spef_corner=$$([ $$corner = ff ] && echo ff || echo ss); \
+	  log=$(TILE_PD)/views/check_$$corner.log; \
+	  $(TILE_PD_ENV) CHECK_CORNER=$$corner CHECK_VIEW="$${view//%/$$corner}" CHECK_SPEF="$${spef//%/$$spef_corner}" \
+	    CHECK_TOLERANCE=$(TILE_VIEW_TOLERANCE) CHECK_OUTPUT=$(TILE_PD)/views CHECK_THREADS=$(TILE_VIEW_CHECK_THREADS) \
+	    $(PNR) $(PNR_FLAGS) scripts/check_tile_views.tcl > $$log 2>&1 || status=1; \
+	  grep -h "^view_check .*result=\|^view_check error" $$log || { echo "tile-view-check: no result in $$log"; status=1; }; \
+	done; \
+	exit $$status
+
 .PHONY: tile-floorplan tile-pins tile-pdn tile-place tile-place-timing tile-picture check-tile-floorplan ci-tile-place FORCE
 .PHONY: tile-cts tile-route tile-final tile-gds tile-views tile-cts-timing tile-final-timing tile-final-picture
+.PHONY: tile-view-check
 FORCE:
 
 tile-floorplan: $(TILE_PD)/floorplan/lrc_tile.odb
