@@ -20,7 +20,7 @@ below names the commit and run that made it (records in `runs/`).
 
 The RTL is frozen at `ec1a878`. The outlines that 52% utilization of the tile's L gives
 are 190.512 by 136.08 um for the tile (25,925 um2 bounding box) and 819.072 by 317.25 um
-for the top (259,855 um2). Later RTL changes need a reason from a report, a review or a
+for the top (259,851 um2). Later RTL changes need a reason from a report, a review or a
 failing test.
 
 | Target | Limit | Measured | Commit, run |
