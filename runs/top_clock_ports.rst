@@ -1,0 +1,89 @@
+Top fabric ports and the core clock tree
+========================================
+
+The routed top of ``381e376`` misses func setup by 106.6 ps at SS on fabric inputs and
+hold by 44 ps at FF, and 20 port registers lie up to 58 ps from the mean arrival (limit
+41.65 ps). We looked for the cause on the clock and repair stages of that flow, with the
+RTL of ``ec1a878``, and ran three experiments. None of them is in the flow yet.
+
+What the paths show
+-------------------
+
+At FF, after the clock-tree stage, the fabric input ``fab_wr_data[674]`` is timed from
+the clock pin of ``u_cfg_pipe1.g_hop[2].addr_q[0]``, which sign-off's helper picks as the
+register nearest the mean arrival (472 ps). Its load ``u_skid_wr3.skid_data[2]`` sits
+behind the skid group's clock multiplexer, a tree of four levels and the skid clock gate,
+and is clocked at 585 ps. The input then needs 113 ps of delay for hold, and at SS the
+same buffers take the setup room that the 415 ps budget leaves.
+
+.. code-block:: text
+
+   clkbuf_leaf_2__15685_/Y            420.9
+   u_cfg_pipe1.g_hop[2].u_addr_gate   460.5   (reference register, 472.0)
+   ...
+   u_skid_wr3.skid_data[2]/CLK                 584.9 incl. hold
+   slack (VIOLATED)                           -100.8
+
+The builder reports its own core_clk tree as balanced within 31 to 38 ps, but the timer
+finds its registers spread over a wider range, and the spread grows in the next stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - core_clk registers apart, by the timer (derates, all edges)
+   * - functional trees (clock stage)
+     - 146 to 154 ps
+   * - test trees on the phase nets (cts stage, before repair)
+     - 245 ps
+   * - repair under the merged constraints (cts stage)
+     - 246 ps
+
+The phase trees are built with ``-clk_nets`` on the phase nets only, yet the registers
+behind the clock multiplexers come out 90 ps further apart than after the functional
+build. The functional subtrees keep their buffers through that stage (88, 62, 75 and 84
+behind the four group multiplexers that we counted, before and after), and the phase
+trees add 203 buffers of their own, so the change comes from the placement of the new
+buffers around the old ones or from how the arrivals are combined, which we have not
+separated. The clock gates add the rest: the builder reaches each gate up to 153 ps before
+the gate's last register.
+
+Experiments
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - Repair after the tree by each mode's own constraints (six scenes: func, shift and
+       capture at SS and FF) in place of the merged constraints
+     - 8,161 hold buffers, then the buffer limit. Func hold -100.6 ps at FF on 3,149 ends,
+       shift and capture -148.4 ps at SS; setup kept (func -18.8 ps at SS). Hold repair
+       could not pad the fabric inputs without breaking setup.
+   * - Even out the standing trees after the test trees (the tool's tree repair, three rounds,
+       skew only)
+     - core_clk 171 to 103 ps estimated, func setup met (+12.6 ps), hold unchanged
+       (-134 ps SS); scan_ph2 and scan_ph3 worse (86 to 162 ps, 106 to 186 ps)
+   * - Take each tile's clock pin off the functional tree and hang it on a tap buffer at a
+       node whose arrival plus the tile's insertion (250.6 ps at SS, from its view) meets the
+       top's mean
+     - The builder's tree from a tap to the tile pin took 90 to 590 ps, so the tile
+       registers landed 415 to 1,040 ps against a mean of 846 ps; the choice of node needs
+       the tap tree's delay, which we did not model
+
+Conclusions for the next layout
+-------------------------------
+
+* The port registers must be balanced as the timer sees them, gates included. Building
+  the test trees must not move the functional trees behind the multiplexers, or the
+  functional trees must be built, or evened out, after them.
+* Hold repair by mode is the right method once that spread is under the skew limit;
+  with 110 ps between the reference register and the skid data registers, no repair can
+  close both checks.
+* The tile's registers come 175 ps after the top's at SS in the flat timing (reference
+  register ``u_tile7/u_remap.lead[4]`` at 765 ps against the skid registers at 591 ps),
+  which is why flat func setup (-217.8 ps) is worse than the top's own figure. The tap
+  experiment is one way to meet it.
+
+Not run: no routed layout or sign-off run was made with any of these changes.
