@@ -16,7 +16,7 @@ SIGNOFF ?= signoff
 TILE_CONFIG := signoff/lrc_tile.toml
 TOP_CONFIG := signoff/sanidine_lrc.toml
 
-.PHONY: help ci ci-bench ci-early-tile ci-early-top lock signoff
+.PHONY: help ci ci-bench-top ci-bench-tile ci-layout ci-early-tile ci-early-top lock signoff
 
 help:
 	@echo "make ci        checks of every landing (bench, tile to global placement, equivalence, early sign-off)"
@@ -24,12 +24,24 @@ help:
 	@echo "make model     protocol models (outside CI)"
 
 # CHECKS OF EVERY LANDING
-ci: ci-bench ci-tile-place equiv-tile-place ci-early-tile ci-early-top
+# The two levels' function checks and the tile flow run side by side (make -j3), each on a
+# share of the cores, with its own report folder.
+CI_FUNCTION := lock,design,bench,mutants,coverage
+CI_THREADS ?= 5
+
+ci:
+	$(MAKE) -j3 ci-bench-top ci-bench-tile ci-layout THREADS=$(CI_THREADS)
 	@echo "ci: all steps passed"
 
-ci-bench:
-	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
-	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+ci-bench-top:
+	$(SIGNOFF) run $(TOP_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_sanidine_lrc -j $(THREADS)
+
+ci-bench-tile:
+	$(SIGNOFF) run $(TILE_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_lrc_tile -j $(THREADS)
+
+# Tile to global placement, its equivalence proof, and the early runs of both levels
+ci-layout: ci-tile-place
+	$(MAKE) equiv-tile-place ci-early-tile ci-early-top
 
 ci-early-tile: $(BUILD)/lrc_tile/place/lrc_tile.def
 	$(SIGNOFF) run $(TILE_CONFIG) --early $<
