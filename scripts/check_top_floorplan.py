@@ -342,7 +342,7 @@ def check_chains(design, failures):
                     stops.append(("port", pin))
                 elif pin == "SI" and instance in scan_flops:
                     stops.append(("flop", instance))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", components[instance]["master"]) \
+                elif pin == "A" and re.match(r"(CK)?(BUF|INV)|HB", components[instance]["master"]) \
                         and instance in output_net:
                     pending.append(output_net[instance])
         return stops

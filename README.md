@@ -76,8 +76,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the testbench on the RTL and the mutants through `signoff run --only
-lock,design,bench,mutants` at both levels, the tile's flow from synthesis through global placement with its floorplan
-check, the equivalence proof of the placed tile against the RTL, and `signoff run
---early` at both levels. `make signoff` rebuilds every level to GDS and runs the whole
+It runs three jobs side by side: `signoff run --only lock,design,bench,mutants,coverage`
+at each level (testbench on the RTL, mutants and coverage), and the tile's flow from
+synthesis through global placement with its floorplan check, followed by the equivalence
+proof of the placed tile against the RTL and `signoff run --early` at both levels.
+`make signoff` rebuilds every level to GDS and runs the whole
 sign-off, and `make model` runs the protocol models (outside CI).
