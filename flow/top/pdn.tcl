@@ -52,7 +52,13 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # M7 straps, reached from the M8 mesh. The core grid keeps out of the clearance between a PHY
 # and its notch edges, where straps cut at both edges left slivers whose vias broke the V6
 # spacing.
-define_pdn_grid -macro -name tile_grid -cells $tile_master -voltage_domains CORE
+# The core grid also keeps clear of the band under each tile's fabric edge, which is the
+# tile's own bottom in both rows. Without the halo, an M6 VDD strap 0.18 um below the lower
+# tiles drew the M5 straps up to the fabric pins. A pin above such a strap could only turn on
+# M4 in that gap, where the router left spacing faults and a short. The halo ends a row short
+# of the placement halo, clear of the rail on the edge of the nearest row.
+set tile_pin_halo [expr {$macro_halo - $row_height}]
+define_pdn_grid -macro -name tile_grid -cells $tile_master -voltage_domains CORE -halo [list 0 $tile_pin_halo 0 0]
 add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 define_pdn_grid -macro -name phy_grid -cells $phy_master -voltage_domains CORE -halo $phy_clearance
 add_pdn_connect -grid phy_grid -layers {M7 M8}
