@@ -25,19 +25,22 @@ help:
 
 # CHECKS OF EVERY LANDING
 # The two levels' function checks and the tile flow run side by side (make -j3), each on a
-# share of the cores, with its own report folder.
+# share of the cores, with its own report folder. The layout keeps its eight threads, so that
+# it repeats the committed placement, and the top's mutants, which take longest, get more
+# cores than the tile's.
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_THREADS ?= 5
+CI_TOP_THREADS ?= 6
+CI_TILE_THREADS ?= 4
 
 ci:
-	$(MAKE) -j3 ci-bench-top ci-bench-tile ci-layout THREADS=$(CI_THREADS)
+	$(MAKE) -j3 ci-bench-top ci-bench-tile ci-layout
 	@echo "ci: all steps passed"
 
 ci-bench-top:
-	$(SIGNOFF) run $(TOP_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_sanidine_lrc -j $(THREADS)
+	$(SIGNOFF) run $(TOP_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_sanidine_lrc -j $(CI_TOP_THREADS)
 
 ci-bench-tile:
-	$(SIGNOFF) run $(TILE_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_lrc_tile -j $(THREADS)
+	$(SIGNOFF) run $(TILE_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_lrc_tile -j $(CI_TILE_THREADS)
 
 # Tile to global placement, its equivalence proof, and the early runs of both levels
 ci-layout: ci-tile-place
