@@ -6,6 +6,15 @@ proc apply_tool_setup {} {
   }
 }
 
+# Options that only the layout tool in use knows come from the file that TOP_EXTRACT_SETUP names
+proc extraction_options {} {
+  set ::extraction_options {}
+  if {[info exists ::env(TOP_EXTRACT_SETUP)] && $::env(TOP_EXTRACT_SETUP) ne ""} {
+    source $::env(TOP_EXTRACT_SETUP)
+  }
+  return $::extraction_options
+}
+
 # PLACEMENT CHECK
 # The checker takes the outline of a macro for its area, so it reports every tile as overlapped
 # by the PHY in its notch and names only the tile. Those eight reports are let through when the

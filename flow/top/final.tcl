@@ -17,13 +17,7 @@ save_stage final
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/final/$design.v
 
 # PARASITICS
-# Options that only the layout tool in use knows come from the file that TOP_EXTRACT_SETUP names
-set extraction_options {}
-if {[info exists ::env(TOP_EXTRACT_SETUP)] && $::env(TOP_EXTRACT_SETUP) ne ""} {
-  source $::env(TOP_EXTRACT_SETUP)
-}
-set options $::extraction_options
-extract_parasitics -ext_model_file $extraction_rules {*}$options
+extract_parasitics -ext_model_file $extraction_rules {*}[extraction_options]
 foreach {corner tag} $timing_corners {
   write_spef $build_dir/final/${design}_[string tolower $tag].spef
 }

@@ -65,9 +65,9 @@ for {set column 1} {$column < $tile_columns} {incr column} {
 
 # The gap has no rows from the control column to the first PHY clock window. With them, it took
 # 900 cells of the column, and the wires from them overflowed the column's corner.
-set gap_closed [lmap value [list [expr {$tile_x(0) - $macro_halo}] [lindex [phy_clock_window 0] 0]] {
+lassign [lmap value [list [expr {$tile_x(0) - $macro_halo}] [lindex [phy_clock_window 0] 0]] {
   ord::microns_to_dbu $value
-}]
+}] gap_left gap_right
 foreach row [$block getRows] {
   set origin [$row getOrigin]
   set y [lindex $origin 1]
@@ -81,9 +81,8 @@ foreach row [$block getRows] {
   set name [$row getName]
   set orientation [$row getOrient]
   odb::dbRow_destroy $row
-  lassign $gap_closed cut_left cut_right
-  set cut_left [expr {$left + (($cut_left - $left) / $site_width) * $site_width}]
-  set cut_right [expr {$left + (($cut_right - $left + $site_width - 1) / $site_width) * $site_width}]
+  set cut_left [expr {$left + (($gap_left - $left) / $site_width) * $site_width}]
+  set cut_right [expr {$left + (($gap_right - $left + $site_width - 1) / $site_width) * $site_width}]
   odb::dbRow_create $block ${name}_column $site $left $y $orientation HORIZONTAL \
     [expr {($cut_left - $left) / $site_width}] $site_width
   odb::dbRow_create $block ${name}_gap $site $cut_right $y $orientation HORIZONTAL \

@@ -16,11 +16,7 @@ apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
-set extraction_options {}
-if {[info exists ::env(TOP_EXTRACT_SETUP)] && $::env(TOP_EXTRACT_SETUP) ne ""} {
-  source $::env(TOP_EXTRACT_SETUP)
-}
-extract_parasitics -ext_model_file $extraction_rules -for_timing {*}$::extraction_options
+extract_parasitics -ext_model_file $extraction_rules -for_timing {*}[extraction_options]
 
 # TIMING MODEL
 file mkdir $build_dir/views
