@@ -90,6 +90,13 @@ package lrc_bench_pkg;
   bit    drop_output_first_idle [CHANNELS]; // break the first IDLE of the next run after a NAK
   bit    control_sweep [CHANNELS];      // invert one position of each link-control flit, the next each time
   int    control_sweep_position [CHANNELS];
+  logic [3:0] drop_input_word  [CHANNELS];  // spoil the restore slots of this word kind from the tile
+  int    drop_input_word_slots  [CHANNELS];
+  logic [3:0] drop_output_word [CHANNELS];  // spoil the restore slots of this word kind that the partner sends
+  int    drop_output_word_slots [CHANNELS];
+  body_t read_once_body [CHANNELS];     // body of the next read data flit, sent once
+  bit    read_once      [CHANNELS];
+  int    partner_lag_report [CHANNELS]; // link-control flits that report a lag of the partner's receiver
 
   // PARTNER OBSERVATIONS
   int         partner_link    [CHANNELS];  // 0 train, 1 restore, 2 live
@@ -109,6 +116,9 @@ package lrc_bench_pkg;
   int         partner_dropped_records [CHANNELS];
   int         partner_trains [CHANNELS];
   int         partner_runs_owed [CHANNELS];  // NAKs sent that no IDLE run of the tile has answered yet
+  int         partner_results_seen [CHANNELS];  // records from the tile that report a step result
+  int         partner_words_seen [CHANNELS];    // restore words counted
+  int         partner_runs_seen [CHANNELS];     // whole IDLE runs from the tile
 
   // CRC-16 (0x1021, initial 0xFFFF, highest bit first)
   logic [15:0] crc_table [256];
@@ -157,6 +167,7 @@ package lrc_bench_pkg;
     logic       state_stop;
     logic [3:0] state_step;
     logic [1:0] state_result;
+    logic       state_lag;
   } fields_t;
 
   function automatic record_t make_record(input fields_t f);
@@ -173,6 +184,7 @@ package lrc_bench_pkg;
     bits[40]    = f.state_stop;
     bits[44:41] = f.state_step;
     bits[46:45] = f.state_result;
+    bits[47]    = f.state_lag;
     return {crc_record(bits), bits};
   endfunction
 
@@ -189,6 +201,7 @@ package lrc_bench_pkg;
     f.state_stop   = r[40];
     f.state_step   = r[44:41];
     f.state_result = r[46:45];
+    f.state_lag    = r[47];
     return f;
   endfunction
 

@@ -239,6 +239,10 @@ module lrc_partner (
   function automatic body_t next_read_body();
     body_t body;
     int    roll;
+    if (read_once[ch]) begin
+      read_once[ch] = 0;
+      return read_once_body[ch];
+    end
     body = random_body();
     roll = int'($urandom() % 256);
     read_count++;
@@ -283,6 +287,10 @@ module lrc_partner (
         t3_broken = 1;
         drop_output_first_idle[ch] = 0;
       end
+    end else if (partner_lag_report[ch] > 0) begin
+      t3_fields = own_fields(stop_state ? KIND_STOP : KIND_GO);
+      t3_fields.state_lag = 1;
+      partner_lag_report[ch]--;
     end else if (mark_pending) begin
       t3_fields = own_fields(KIND_MARK);
       t3_fields.step = ts.step;
@@ -357,6 +365,10 @@ module lrc_partner (
         for (int j = 0; j < LANES; j++) begin
           t4[2*j]     = word_now[j % 8];
           t4[2*j + 1] = word_now[8 + j % 8];
+        end
+        if (drop_output_word_slots[ch] > 0 && word_now[15:12] == drop_output_word[ch]) begin
+          t4 = ~t4;
+          drop_output_word_slots[ch]--;
         end
         word_left--;
         return;
@@ -639,6 +651,7 @@ module lrc_partner (
         run_next_skip = -1;
       end else begin
         run_next_skip--;
+        if (run_next_skip < 0) partner_runs_seen[ch]++;
         if (run_next_skip < 0 && naks_owed > 0) naks_owed--;
       end
     end else if (kind == 2) begin
@@ -680,12 +693,17 @@ module lrc_partner (
       word[i] = low >= 9;
       word[8 + i] = high >= 9;
     end
+    if (drop_input_word_slots[ch] > 0 && word[15:12] == drop_input_word[ch]) begin
+      word = ~word;
+      drop_input_word_slots[ch]--;
+    end
     if (word == word_last) word_run++;
     else begin
       word_last = word;
       word_run = 1;
     end
     if (word_run != WORD_REPEAT) return;
+    partner_words_seen[ch]++;
     trace($sformatf("word %h", word));
     case (word[15:12])
       WORD_LIST: begin
@@ -708,6 +726,7 @@ module lrc_partner (
       fail($sformatf("channel %0d: the first link-control flit after train reports step %0d result %0d, expected 0 and none",
                      ch, f.state_step, f.state_result));
     synced = 1;
+    if (f.state_result != RESULT_NONE) partner_results_seen[ch]++;
     if (f.state_stop && !tile_stop) partner_stop_seen[ch]++;
     tile_stop = f.state_stop;
     if (ts_active && f.state_step == ts.step && f.state_result != RESULT_NONE) finish_transmit_step(f.state_result);

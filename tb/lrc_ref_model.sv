@@ -191,11 +191,28 @@ package lrc_ref_model;
     end
   endfunction
 
+  // Restore keeps the lists that it began with. Lists committed during restore become the
+  // committed lists once the partner is live, and steps take the maps there.
+  logic [7:0] restore_commit    [CHANNELS][2][8];
+  bit         restore_commit_on [CHANNELS];
+
+  function automatic void commit_during_restore(input int c, input logic [7:0] tx [8], input logic [7:0] rx [8]);
+    for (int e = 0; e < 8; e++) begin
+      restore_commit[c][0][e] = tx[e];
+      restore_commit[c][1][e] = rx[e];
+    end
+    restore_commit_on[c] = 1;
+  endfunction
+
   function automatic void maps_target(input int c);
     for (int d = 0; d < 2; d++) begin
       target_bonds(step_list[c][d], step_map[c][d]);
       step_open[c][d] = 0;
       last_nak_position[c][d] = -1;
+    end
+    if (restore_commit_on[c]) begin
+      for (int d = 0; d < 2; d++) for (int e = 0; e < 8; e++) step_list[c][d][e] = restore_commit[c][d][e];
+      restore_commit_on[c] = 0;
     end
   endfunction
 
@@ -288,6 +305,7 @@ package lrc_ref_model;
       write_uncertain[c].delete();
       write_cut_open[c] = 0;
       read_cut_open[c] = 0;
+      restore_commit_on[c] = 0;
       read_expect[c].delete();
       read_uncertain[c].delete();
       step_starts[c].delete();

@@ -1,0 +1,317 @@
+  // Cases of the link-control rules, each on its own channel after one bring-up.
+
+  // A valid data flit two positions (59 and 80) from the IDLE flit of a step 3 ACK under the
+  // complemented CRC.
+  localparam body_t NEAR_IDLE_BODY = 240'h0000_000000590600260000010001590600660000000001590600260000000001;
+
+  task automatic link_case(input string name);
+    $display("[%0d] link_rules: %s", cycle, name);
+  endtask
+
+  task automatic wait_partner_live(input int c, input int limit);
+    for (int i = 0; i < limit && !(partner_link[c] == 2 && partner_synced[c]); i++) core_cycles(1);
+  endtask
+
+  // One write flit of the given body between the streams' own flits. A stuck bond may spoil it,
+  // so it is scored as a flit that may be lost.
+  task automatic write_once(input int c, input body_t body);
+    body_t mask;
+    body_t value;
+    int    sent;
+    write_on[c] = 0;
+    for (int i = 0; i < 100 && fab_wr_valid[c]; i++) core_cycles(1);
+    @(negedge core_clk);
+    mask = write_force_mask[c];
+    value = write_force_value[c];
+    sent = writes_sent[c];
+    write_force_mask[c] = '1;
+    write_force_value[c] = body;
+    write_cut_open[c] = 1;
+    write_on[c] = 1;
+    @(posedge core_clk);
+    #(0.1);
+    write_on[c] = 0;
+    for (int i = 0; i < 100 && writes_sent[c] == sent; i++) core_cycles(1);
+    if (writes_sent[c] == sent) fail($sformatf("channel %0d: the flit %h was never taken", c, body));
+    @(negedge core_clk);
+    write_cut_open[c] = 0;
+    write_force_mask[c] = mask;
+    write_force_value[c] = value;
+    write_on[c] = 1;
+  endtask
+
+  // One read flit of the given body, which the tile must drop.
+  task automatic read_once_dropped(input int c, input body_t body);
+    bit marked;
+    read_once_body[c] = body;
+    read_once[c] = 1;
+    marked = 0;
+    for (int i = 0; i < 100 && !marked; i++) begin
+      core_cycles(1);
+      for (int k = 0; k < read_expect[c].size() && !marked; k++)
+        if (read_expect[c][k].body == body) begin
+          read_expect[c][k].drop = 1;
+          marked = 1;
+        end
+    end
+    if (!marked) fail($sformatf("channel %0d: the read flit %h was never sent", c, body));
+  endtask
+
+  // Read latency of the flits that leave fab_rd in the next cycles.
+  task automatic read_latency(input int cycles, output int worst);
+    read_latency_worst = 0;
+    latency_on = 1;
+    core_cycles(cycles);
+    latency_on = 0;
+    worst = read_latency_worst;
+  endtask
+
+  // DATA FLIT NEAR A LINK-CONTROL FLIT
+  task automatic case_data_near_control(input int c);
+    int results;
+    int bad;
+    link_case("data_flit_read_as_link_control");
+    down_stuck0[c][80] = 1;
+    up_stuck0[c][80] = 1;
+    write_force_mask[c][161:160] = 2'b11;
+    write_force_value[c][161:160] = 2'b00;
+    read_force_mask[c][161:160] = 2'b11;
+    read_force_value[c][161:160] = 2'b00;
+    channel_traffic(8'(1 << c), 1);
+    core_cycles(60);
+    tile_write(c, T_CRC_ERR, 32'h0);
+
+    // Write direction: the partner must deliver the flit or drop it as bad
+    results = partner_results_seen[c];
+    bad = partner_bad[c];
+    write_once(c, NEAR_IDLE_BODY);
+    core_cycles(30);
+    if (partner_results_seen[c] != results)
+      fail($sformatf("channel %0d: the partner decoded a data flit spoiled by stuck bond 80 as link control", c));
+    else if (partner_bad[c] != bad + 1)
+      fail($sformatf("channel %0d: the partner counted %0d bad slots for the spoiled data flit, expected 1", c, partner_bad[c] - bad));
+
+    // Read direction: the tile must count the flit in CRC_ERR
+    read_once_dropped(c, NEAR_IDLE_BODY);
+    core_cycles(30);
+    tile_expect(c, T_CRC_ERR, 32'h1, "CRC_ERR after a read data flit spoiled by stuck bond 80");
+
+    // The partner's receiver reports a lag once: the tile must send an IDLE run
+    link_case("lag reported by the partner");
+    results = partner_runs_seen[c];
+    partner_lag_report[c] = 1;
+    core_cycles(40);
+    if (partner_runs_seen[c] != results + 1)
+      fail($sformatf("channel %0d: %0d IDLE runs of the tile after one lag report of the partner, expected 1",
+                     c, partner_runs_seen[c] - results));
+
+    channel_traffic(8'(1 << c), 0);
+    core_cycles(40);
+    down_stuck0[c] = '0;
+    up_stuck0[c] = '0;
+    partner_bad[c] = 0;
+  endtask
+
+  // LOST STOP
+  task automatic case_lost_stop(input int c);
+    int received;
+    link_case("lost_stop_overflows_fifo");
+    channel_traffic(8'(1 << c), 1);
+    core_cycles(40);
+    drop_input_kind[c] = KIND_STOP;
+    read_hold[c] = 150;
+    core_cycles(160);
+    if (drop_input_kind[c] != 4'd0) fail($sformatf("channel %0d: no STOP of the tile was lost", c));
+    received = reads_received[c];
+    core_cycles(60);
+    if (reads_received[c] - received < 40) fail($sformatf("channel %0d: the read stream did not recover after the hold", c));
+  endtask
+
+  // LAG LEFT BY A LOST IDLE
+  // Every try of the step is upset in its guard window, and the first IDLE of the run after the
+  // last NAK is lost. The tile must report the lag until an IDLE run takes it back.
+  task automatic case_lost_idle(input int c, input logic [7:0] tx [CHANNELS][8], input logic [7:0] rx [CHANNELS][8]);
+    int          naks;
+    int          worst;
+    logic [31:0] data;
+    link_case("lost_idle_leaves_lag");
+    channel_traffic(8'(1 << c), 1);
+    core_cycles(40);
+    naks = partner_naks_received[c];
+    read_guard_hit[c] = 3;
+    read_guard_armed[c] = 1;
+    commit_lists(8'(1 << c), tx, rx);
+    for (int i = 0; i < 4000 && partner_naks_received[c] - naks < 4; i++) begin
+      core_cycles(1);
+      if (!read_guard_armed[c] && partner_naks_received[c] - naks < 3) read_guard_armed[c] = 1;
+      if (partner_naks_received[c] - naks == 3 && !drop_output_first_idle[c]) begin
+        drop_output_first_idle[c] = 1;
+        read_guard_armed[c] = 1;
+      end
+    end
+    read_guard_armed[c] = 0;
+    core_cycles(20);
+    if (partner_naks_received[c] - naks != 4)
+      fail($sformatf("channel %0d: %0d NAKs for a step upset on every try, expected 4", c, partner_naks_received[c] - naks));
+    if (drop_output_first_idle[c]) fail($sformatf("channel %0d: no IDLE of the last run was lost", c));
+    tile_read(c, T_STATUS, data);
+    if (data[13:12] != 2'd2) fail($sformatf("channel %0d: STATUS %h, the step upset on every try is not reported failed", c, data));
+    core_cycles(150);
+    read_latency(100, worst);
+    if (worst > 6) fail($sformatf("channel %0d: read latency %0d cycles after the lost IDLE, limit 6", c, worst));
+    channel_traffic(8'(1 << c), 0);
+  endtask
+
+  // FREEZE WHILE LAGGED
+  // The first try is upset and the first IDLE of its run is lost. The retry's MARK, decoded
+  // while lagged, must be answered NAK at once, and the next try must pass.
+  task automatic case_freeze_lagged(input int c, input logic [7:0] tx [CHANNELS][8], input logic [7:0] rx [CHANNELS][8]);
+    int naks;
+    int worst;
+    link_case("freeze_while_lagged");
+    channel_traffic(8'(1 << c), 1);
+    core_cycles(40);
+    naks = partner_naks_received[c];
+    read_guard_hit[c] = 3;
+    read_guard_armed[c] = 1;
+    drop_output_first_idle[c] = 1;
+    commit_lists(8'(1 << c), tx, rx);
+    wait_target(8'(1 << c), 3000);
+    if (partner_naks_received[c] - naks != 2)
+      fail($sformatf("channel %0d: %0d NAKs, expected 2: the upset try and the MARK decoded while lagged", c, partner_naks_received[c] - naks));
+    if (drop_output_first_idle[c]) fail($sformatf("channel %0d: no IDLE of the run was lost", c));
+    read_latency(100, worst);
+    if (worst > 6) fail($sformatf("channel %0d: read latency %0d cycles after the steps, limit 6", c, worst));
+    channel_traffic(8'(1 << c), 0);
+  endtask
+
+  // PARTNER RESET WITH A SPOILED RESTORE WORD
+  task automatic case_restore_word(input int c, input bit jumped, input logic [7:0] tx [CHANNELS][8], input logic [7:0] rx [CHANNELS][8]);
+    int received;
+    int sent;
+    link_case(jumped ? "lost_jumped" : "lost_jump");
+    relink(8'(1 << c), tx, rx);
+    channel_traffic(8'(1 << c), 1);
+    core_cycles(40);
+    if (jumped) begin
+      drop_output_word[c] = WORD_JUMPED;
+      drop_output_word_slots[c] = WORD_REPEAT;
+    end else begin
+      drop_input_word[c] = WORD_JUMP;
+      drop_input_word_slots[c] = WORD_REPEAT;
+    end
+    partner_reset_pulse(c, 12);
+    wait_partner_live(c, 1500);
+    wait_live(8'(1 << c));
+    if (drop_output_word_slots[c] != 0 || drop_input_word_slots[c] != 0)
+      fail($sformatf("channel %0d: the %s word was never spoiled", c, jumped ? "JUMPED" : "JUMP"));
+    check_selects(c, 15);
+    received = reads_received[c];
+    sent = writes_received[c];
+    core_cycles(100);
+    if (reads_received[c] - received < 60 || writes_received[c] - sent < 60)
+      fail($sformatf("channel %0d: traffic did not resume after the partner reset", c));
+    channel_traffic(8'(1 << c), 0);
+  endtask
+
+  // TRAIN TAIL AND TRAIN EARLY IN RESTORE
+  task automatic case_train_forms(input int c, input logic [7:0] tx [CHANNELS][8], input logic [7:0] rx [CHANNELS][8]);
+    int     trains;
+    int     words;
+    longint start;
+    link_case("train_tail_accepted_in_restore");
+    relink(8'(1 << c), tx, rx);
+    channel_traffic(8'(1 << c), 1);
+    core_cycles(40);
+    partner_reset_pulse(c, 12);
+    wait_partner_live(c, 1500);
+    wait_live(8'(1 << c));
+    check_selects(c, 15);
+    core_cycles(60);
+
+    // A second partner reset once the tile is in restore: the tile must accept the new train
+    // at once, so that the partner sees the tile's train 32 slots and two pipelines later.
+    link_case("train early in restore");
+    partner_reset_pulse(c, 12);
+    words = partner_words_seen[c];
+    for (int i = 0; i < 600 && partner_words_seen[c] == words; i++) core_cycles(1);
+    if (partner_words_seen[c] == words) fail($sformatf("channel %0d: the partner saw no restore word of the tile", c));
+    trains = partner_trains[c];
+    partner_reset_pulse(c, 4);
+    start = longint'(cycle);
+    for (int i = 0; i < 400 && partner_trains[c] == trains; i++) core_cycles(1);
+    if (partner_trains[c] == trains)
+      fail($sformatf("channel %0d: the partner never accepted the tile's train after its reset in restore", c));
+    else if (longint'(cycle) - start > 100)
+      fail($sformatf("channel %0d: the partner accepted the tile's train %0d cycles after its reset in the tile's restore, limit 100",
+                     c, longint'(cycle) - start));
+    wait_partner_live(c, 1500);
+    wait_live(8'(1 << c));
+    check_selects(c, 15);
+    channel_traffic(8'(1 << c), 0);
+  endtask
+
+  // COMMIT DURING RESTORE
+  // The tile is taken down and up again with the write direction repaired around bond 1. Entry 1
+  // of TX_LIST is written and committed while the tile sends its LIST words. Restore must finish
+  // on the lists that it began with, and steps must then take the maps to the new ones.
+  task automatic case_commit_restore(input int c, input logic [7:0] tx [CHANNELS][8], input logic [7:0] rx [CHANNELS][8]);
+    logic [7:0] tx_new [8];
+    logic [7:0] rx_new [8];
+    int         words;
+    link_case("commit_during_restore");
+    relink(8'(1 << c), tx, rx);
+    tile_write(c, T_CTRL, 32'h0);
+    core_cycles(8);
+    link_enabled[c] = 0;
+    core_cycles(40);
+    words = partner_words_seen[c];
+    link_enabled[c] = 1;
+    tile_write(c, T_CTRL, 32'h1);
+    for (int i = 0; i < 600 && partner_words_seen[c] == words; i++) core_cycles(1);
+    for (int e = 0; e < 8; e++) begin
+      tx_new[e] = tx[c][e];
+      rx_new[e] = rx[c][e];
+    end
+    tx_new[1] = 8'd126;
+    commit_during_restore(c, tx_new, rx_new);
+    tile_write(c, T_TX_LIST + 1, 32'd126);
+    if (partner_link[c] == 2) fail($sformatf("channel %0d: the list write came after restore", c));
+    tile_write(c, T_COMMIT, 32'h1);
+    wait_partner_live(c, 1500);
+    wait_live(8'(1 << c));
+    partner_bad[c] = 0;
+    for (int j = 0; j < LANES; j++) partner_lane_err[c][j] = 0;
+    wait_target(8'(1 << c), 3000);
+    check_selects(c, 14);
+  endtask
+
+  // MAIN
+  task automatic run_link_rules();
+    logic [7:0] tx [CHANNELS][8];
+    logic [7:0] rx [CHANNELS][8];
+    reset_start();
+    bring_up(8'hFF);
+    clear_lists(tx, rx);
+
+    case_data_near_control(0);
+    case_lost_stop(1);
+    rx[2][0] = 126;
+    case_lost_idle(2, tx, rx);
+    rx[3][0] = 126;
+    case_freeze_lagged(3, tx, rx);
+    tx[4][0] = 126;
+    rx[4][0] = 126;
+    case_restore_word(4, 0, tx, rx);
+    tx[5][0] = 126;
+    rx[5][0] = 0;
+    case_restore_word(5, 1, tx, rx);
+    tx[6][0] = 126;
+    rx[6][0] = 126;
+    case_train_forms(6, tx, rx);
+    tx[7][0] = 1;
+    case_commit_restore(7, tx, rx);
+
+    drain();
+    for (int c = 0; c < CHANNELS; c++) check_partner_clean(c, '0);
+  endtask
