@@ -27,7 +27,7 @@ package lrc_pkg;
 
   // RECEIVE PIPELINE
   localparam int REPLAY_DEPTH   = 4;
-  localparam int RX_FIFO_DEPTH  = 18;  // 16 flits of STOP round trip, the first and a spare
+  localparam int RX_FIFO_DEPTH  = 22;  // 16 flits of STOP round trip, the first, a spare and a lag of 2 at each end
 
   // CRC-16, polynomial x^16 + x^12 + x^5 + 1, first bit is body bit 239
   localparam logic [15:0] CRC_POLY = 16'h1021;
@@ -36,6 +36,10 @@ package lrc_pkg;
   // LINK-CONTROL RECORD
   localparam int RECORD_BITS = 72;
   localparam int RECORD_BODY = 56;  // bits covered by the record check
+
+  // A link-control flit carries its CRC XOR this mark, which keeps every data flit at least three
+  // positions from every link-control flit. The complement left two.
+  localparam logic [15:0] LC_MARK = 16'h555D;
 
   typedef enum logic [3:0] {
     KIND_IDLE  = 4'd1,
@@ -50,7 +54,8 @@ package lrc_pkg;
 
   typedef struct packed {
     logic [15:0] check;         // 71:56
-    logic [8:0]  reserved;      // 55:47
+    logic [7:0]  reserved;      // 55:48
+    logic        state_lag;     // 47
     logic [1:0]  state_result;  // 46:45
     logic [3:0]  state_step;    // 44:41
     logic        state_stop;    // 40
@@ -82,7 +87,6 @@ package lrc_pkg;
   localparam int TRAIN_LANES_MIN   = 128;
   localparam int TRAIN_ACCEPT      = 32;
   localparam int TRAIN_SEND_MIN    = 64;
-  localparam int RESTORE_HOLD      = 128;  // slots in restore before train is accepted again
   localparam int WORD_REPEAT       = 4;
 
   localparam logic [3:0] WORD_FILL   = 4'd0;
@@ -135,11 +139,12 @@ package lrc_pkg;
   localparam logic [1:0] EXPECT_ONE  = 2'd2;
   localparam logic [1:0] EXPECT_PRBS = 2'd3;
 
-  localparam logic [2:0] TX_NORMAL = 3'd0;
-  localparam logic [2:0] TX_PRBS   = 3'd1;
-  localparam logic [2:0] TX_TRAIN  = 3'd2;
-  localparam logic [2:0] TX_WORD   = 3'd3;
-  localparam logic [2:0] TX_BTEST  = 3'd4;
+  localparam logic [2:0] TX_NORMAL     = 3'd0;
+  localparam logic [2:0] TX_PRBS       = 3'd1;
+  localparam logic [2:0] TX_TRAIN      = 3'd2;
+  localparam logic [2:0] TX_WORD       = 3'd3;
+  localparam logic [2:0] TX_BTEST      = 3'd4;
+  localparam logic [2:0] TX_TRAIN_LATE = 3'd5;  // second train form, sent after acceptance
 
   localparam logic [1:0] PATTERN_ZERO = 2'd0;
   localparam logic [1:0] PATTERN_ONE  = 2'd1;
@@ -179,7 +184,7 @@ package lrc_pkg;
     logic [BODY_BITS-1:0]   body;
     copy = {crc16_record(fields), fields};
     body = {{(BODY_BITS - 3 * RECORD_BITS){1'b0}}, copy, copy, copy};
-    return {~crc16_body(body), body};
+    return {crc16_body(body) ^ LC_MARK, body};
   endfunction
 
   // Check bits [15:0] and flit CRC bits [31:16] of a link-control flit, as masks over the record.

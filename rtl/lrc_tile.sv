@@ -80,6 +80,7 @@ module lrc_tile
   logic [2:0]           check_mode;
   logic [1:0]           btest_expect;
   logic                 train_seen;
+  logic                 train_late_seen;
   logic [7:0]           count_select;
   logic [7:0]           count_value;
   logic                 count_clear;
@@ -122,6 +123,7 @@ module lrc_tile
     .check_mode       (check_mode),
     .btest_expect     (btest_expect),
     .train_seen       (train_seen),
+    .train_late_seen  (train_late_seen),
     .count_select     (count_select),
     .count_value      (count_value),
     .count_clear      (count_clear),
@@ -214,6 +216,7 @@ module lrc_tile
     .stop_now     (stop_now),
     .state_step   (state_step),
     .state_result (state_result),
+    .state_lag    (rx_lag != 3'd0),
     .tx_flit      (tx_flit)
   );
 
@@ -286,6 +289,9 @@ module lrc_tile
   logic                   step_sent;
   logic                   answer_request;
   logic                   idle_run_request;
+  logic [7:0][7:0]        map_tx_list;
+  logic [7:0][7:0]        map_rx_list;
+  logic                   remap_commit;
 
   lrc_tile_link u_link (
     .clk              (clk_b),
@@ -293,8 +299,12 @@ module lrc_tile
     .link_enable      (link_enable),
     .btest_start      (btest_start),
     .list_write       (list_write),
+    .commit           (commit),
     .tx_list          (tx_list),
     .rx_list          (rx_list),
+    .map_tx_list      (map_tx_list),
+    .map_rx_list      (map_rx_list),
+    .remap_commit     (remap_commit),
     .link_state       (link_state),
     .stop_sent        (stop_sent),
     .partner_stop     (partner_stop),
@@ -312,6 +322,7 @@ module lrc_tile
     .rx_lag           (rx_lag),
     .holdoff          (holdoff),
     .train_seen       (train_seen),
+    .train_late_seen  (train_late_seen),
     .rx_word          (rx_word),
     .fifo_count       (fifo_count),
     .rx_deliver       (rx_deliver),
@@ -355,10 +366,10 @@ module lrc_tile
     .jump_done        (jump_done),
     .hold             (remap_hold),
     .step_busy        (step_busy),
-    .commit           (commit),
+    .commit           (remap_commit),
     .list_write       (list_write),
-    .tx_list          (tx_list),
-    .rx_list          (rx_list),
+    .tx_list          (map_tx_list),
+    .rx_list          (map_rx_list),
     .at_target        (at_target),
     .last_step        (last_step),
     .last_result      (last_result),

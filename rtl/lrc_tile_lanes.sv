@@ -37,7 +37,8 @@ module lrc_tile_lanes
   // CHECKERS (clk_a)
   input  logic [2:0]   check_mode,            // CHECK_OFF, CHECK_LIVE, CHECK_TRAIN, CHECK_BTEST
   input  logic [1:0]   btest_expect,          // with CHECK_BTEST: EXPECT_SKIP, EXPECT_ZERO, EXPECT_ONE, EXPECT_PRBS
-  output logic         train_seen,            // registered: at least 128 lanes show the train residue this slot
+  output logic         train_seen,            // registered: at least 128 lanes show the first train form
+  output logic         train_late_seen,       // registered: at least 128 lanes show the second train form
   input  logic [7:0]   count_select,          // LANE_ERR read and clear index
   output logic [7:0]   count_value,           // LANE_ERR[count_select], from a register
   input  logic         count_clear,           // clear LANE_ERR[count_select]
@@ -66,7 +67,6 @@ module lrc_tile_lanes
   logic [LANES-1:0]                       lane_rise;
   logic [LANES-1:0]                       lane_mismatch;
   logic [LANES-1:0]                       lane_clean;
-  logic [LANES-1:0]                       lane_train;
   logic [7:0]                             count_next;
   logic                                   clean_next;
   logic [SLOT_BITS-1:0]                   prbs;
@@ -137,7 +137,7 @@ module lrc_tile_lanes
       .count_rise       (lane_rise[j]),
       .compare_mismatch (lane_mismatch[j]),
       .clean            (lane_clean[j]),
-      .train            (lane_train[j])
+      .train            ()
     );
   end
 
@@ -154,10 +154,14 @@ module lrc_tile_lanes
 
   // TRAIN
   lrc_tile_train_detect u_train (
-    .clk        (clk_a),
-    .rst_n      (rst_n),
-    .train      (lane_train),
-    .train_seen (train_seen)
+    .clk             (clk_a),
+    .rst_n           (rst_n),
+    .lane_now        (raw_slot),
+    .lane_back1      (replay[0]),
+    .lane_back3      (replay[2]),
+    .lane_back4      (replay[3]),
+    .train_seen      (train_seen),
+    .train_late_seen (train_late_seen)
   );
 
   // COUNTER READ, CLEAN HISTORY AND EVENT

@@ -9,8 +9,12 @@ module lrc_tile_link
   input  logic                   link_enable,
   input  logic                   btest_start,
   input  logic                   list_write,
+  input  logic                   commit,
   input  logic [7:0][7:0]        tx_list,
   input  logic [7:0][7:0]        rx_list,
+  output logic [7:0][7:0]        map_tx_list,     // lists of the remap controller, held through restore
+  output logic [7:0][7:0]        map_rx_list,
+  output logic                   remap_commit,    // commits while live, and one held from restore
   output logic [1:0]             link_state,
   output logic                   stop_sent,
   output logic                   partner_stop,
@@ -30,6 +34,7 @@ module lrc_tile_link
   input  logic [2:0]             rx_lag,
   input  logic                   holdoff,
   input  logic                   train_seen,
+  input  logic                   train_late_seen,
   input  logic [15:0]            rx_word,
   input  logic [4:0]             fifo_count,
   output logic                   rx_deliver,
@@ -122,19 +127,22 @@ module lrc_tile_link
   assign partner_stop_now = rx_control ? rx.state_stop : partner_stop;
 
   // TRAIN DETECTION
-  // train_seen comes three registers after R1, so it describes the slot now in R4.
+  // train_seen and train_late_seen come three registers after R1, so they describe the slot now
+  // in R4. Restore takes only the first form, so the tail of the partner's train after it has
+  // accepted ours is never taken for a new train.
   logic [5:0] train_run;
+  logic [1:0] train_gap;
   logic [6:0] train_sent;
   logic       train_accepted;
-  logic [7:0] restore_slots;
-  logic       train_listen;
+  logic       early_armed;
+  logic       late_armed;
   logic       train_good;
   logic       train_found;
 
-  assign train_listen = (state == LINK_TRAIN) || live
-                     || ((state == LINK_RESTORE) && (restore_slots == 8'(RESTORE_HOLD)));
-  assign train_good   = train_seen && r4_valid && r4_bad;
-  assign train_found  = train_listen && train_good && (train_run == 6'(TRAIN_ACCEPT - 1));
+  assign early_armed = ((state == LINK_TRAIN) && !train_accepted) || (state == LINK_RESTORE) || live;
+  assign late_armed  = ((state == LINK_TRAIN) && !train_accepted) || live;
+  assign train_good  = r4_valid && r4_bad && ((train_seen && early_armed) || (train_late_seen && late_armed));
+  assign train_found = train_good && (train_run == 6'(TRAIN_ACCEPT - 1));
 
   // RESTORE WORDS
   logic [15:0] word_last;
@@ -143,24 +151,36 @@ module lrc_tile_link
   logic [15:0] echo_good;
   logic [3:0]  word_entry;
   logic [1:0]  word_repeat;
+  logic        jump_ready;
   logic        jump_sending;
   logic        jumped;
   logic [7:0]  echo_bond;
   logic [7:0]  list_bond;
+  logic [7:0][7:0] held_tx_list;
+  logic [7:0][7:0] held_rx_list;
 
+  // Restore sends the lists held when it began. A list write during restore goes to the remap
+  // controller only once live, and a commit then, so both ends jump to the same maps.
+  assign map_tx_list  = (state == LINK_RESTORE) ? held_tx_list : tx_list;
+  assign map_rx_list  = (state == LINK_RESTORE) ? held_rx_list : rx_list;
+
+  // JUMP goes out until the partner is seen live. Any link-control flit, decoded through the
+  // target receive map, counts as JUMPED.
   assign word_counted = (rx_word == word_last) && (word_run == 3'(WORD_REPEAT - 1));
   assign echo_bond    = rx_word[7:0];
-  assign list_bond    = rx_word[11] ? rx_list[rx_word[10:8]] : tx_list[rx_word[10:8]];
+  assign list_bond    = rx_word[11] ? held_rx_list[rx_word[10:8]] : held_tx_list[rx_word[10:8]];
   assign jump_sending = (tx_word[15:12] == WORD_JUMP);
-  assign jumped       = (state == LINK_RESTORE) && word_counted && (rx_word[15:12] == WORD_JUMPED) && jump_sending;
+  assign jumped       = (state == LINK_RESTORE) && jump_sending
+                     && ((word_counted && (rx_word[15:12] == WORD_JUMPED)) || (r4_valid && r4_control));
 
   logic [3:0]  entry_next;
   logic [7:0]  entry_bond;
   logic [15:0] word_next;
 
   assign entry_next = word_entry + 4'd1;
-  assign entry_bond = entry_next[3] ? rx_list[entry_next[2:0]] : tx_list[entry_next[2:0]];
-  assign word_next  = ((&echo_good) && jump_done) ? {WORD_JUMP, 12'h000} : {WORD_LIST, entry_next, entry_bond};
+  assign entry_bond = entry_next[3] ? held_rx_list[entry_next[2:0]] : held_tx_list[entry_next[2:0]];
+  assign word_next  = ((&echo_good) && (jump_ready || jump_done)) ? {WORD_JUMP, 12'h000}
+                                                                  : {WORD_LIST, entry_next, entry_bond};
 
   // LINK STATE
   logic enter_train;
@@ -169,22 +189,20 @@ module lrc_tile_link
   assign enter_train   = ((state == LINK_DOWN) && link_enable) || (train_found && state != LINK_TRAIN);
   assign enter_restore = (state == LINK_TRAIN) && train_accepted && (train_sent == 7'(TRAIN_SEND_MIN));
   assign train_reset   = enter_train && link_enable;
-  assign jump_start    = enter_restore || ((state == LINK_RESTORE) && list_write);
+  assign jump_start    = enter_restore;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_enable) begin
       state          <= LINK_DOWN;
       train_accepted <= 1'b0;
       train_sent     <= '0;
-      restore_slots  <= '0;
     end else begin
       if (enter_train) begin
         state          <= LINK_TRAIN;
         train_accepted <= train_found;
         train_sent     <= '0;
       end else if (enter_restore) begin
-        state         <= LINK_RESTORE;
-        restore_slots <= '0;
+        state <= LINK_RESTORE;
       end else if (jumped) begin
         state <= LINK_LIVE;
       end else begin
@@ -194,24 +212,47 @@ module lrc_tile_link
         if (state == LINK_TRAIN && train_sent != 7'(TRAIN_SEND_MIN)) begin
           train_sent <= train_sent + 7'd1;
         end
-        if (state == LINK_RESTORE && restore_slots != 8'(RESTORE_HOLD)) begin
-          restore_slots <= restore_slots + 8'd1;
-        end
       end
     end
   end
 
+  // A run of train slots survives up to three other slots, which is how long the residue fits
+  // neither form when the partner changes form.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || train_found) begin
       train_run <= '0;
+      train_gap <= '0;
+    end else if (train_good) begin
+      train_run <= train_run + 6'd1;
+      train_gap <= '0;
+    end else if (train_run != 6'd0 && train_gap != 2'd3) begin
+      train_gap <= train_gap + 2'd1;
     end else begin
-      if (!train_listen || !train_good || train_found) begin
-        train_run <= '0;
-      end else begin
-        train_run <= train_run + 6'd1;
-      end
+      train_run <= '0;
+      train_gap <= '0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (enter_restore) begin
+      held_tx_list <= tx_list;
+      held_rx_list <= rx_list;
+    end
+  end
+
+  logic commit_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_enable || enter_train || live_seen) begin
+      commit_held <= 1'b0;
+    end else if (commit && (state == LINK_RESTORE || live)) begin
+      commit_held <= 1'b1;
+    end
+  end
+
+  // The remap controller sees commits only while live. One in its restore walk would restart the
+  // walk's counts at the bond that the walk has reached.
+  assign remap_commit = live_seen && (commit || commit_held);
 
   always_ff @(posedge clk) begin
     if (!rst_n || state != LINK_RESTORE) begin
@@ -220,8 +261,12 @@ module lrc_tile_link
       echo_good   <= '0;
       word_entry  <= '0;
       word_repeat <= '0;
+      jump_ready  <= 1'b0;
       tx_word     <= {WORD_LIST, 1'b0, 3'd0, tx_list[0]};
     end else begin
+      if (jump_done) begin
+        jump_ready <= 1'b1;
+      end
       if (rx_word == word_last) begin
         if (word_run != 3'(WORD_REPEAT)) begin
           word_run <= word_run + 3'd1;
@@ -230,9 +275,7 @@ module lrc_tile_link
         word_last <= rx_word;
         word_run  <= 3'd1;
       end
-      if (list_write) begin
-        echo_good <= '0;
-      end else if (word_counted && rx_word[15:12] == WORD_ECHO) begin
+      if (word_counted && rx_word[15:12] == WORD_ECHO) begin
         echo_good[rx_word[11:8]] <= (echo_bond == list_bond);
       end
       word_repeat <= word_repeat + 2'd1;
@@ -303,6 +346,11 @@ module lrc_tile_link
   logic       flow_repeat;
   logic       flow_due;
   logic       control_sent;
+  logic       run_flit;
+  logic       lagged;
+  logic       partner_lag;      // lag reported by the partner's last link-control flit
+  logic [4:0] run_quiet;        // slots since our last IDLE run, saturating
+  logic       lag_run;
   logic       data_allowed;
   logic       urgent;
   logic       normal;
@@ -310,7 +358,10 @@ module lrc_tile_link
 
   // A lost STOP or GO must cost time only. A new state goes out in two flits, STOP is sent
   // again after 16 slots without link control, and GO after 32 in which no data flit arrived.
+  // While the receive pipeline lags, the state goes again after 32 slots without link control
+  // even if data arrives, so that the partner sends another IDLE run.
   assign stop_now     = (fifo_count != 5'd0);
+  assign lagged       = (rx_lag != 3'd0);
   assign flow_change  = (stop_now != stop_sent);
   assign flow_repeat  = stop_now ? (flow_quiet >= 5'(FLOW_STOP_REPEAT - 1)) : (flow_quiet == 5'(FLOW_GO_REPEAT - 1));
   assign flow_due     = flow_change || flow_copy || flow_repeat;
@@ -322,6 +373,7 @@ module lrc_tile_link
   assign choose_flow  = tx_free && !urgent && flow_due;
   assign choose_data  = tx_free && !urgent && !flow_due && !normal && data_allowed;
   assign control_sent = tx_free && !choose_data;
+  assign run_flit     = take && (source == SOURCE_RUN);
   assign step_sent    = take && (source == SOURCE_STEP);
   assign write_enable = live_seen && (test == TEST_OFF || test == TEST_WAIT);
   assign tx_record    = record[RECORD_BODY-1:0];
@@ -332,15 +384,21 @@ module lrc_tile_link
   logic       step_after;
   logic       btest_after;
 
-  assign run_after    = run_left - 3'(take && source == SOURCE_RUN);
+  assign run_after    = run_left - 3'(run_flit);
   assign answer_after = answer_pending && !(take && source == SOURCE_ANSWER);
   assign step_after   = step_request && !(take && source == SOURCE_STEP);
   assign btest_after  = btest_pending && !(take && source == SOURCE_BTEST);
 
+  // A lagged receiver leaves out the last flits of an IDLE run, so a run goes without a break,
+  // after an answer that was pending when it began. A partner that reports a lag gets one run
+  // for each report that the lag began, and another while it lasts 32 slots after our run.
+  assign lag_run = rx_control && rx.state_lag && (run_left == 3'd0) && !idle_run_request
+                && (!partner_lag || (run_quiet == 5'd31));
+
   always_comb begin
     record_next = '0;
     source_next = SOURCE_IDLE;
-    if (run_after != 3'd0) begin
+    if (run_after != 3'd0 && (run_after != 3'(IDLE_RUN) || !answer_after)) begin
       record_next.kind = KIND_IDLE;
       record_next.skip = 4'(run_after - 3'd1);
       source_next      = SOURCE_RUN;
@@ -360,6 +418,7 @@ module lrc_tile_link
     end
     record_next.state_step   = state_step;
     record_next.state_result = state_result;
+    record_next.state_lag    = lagged;
   end
 
   always_ff @(posedge clk) begin
@@ -374,25 +433,37 @@ module lrc_tile_link
       flow_quiet     <= '0;
       partner_stop   <= 1'b0;
       partner_seen   <= 1'b0;
+      partner_lag    <= 1'b0;
+      run_quiet      <= '0;
     end else begin
       record <= record_next;
       source <= source_next;
-      if (idle_run_request) begin
+      if (idle_run_request || lag_run) begin
         run_left <= 3'(IDLE_RUN);
       end else begin
         run_left <= run_after;
       end
+      if (run_left != 3'd0) begin
+        run_quiet <= '0;
+      end else if (run_quiet != 5'd31) begin
+        run_quiet <= run_quiet + 5'd1;
+      end
+      if (rx_control) begin
+        partner_lag <= rx.state_lag;
+      end
       answer_pending <= answer_after || answer_request;
       btest_pending  <= btest_after || (test == TEST_WAIT && !step_busy)
                      || (rx_test_load && test == TEST_OFF);
-      if (control_sent) begin
+      // The last flits of an IDLE run may be left out, so its flits do not count as sending the
+      // state. A state that changed during the run goes out in two flits after it.
+      if (control_sent && !run_flit) begin
         stop_sent <= stop_now;
         flow_copy <= flow_change;
       end
 
       // Every link-control flit carries the state and restarts the count. Under GO a data flit
       // received shows that the partner runs, and restarts it too.
-      if (control_sent || (rx_data_in && !stop_now)) begin
+      if (control_sent || (rx_data_in && !stop_now && !lagged)) begin
         flow_quiet <= '0;
       end else if (flow_quiet != 5'(FLOW_GO_REPEAT - 1)) begin
         flow_quiet <= flow_quiet + 5'd1;
@@ -511,7 +582,7 @@ module lrc_tile_link
         check_mode = CHECK_OFF;
       end
       LINK_TRAIN: begin
-        tx_mode    = TX_TRAIN;
+        tx_mode    = train_accepted ? TX_TRAIN_LATE : TX_TRAIN;
         check_mode = CHECK_TRAIN;
       end
       LINK_RESTORE: begin

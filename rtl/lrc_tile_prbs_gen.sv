@@ -4,7 +4,7 @@ module lrc_tile_prbs_gen #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       invert,    // train complements the pair in odd slots
+  input  logic       invert,    // train complements the pair in some slots
   output logic [1:0] pattern    // bit 0 is the earlier bit
 );
 

@@ -104,7 +104,7 @@ module lrc_tile_rx_decode
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       body_crc[i]    = ^(rx_flit[BODY_BITS-1:0] & CRC_BODY_MASK[i]) ^ CRC_BODY_ZERO[i];
-      control_crc[i] = ~(^(majority & COPY_CRC_MASK[i]) ^ CRC_BODY_ZERO[i]);
+      control_crc[i] = ^(majority & COPY_CRC_MASK[i]) ^ CRC_BODY_ZERO[i] ^ LC_MARK[i];
       for (int c = 0; c < 3; c++) begin
         copy_check[c][i] = ^(copy[c][RECORD_BODY-1:0] & CRC_RECORD_MASK[i]) ^ CRC_RECORD_ZERO[i];
       end

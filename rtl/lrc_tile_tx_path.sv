@@ -18,6 +18,7 @@ module lrc_tile_tx_path
   input  logic                   stop_now,
   input  logic [3:0]             state_step,
   input  logic [1:0]             state_result,
+  input  logic                   state_lag,
 
   output logic [FLIT_BITS-1:0]   tx_flit
 );
@@ -97,6 +98,7 @@ module lrc_tile_tx_path
     flow.state_stop       = stop_now;
     flow.state_step       = state_step;
     flow.state_result     = state_result;
+    flow.state_lag        = state_lag;
   end
 
   // T3 REGISTER

@@ -18,19 +18,33 @@ module lrc_tile_tx_xbar
   output logic [SLOT_BITS-1:0]       bond_tx           // T4
 );
 
-  logic train_odd;
+  logic [1:0] train_slot;
+  logic       late_before;
+  logic       late_start;
 
-  // TRAIN SLOT PARITY
-  // The first slot of train is slot 0, so it goes out uncomplemented.
+  // TRAIN SLOT COUNT
+  // The first form complements odd slots and the second slots 2 and 3 of every four. Each form's
+  // count starts at 0 in its first slot, which goes out uncomplemented.
+  assign late_start = (mode == TX_TRAIN_LATE) && !late_before;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      train_odd <= 1'b0;
+      train_slot  <= '0;
+      late_before <= 1'b0;
     end else begin
-      train_odd <= (mode == TX_TRAIN) && !train_odd;
+      if (mode != TX_TRAIN && mode != TX_TRAIN_LATE) begin
+        train_slot <= '0;
+      end else if (late_start) begin
+        train_slot <= 2'd1;
+      end else begin
+        train_slot <= train_slot + 2'd1;
+      end
+      late_before <= (mode == TX_TRAIN_LATE);
     end
   end
 
-  assign train_invert = (mode == TX_TRAIN) && train_odd;
+  assign train_invert = ((mode == TX_TRAIN) && train_slot[0])
+                     || ((mode == TX_TRAIN_LATE) && !late_start && train_slot[1]);
 
   for (genvar j = 0; j < LANES; j++) begin : g_bond
     localparam logic [3:0] IDENTITY = (j < DATA_LANES) ? 4'd0 : SEL_IDLE;

@@ -35,7 +35,6 @@ package lrc_bench_pkg;
   localparam int TRAIN_LANES    = 128;
   localparam int TRAIN_ACCEPT   = 32;
   localparam int TRAIN_SEND     = 64;
-  localparam int RESTORE_HOLD   = 128;
   localparam int WORD_REPEAT    = 4;
   localparam int TEST_SLOTS     = 560;
   localparam int FIFO_ENTRIES   = 18;
@@ -208,7 +207,7 @@ package lrc_bench_pkg;
   function automatic flit_t control_flit(input record_t r);
     body_t body;
     body = {24'b0, r, r, r};
-    return {~crc_body(body), body};
+    return {crc_body(body) ^ 16'h555D, body};
   endfunction
 
   // Classification of a received flit: 0 bad, 1 data, 2 link control.

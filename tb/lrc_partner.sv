@@ -45,9 +45,9 @@ module lrc_partner (
   int          train_k;
   int          train_sent;
   int          train_run;
+  int          train_gap;
   bit          train_accepted;
   longint      accept_slot;
-  int          restore_slots;
   logic [15:0] word_last;
   int          word_run;
   logic [15:0] echo_queue [$];
@@ -63,12 +63,14 @@ module lrc_partner (
   bit         stop_state;
   bit         stop_delay1;
   bit         stop_delay2;
-  bit         stopgo_pending;
+  int         stopgo_pending;      // flits still owed of a new STOP or GO state
   bit         answer_pending;
   logic [3:0] answer_kind;
   logic [3:0] answer_step;
   int         idle_run_left;
   bit         idle_run_owed;
+  bit         tile_lag;            // lag reported by the tile's last link-control flit
+  int         run_quiet;           // slots since our last IDLE run
   bit         btest_pending;
   logic [3:0] btest_offset;
   bit         quiet;
@@ -151,9 +153,9 @@ module lrc_partner (
     train_k = 0;
     train_sent = 0;
     train_run = 0;
+    train_gap = 0;
     train_accepted = 0;
     accept_slot = 0;
-    restore_slots = 0;
     word_last = '0;
     word_run = 0;
     echo_queue.delete();
@@ -185,6 +187,8 @@ module lrc_partner (
     answer_step = '0;
     idle_run_left = 0;
     idle_run_owed = 0;
+    tile_lag = 0;
+    run_quiet = 0;
     btest_pending = 0;
     btest_offset = '0;
     quiet = 0;
@@ -276,9 +280,10 @@ module lrc_partner (
       t3_fields = own_fields(answer_kind);
       t3_fields.step = answer_step;
       answer_pending = 0;
-    end else if (stopgo_pending) begin
+      if (stopgo_pending > 0) stopgo_pending--;
+    end else if (stopgo_pending > 0) begin
       t3_fields = own_fields(stop_state ? KIND_STOP : KIND_GO);
-      stopgo_pending = 0;
+      stopgo_pending--;
     end else if (idle_run_owed) begin
       t3_fields.skip = 4'd4;
       idle_run_left = 4;
@@ -338,7 +343,8 @@ module lrc_partner (
     end
 
     if (link == LINK_TRAIN) begin
-      for (int j = 0; j < LANES; j++) t4[2*j +: 2] = pair[j] ^ (train_k[0] ? 2'b11 : 2'b00);
+      // The first form complements odd slots, the second, after acceptance, slots 2 and 3 of every four.
+      for (int j = 0; j < LANES; j++) t4[2*j +: 2] = pair[j] ^ ((train_accepted ? train_k[1] : train_k[0]) ? 2'b11 : 2'b00);
       train_k++;
       train_sent++;
       if (train_accepted && train_sent >= TRAIN_SEND && tslot - accept_slot >= 16) enter_restore();
@@ -468,7 +474,6 @@ module lrc_partner (
   task automatic enter_restore();
     trace("restore");
     link = LINK_RESTORE;
-    restore_slots = 0;
     word_left = 0;
     word_run = 0;
     word_last = 16'hFFFF;
@@ -509,8 +514,8 @@ module lrc_partner (
     if (link != LINK_TRAIN) begin
       link = LINK_TRAIN;
       train_sent = 0;
-      train_k = 0;
     end
+    train_k = 0;
     train_accepted = 1;
     accept_slot = tslot;
   endtask
@@ -532,6 +537,7 @@ module lrc_partner (
     record_t record;
     int      kind;
     int      train_lanes;
+    int      late_lanes;
     int      moving;
     int      read_bond;
     bit      detect;
@@ -542,6 +548,7 @@ module lrc_partner (
 
     // Lane residues
     train_lanes = 0;
+    late_lanes = 0;
     for (int j = 0; j < LANES; j++) begin
       logic [1:0] residue;
       logic [8:0] next;
@@ -550,7 +557,8 @@ module lrc_partner (
       residue = next[1:0];
       mismatch_before[j] = last_mismatch[j];
       if (residue != 2'b00) last_mismatch[j] = rslot;
-      if ((residue == 2'b01 || residue == 2'b10) && residue != last_residue[j]) train_lanes++;
+      if ((residue == 2'b01 || residue == 2'b10) && residue == ~last_residue[j]) train_lanes++;
+      if (residue == {last_residue[j][0], ~last_residue[j][1]}) late_lanes++;
       last_residue[j] = residue;
       residue_now[j] = residue;
     end
@@ -606,18 +614,25 @@ module lrc_partner (
     end
     kind = classify(flit, record);
 
-    // Train detection
-    detect = (link == LINK_TRAIN && !train_accepted) || (link == LINK_RESTORE && restore_slots >= RESTORE_HOLD) ||
-             link == LINK_LIVE;
-    if (train_lanes >= TRAIN_LANES && kind == 0) train_run++;
-    else train_run = 0;
-    if (detect && train_run >= TRAIN_ACCEPT) begin
+    // Train detection: either form before acceptance and live, the first form in restore. A run
+    // survives three other slots, the residue's gap at a change of form.
+    detect = kind == 0 && ((train_lanes >= TRAIN_LANES && !(link == LINK_TRAIN && train_accepted)) ||
+                           (late_lanes >= TRAIN_LANES && ((link == LINK_TRAIN && !train_accepted) || link == LINK_LIVE)));
+    if (detect) begin
+      train_run++;
+      train_gap = 0;
+    end else if (train_run > 0 && train_gap < 3) begin
+      train_gap++;
+    end else begin
+      train_run = 0;
+      train_gap = 0;
+    end
+    if (train_run >= TRAIN_ACCEPT) begin
       accept_train();
       return;
     end
 
     if (link == LINK_RESTORE) begin
-      restore_slots++;
       receive_word(raw);
       return;
     end
@@ -728,6 +743,8 @@ module lrc_partner (
     synced = 1;
     if (f.state_result != RESULT_NONE) partner_results_seen[ch]++;
     if (f.state_stop && !tile_stop) partner_stop_seen[ch]++;
+    if (f.state_lag && idle_run_left == 0 && !idle_run_owed && (!tile_lag || run_quiet >= 32)) idle_run_owed = 1;
+    tile_lag = f.state_lag;
     tile_stop = f.state_stop;
     if (ts_active && f.state_step == ts.step && f.state_result != RESULT_NONE) finish_transmit_step(f.state_result);
 
@@ -848,7 +865,7 @@ module lrc_partner (
     end
     if (stop_delay2 != stop_state && link == LINK_LIVE) begin
       stop_state = stop_delay2;
-      stopgo_pending = 1;
+      stopgo_pending = 2;
     end
     stop_delay2 = stop_delay1;
     stop_delay1 = fifo_count > 0;
@@ -869,6 +886,8 @@ module lrc_partner (
       choose_t3();
       receive();
       sink();
+      if (idle_run_left > 0 || idle_run_owed) run_quiet = 0;
+      else if (run_quiet < 32) run_quiet++;
     end
     partner_link[ch] = link;
     partner_synced[ch] = synced;
