@@ -17,29 +17,26 @@ module lrc_tile_train_detect
   localparam int BLOCK_GROUPS = 6;
   localparam int BLOCKS       = (GROUPS + BLOCK_GROUPS - 1) / BLOCK_GROUPS;  // 6
 
-  logic [LANES-1:0] back5_late;   // later bit of slot n - 5
   logic [LANES-1:0] early;
   logic [LANES-1:0] late;
 
   // RESIDUES OF THIS SLOT AND THE ONE BEFORE
   // The replay buffer ends at slot n - 4, so the later bit of slot n - 5 is kept here.
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
-      back5_late[j] <= lane_back4[2*j+1];
-    end
-  end
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    logic       back5_late;
+    logic [1:0] residue;
+    logic [1:0] previous;
 
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      logic [1:0] residue;
-      logic [1:0] previous;
-      residue[0]  = lane_now[2*j]     ^ lane_back3[2*j]   ^ lane_back4[2*j+1];
-      residue[1]  = lane_now[2*j+1]   ^ lane_back3[2*j+1] ^ lane_back3[2*j];
-      previous[0] = lane_back1[2*j]   ^ lane_back4[2*j]   ^ back5_late[j];
-      previous[1] = lane_back1[2*j+1] ^ lane_back4[2*j+1] ^ lane_back4[2*j];
-      early[j]    = (residue[1] ^ residue[0]) && (residue == ~previous);
-      late[j]     = (residue == {previous[0], ~previous[1]});
+    always_ff @(posedge clk) begin
+      back5_late <= lane_back4[2*j+1];
     end
+
+    assign residue[0]  = lane_now[2*j]     ^ lane_back3[2*j]   ^ lane_back4[2*j+1];
+    assign residue[1]  = lane_now[2*j+1]   ^ lane_back3[2*j+1] ^ lane_back3[2*j];
+    assign previous[0] = lane_back1[2*j]   ^ lane_back4[2*j]   ^ back5_late;
+    assign previous[1] = lane_back1[2*j+1] ^ lane_back4[2*j+1] ^ lane_back4[2*j];
+    assign early[j]    = (residue[1] ^ residue[0]) && (residue == ~previous);
+    assign late[j]     = (residue == {previous[0], ~previous[1]});
   end
 
   // LANE COUNTS
