@@ -230,7 +230,8 @@
     core_cycles(60);
 
     // A second partner reset once the tile is in restore: the tile must accept the new train
-    // at once, so that the partner sees the tile's train 32 slots and two pipelines later.
+    // at once. Each end then needs 32 train slots, 4 more before the residue shows and 8 of
+    // registers on the way, and up to 3 at the change of form: 2 x 44 + 3 = 91, and 110 with margin.
     link_case("train early in restore");
     partner_reset_pulse(c, 12);
     words = partner_words_seen[c];
@@ -242,9 +243,12 @@
     for (int i = 0; i < 400 && partner_trains[c] == trains; i++) core_cycles(1);
     if (partner_trains[c] == trains)
       fail($sformatf("channel %0d: the partner never accepted the tile's train after its reset in restore", c));
-    else if (longint'(cycle) - start > 100)
-      fail($sformatf("channel %0d: the partner accepted the tile's train %0d cycles after its reset in the tile's restore, limit 100",
+    else if (longint'(cycle) - start > 110)
+      fail($sformatf("channel %0d: the partner accepted the tile's train %0d cycles after its reset in the tile's restore, limit 110",
                      c, longint'(cycle) - start));
+    else
+      $display("[%0d] link_rules: the partner accepted the tile's train %0d cycles after its reset in the tile's restore",
+               cycle, longint'(cycle) - start);
     wait_partner_live(c, 1500);
     wait_live(8'(1 << c));
     check_selects(c, 15);
