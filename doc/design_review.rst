@@ -185,15 +185,15 @@ removes it in the models and its state in the RTL. The cases are kept in
      - In the RTL
    * - A lost STOP overflows the FIFO (``lost_stop_overflows_fifo``)
      - STOP sent in two slots, which uses the FIFO's spare entry
-     - Being added
+     - In the RTL; the FIFO also has two entries for the lag at each end (22 in all)
    * - A lost JUMP or JUMPED leaves one end in restore (``lost_jump``, ``lost_jumped``)
      - Repeat JUMP until the partner is seen live, and take a link-control flit through
        the target map as JUMPED
-     - Open
+     - In the RTL (JUMP was already repeated)
    * - The tail of the partner's train is accepted again in restore
        (``train_tail_accepted_in_restore``)
      - A second train form after acceptance, and only the first form accepted in restore
-     - Open; the RTL listens for train only after 128 slots of restore
+     - In the RTL, in place of the 128-slot hold in restore
    * - A core reset clears the lists, so restore restores empty ones
        (``core_reset_loses_lists``)
      - Keep the lists through a core reset
@@ -205,7 +205,7 @@ removes it in the models and its state in the RTL. The cases are kept in
    * - A COMMIT during restore leaves the ends on different maps
        (``commit_during_restore``)
      - Restore sends the lists it started with
-     - Differs: the RTL clears the echoes and restores the new lists; not modelled
+     - In the RTL: a commit during restore starts steps once live
    * - Two consecutive mismatches kill twice and deliver a flit twice
        (``consecutive_mismatches_kill_twice``)
      - Only the first hold-off of a step kills
@@ -213,8 +213,8 @@ removes it in the models and its state in the RTL. The cases are kept in
    * - A lost IDLE run leaves the lag, and a second freeze overruns it
        (``lost_idle_leaves_lag``, ``freeze_while_lagged``)
      - The link state reports the lag, and a MARK decoded while lagged gets NAK
-     - Partly: the RTL sends NAK when lagged; the lag is not reported
+     - In the RTL (record bit 47 reports the lag, and a report brings an IDLE run)
    * - A data flit two positions from a valid link-control flit is read as link control
        with one stuck bond (``data_flit_read_as_link_control``)
      - Mark link control with CRC XOR 0x555D in place of the complement
-     - Open
+     - In the RTL

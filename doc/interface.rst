@@ -417,8 +417,12 @@ CRC
 
 CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final
 inversion, over the body from bit 239 down to bit 0. A data flit carries CRC(body). A
-link-control flit carries the complement of CRC(body). The same CRC, over bits 55 down
-to 0, checks each copy of a link-control record.
+link-control flit carries CRC(body) XOR 0x555D. The mark differs from 0 in all eight CRC
+positions, and every data flit is at least three positions from every link-control
+flit. The complement left two, because a data flit that differs from an IDLE flit in
+bits 118 and 160 alone has a valid data CRC, and one stuck bond then brings it within
+one position of the IDLE. The same CRC, over bits 55 down to 0, checks each copy of a
+link-control record.
 
 Link-control flits
 ------------------
@@ -466,7 +470,10 @@ and 72 to 107, so a failed bond corrupts at most one copy.
    * - 46:45
      - ``state_result``
      - Its result: 0 none, 1 ACK, 2 NAK
-   * - 55:47
+   * - 47
+     - ``state_lag``
+     - The sender's receive pipeline lags the bonds (section Freeze and replay)
+   * - 55:48
      - reserved
      - 0
    * - 71:56
@@ -474,41 +481,47 @@ and 72 to 107, so a failed bond corrupts at most one copy.
      - CRC over record bits 55 to 0
 
 Every link-control flit carries the sender's current link state (``state_stop``,
-``state_step``, ``state_result``), whatever its kind.
+``state_step``, ``state_result``, ``state_lag``), whatever its kind.
 
 A receiver classifies each slot, after its receive map, in this order:
 
 1. Link control: a copy whose check matches and whose kind is defined is found (copy 0
    first). The flit that the sender would build from that record (three copies, zeros,
-   complemented CRC) differs from the received flit in at most one position.
+   CRC XOR 0x555D) differs from the received flit in at most one position.
 2. Data: CRC(body) equals the CRC field.
 3. Bad: neither. A bad slot is dropped, counted in ``CRC_ERR`` and raises the CRC event.
 
-The two rules never both hold, because a complemented CRC differs from the true one in
-all eight CRC positions.
+The two rules never both hold, and a data flit with one failed bond is never taken for
+link control, because of the three positions between the two kinds.
 
 A transmitter sends a link-control flit when one is pending and a data flit otherwise,
 and IDLE when it has neither. Pending link control goes before data, so every
 link-control flit costs one slot of the direction's stream. When several are pending,
-the order is ACK or NAK, then STOP or GO, then MARK, REQ and BTEST.
+the order is ACK or NAK, then an IDLE run, then STOP or GO, then MARK, REQ and BTEST.
+An IDLE run, once begun, goes without a break, so an ACK or NAK that becomes pending
+during the run waits for its end.
 
 Flow control
 ------------
 
 The receiver sends STOP when its receive FIFO holds a flit and GO when the FIFO is
 empty again. A new state is sent in two consecutive link-control flits. Both are STOP or
-GO flits unless ACK, NAK or an IDLE run is pending, whose flits then carry the state in
-their place. The state is sent again, so that a lost STOP or GO costs time only:
+GO flits unless ACK or NAK is pending, whose flit then carries the state in place of
+one of them. The flits of an IDLE run carry the state too, but a lagged receiver leaves
+out the last of them, so a state that changes during a run is sent in two flits after
+the run. The state is sent again, so that a lost STOP or GO costs time only:
 
 * While the state is STOP, a STOP flit is sent once 16 slots have passed since the last
   link-control flit.
 * While the state is GO, a GO flit is sent once 32 slots have passed since the last
-  link-control flit or the last data flit received, whichever is later.
+  link-control flit or the last data flit received, whichever is later. While the
+  receive pipeline lags, data flits received do not count.
 
 The partner's transmitter sends no data flit later than eight cycles after the STOP
-enters its PHY (its T3 at edge 9 in the specification's table). A transmitter that has
-seen STOP sends no data flit until it sees GO. The derivation of the FIFO depth and the
-levels is in the specification, section Flow control.
+enters its PHY (its T3 at edge 9 in the specification's table), or ten while its own
+receive pipeline lags. A transmitter that has seen STOP sends no data flit until it sees
+GO. The derivation of the FIFO depth and the levels is in the specification, section
+Flow control.
 
 Remap step
 ----------
@@ -568,7 +581,17 @@ buffer with the old select. The receive pipeline then runs that many slots behin
 bonds (the lag). The transmitter, on NAK, sends a run of five IDLE flits with ``skip``
 4, 3, 2, 1 and 0. A receiver whose lag is L and that decodes an IDLE with ``skip`` of
 at least L + 2 leaves out the L raw slots that follow the two behind it, which brings the lag
-back to 0 without losing a flit.
+back to 0 without losing a flit. A MARK decoded while the lag is not 0 is answered NAK
+at once, so the lag never exceeds 2.
+
+A receiver reports a lag that is not 0 in ``state_lag`` of every link-control flit that
+it sends. The NAK of the frozen step carries it first, and the GO rule of section Flow
+control sends it again at least every 32 slots while it lasts. The transmitter sends an
+IDLE run when a flit reports a lag after one that did not, and when a flit reports it
+32 slots or more after the transmitter's last run ended, so a lost IDLE costs time
+only. The run that follows a NAK counts as the run for the report that the NAK carries.
+While the lag is 2, read data reaches the top's ports eight cycles after it enters
+``bond_rx``.
 
 Bond test
 ---------
@@ -601,16 +624,27 @@ Train and restore
 -----------------
 
 An end that leaves reset, or whose ``LINK_EN`` is set while down, enters train. In train
-its transmit crossbar is bypassed and bond j carries, in the k-th slot of train, its
-PRBS-7 pair complemented in odd k. The receiver detects this per lane without the
-crossbar: the lane's PRBS residue (each received bit XOR the bits six and seven before
-it) alternates between 01 and 10 from slot to slot, which no constant pattern and no
-PRBS-7 pattern give.
+its transmit crossbar is bypassed and bond j carries its PRBS-7 pair, complemented in
+some slots. Before the end has accepted train from the other end, it sends the first
+form, complemented in odd slots. After acceptance it sends the second form,
+complemented in slots 2 and 3 of every four, counted from the first slot of that form.
+The receiver detects both per lane without the crossbar from the lane's PRBS residue
+(each received bit XOR the bits six and seven before it, earlier bit first). Under the
+first form the residue alternates between 10 and 01 from slot to slot, and under the
+second it runs through 00, 10, 11 and 01. No constant pattern and no PRBS-7 pattern
+gives either.
 
-An end accepts train when at least 128 lanes show it in each of 32 consecutive slots and
-each of those slots is classified as bad. On acceptance it sets both maps to identity,
-sends train for at least 64 slots in all, and then enters restore. A live end that
-accepts train does the same, so a reset of either end alone retrains both.
+An end accepts train when at least 128 lanes show one form in each slot of a run of 32
+slots and each of those slots is classified as bad. Up to three other slots may
+interrupt the run, because the residue fits neither form for that long when the sender
+changes form. An end in train that has not accepted yet, or a live end, accepts either
+form. An end in restore accepts only the first, so the tail of train from an end that
+has already accepted ours is never taken for a new train. An end in train that has
+accepted ignores both.
+
+On acceptance an end sets both maps to identity, sends train for at least 64 slots in
+all, and then enters restore. A live end or an end in restore that accepts train sends
+64 slots of the second form. A reset of either end alone therefore retrains both.
 
 In restore both crossbars stay bypassed and each slot carries one 16-bit word w: bond j
 carries w[j mod 8] on bit 2j and w[8 + j mod 8] on bit 2j+1. The receiver takes each bit
@@ -636,13 +670,15 @@ once it is received the same in four consecutive slots, and every word is sent f
      - JUMPED
      - 0x000
 
-Our tile sends LIST for entries 0 to 7 of both directions in turn and repeats them. The
-partner stores each LIST entry and sends it back as ECHO. Once all sixteen echoes match
-our lists, our tile sends JUMP. The partner, on JUMP, sets both its maps to the target
-maps of the lists, sends JUMPED and goes live. Our tile, on JUMPED, sets its own maps
-to the same target maps and goes live. A live end sends link-control flits at once, and
-the fabric ports become ready once the first link-control flit from the partner is
-received.
+Restore uses the lists that our tile holds when restore begins. Our tile sends LIST
+for entries 0 to 7 of both directions in turn and repeats them. The partner stores each
+LIST entry and sends it back as ECHO. Once all sixteen echoes match the lists, our tile
+sends JUMP, and repeats it until it has seen the partner live. The partner, on JUMP,
+sets both its maps to the target maps of the lists, sends JUMPED and goes live. Our
+tile sets its own maps to the same target maps and goes live on JUMPED, or on any
+link-control flit that it decodes through its target receive map after it began to send
+JUMP. A live end sends link-control flits at once, and the fabric ports become ready
+once the first link-control flit from the partner is received.
 
 Partner contract
 ----------------
@@ -663,7 +699,8 @@ Requests that meet
      - The step finishes. The next step is chosen from the lists as they are then, and a
        choice in progress starts again. ``STATUS`` bit 3 clears on any list write.
    * - ``COMMIT`` while the link is not live
-     - The lists are stored only. Train and restore apply them.
+     - The lists are stored only. Restore applies the lists that our tile holds when it
+       begins. A ``COMMIT`` during restore is applied by steps once the link is live.
    * - STOP during a step
      - The step goes on. STOP holds back data flits only, never link control.
    * - Bond-test start during a step

@@ -19,7 +19,8 @@ A slot per cycle per direction at 1.2 GHz carries 272 bits, so the bonds run at
 256 bits (307.2 Gb/s), of which 224 are payload (268.8 Gb/s). The fabric streams accept
 one flit per cycle, so the payload rate is met when no link-control flit is sent.
 Link control takes a slot only for a step, a change of flow-control state, a repeat of
-that state while a stream is stopped or starved, or a bond test.
+that state while a stream is stopped or starved or the receive pipeline lags, or a bond
+test.
 
 Tile
 ----
@@ -66,8 +67,8 @@ Transmit path
 The top skid buffer feeds the tile's ``fab_wr`` input register (T1). T2 computes the CRC.
 T3 chooses between the data flit and a pending link-control flit. The transmit crossbar
 and the lane pattern generators feed the ``bond_tx`` output register (T4). A
-link-control flit is built in T3 from its record: three copies and the complemented CRC,
-which is again a linear function of the record.
+link-control flit is built in T3 from its record: three copies and the CRC XOR 0x555D,
+which is again an affine function of the record.
 
 Lane units
 ~~~~~~~~~~
@@ -103,10 +104,17 @@ one freeze. The partner's IDLE run after each NAK takes the lag back, and a MARK
 while the lag is not 0 is answered NAK, so no step starts on a lagged pipeline and the lag
 never exceeds 2. The freeze still raises no hold-off without room for two more slots.
 
+If the IDLE with ``skip`` 4 is lost, the lag stays. Every link-control flit reports it in
+``state_lag``, and while it lasts the state is sent again 32 slots after the last
+link-control flit even under a flowing read stream, so the partner sends another run.
+Until then read data takes eight cycles from ``bond_rx`` to the top's ports. The repeat
+waits 32 slots rather than 16, so that the run which the NAK started has arrived before
+the report goes again and a frozen step costs no extra slot.
+
 Receive FIFO
 ~~~~~~~~~~~~
 
-Eighteen entries of 240 bits (section Flow control), bypassed when empty. Each entry
+Twenty-two entries of 240 bits (section Flow control), bypassed when empty. Each entry
 is written through its own clock gate.
 
 Configuration port
@@ -144,11 +152,16 @@ The partner's last data flit leaves its T3 at edge 8 and enters our FIFO eight c
 later, at edge 16 (T4, two PHY registers, R1 to R4). Flits arrive at one a cycle until
 then, so 16 flits can enter after the first one. STOP is sent as soon as the FIFO holds
 a flit, and GO once it is empty again, each in two consecutive link-control flits. If
-the first STOP is lost, the second stops the partner one slot later. The FIFO therefore
-holds 18 flits: the first, the 16 in flight and one for the second STOP. The ``fab_rd``
-output register and the top's two skid entries hold three more flits and are not
-counted. The plan's 16 entries assumed about 14 slots of round trip, and the registered
-PHYs and the two decode stages make it 16.
+the first STOP is lost, the second stops the partner one slot later.
+
+A frozen step leaves a receive pipeline two slots behind its bonds until the IDLE run
+arrives, and longer if the run is lost. With our pipeline lagged, two more flits are
+already in the replay buffer when STOP leaves. With the partner's pipeline lagged, it
+decodes STOP two cycles late. The FIFO therefore holds 22 flits: the first, the 16 in
+flight, one for the second STOP, and two for the lag at each end. The ``fab_rd`` output
+register and the top's two skid entries hold three more flits and are not counted. The
+plan's 16 entries assumed about 14 slots of round trip, and the registered PHYs and the
+two decode stages make it 16.
 
 A lost STOP or GO costs time only, because the state is sent again (interface note,
 section Flow control). While the read stream is stopped and the write stream is full,
@@ -230,9 +243,21 @@ lists in use under the identity map. Link-control flits, which survive one faile
 are only used once the target maps are live.
 
 Train is told from traffic by its pattern and by the CRC. Constant data, such as a
-run of zero flits, gives each lane a constant residue, never the alternating 01 and 10
-of train, and every slot of an accepted train must also fail both the data and the
-link-control rule.
+run of zero flits, gives each lane a constant residue, never the changing residue of
+either train form, and every slot of an accepted train must also fail both the data and
+the link-control rule.
+
+Train has two forms so that an end in restore can tell the tail of the other end's
+train, sent after that end accepted ours, from a new train after a reset of the other
+end. Restore takes only the first form, which an end sends before it has accepted, and
+so accepts a reset of the other end at once. Each lane's detector takes the residue of
+the slot in R1 and of the slot before it, which needs the later bit of the slot five
+back, one register a lane beyond the replay buffer.
+
+Restore sends the lists that our tile holds when it begins, and the remap controller
+walks to their target maps at the same time. A list write or a commit during restore
+changes neither, so both ends jump to the same maps, and the commit starts the steps
+once the link is live.
 
 Resets
 ------
