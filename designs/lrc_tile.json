@@ -69,7 +69,9 @@
       "tb/lrc_partner.sv",
       "tb/tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
@@ -79,7 +81,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=apb",
-      "+test=crc_error"
+      "+test=crc_error",
+      "+test=repair_rules"
     ],
     "seconds": 40
   },

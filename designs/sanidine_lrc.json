@@ -76,7 +76,9 @@
       "tb/lrc_partner.sv",
       "tb/tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=bond_test",
@@ -85,7 +87,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=apb",
-      "+test=crc_error"
+      "+test=crc_error",
+      "+test=repair_rules"
     ],
     "seconds": 40
   },

@@ -29,6 +29,7 @@ package lrc_bench_pkg;
   localparam int DUP_OFFSET     = 4;
   localparam int QUALIFY_SLOTS  = 8;
   localparam int HISTORY_SLOTS  = 16;
+  localparam int PRBS_WAIT      = 20;
   localparam int GUARD_SLOTS    = 8;
   localparam int MARK_TIMEOUT   = 64;
   localparam int IDLE_SETTLE    = 32;
@@ -83,6 +84,7 @@ package lrc_bench_pkg;
   int    read_zero_slot [CHANNELS];     // all-zero flits to send in place of data
   int    read_guard_hit [CHANNELS];     // slot of the next read step's window to upset, from the switch
   bit    read_guard_armed [CHANNELS];
+  int    read_hit_more  [CHANNELS];     // slots upset on the target bond after the first
   int    write_guard_hit [CHANNELS];
   bit    write_guard_armed [CHANNELS];
   logic [3:0] drop_input_kind  [CHANNELS];  // ignore the next record of this kind from the tile

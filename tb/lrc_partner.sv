@@ -22,6 +22,7 @@ module lrc_partner (
   // TRANSMIT LANES
   logic [6:0] generator [LANES];
   int         tx_pos [LANES];      // position carried by each bond, -1 for PRBS
+  longint     data_slot [LANES];   // last transmit slot in which the bond carried no PRBS
   slot_t      t4;
   bit         t4_test;
 
@@ -38,6 +39,7 @@ module lrc_partner (
   logic [1:0] residue_now [LANES];
   longint     last_mismatch [LANES];
   longint     mismatch_before [LANES];
+  int         zero_bits [LANES];   // 0 bits in a row, for the history of a new bond
   int         idle_slots [LANES];
   int         rx_bond [POSITIONS];
 
@@ -134,6 +136,8 @@ module lrc_partner (
       residue_now[j] = '0;
       last_mismatch[j] = 0;
       mismatch_before[j] = 0;
+      zero_bits[j] = 0;
+      data_slot[j] = 0;
       idle_slots[j] = 0;
     end
     maps_to_identity();
@@ -283,7 +287,7 @@ module lrc_partner (
         t3_broken = 1;
         drop_output_first_idle[ch] = 0;
       end
-    end else if (mark_pending) begin
+    end else if (mark_pending && (dup_on || tslot - data_slot[ts.new_bond] >= PRBS_WAIT)) begin
       t3_fields = own_fields(KIND_MARK);
       t3_fields.step = ts.step;
       t3_fields.position = ts.position;
@@ -322,6 +326,8 @@ module lrc_partner (
     logic [1:0] pair [LANES];
     tslot++;
     t4_test = 0;
+    if (link != LINK_LIVE || (tx_test_on && tslot >= tx_test_start))
+      for (int j = 0; j < LANES; j++) data_slot[j] = tslot;
     for (int j = 0; j < LANES; j++) begin
       logic [8:0] next;
       next = prbs_pair(generator[j]);
@@ -416,8 +422,12 @@ module lrc_partner (
         tx_pos[ts.new_bond] = ts.position;
         dup_on = 1;
       end
-      for (int j = 0; j < LANES; j++) t4[2*j +: 2] = (tx_pos[j] >= 0) ? flit[2*tx_pos[j] +: 2] : pair[j];
-      if (ts_active && tslot == read_hit_slot) t4[2*ts.new_bond +: 2] = ~t4[2*ts.new_bond +: 2];
+      for (int j = 0; j < LANES; j++) begin
+        t4[2*j +: 2] = (tx_pos[j] >= 0) ? flit[2*tx_pos[j] +: 2] : pair[j];
+        if (tx_pos[j] >= 0) data_slot[j] = tslot;
+      end
+      if (ts_active && read_hit_slot >= 0 && tslot >= read_hit_slot && tslot <= read_hit_slot + read_hit_more[ch])
+        t4[2*ts.new_bond +: 2] = ~t4[2*ts.new_bond +: 2];
     end
   endtask
 
@@ -538,6 +548,10 @@ module lrc_partner (
       residue = next[1:0];
       mismatch_before[j] = last_mismatch[j];
       if (residue != 2'b00) last_mismatch[j] = rslot;
+      for (int i = 0; i < 2; i++) begin
+        zero_bits[j] = raw[2*j + i] ? 0 : zero_bits[j] + 1;
+        if (zero_bits[j] >= 7) last_mismatch[j] = rslot;
+      end
       if ((residue == 2'b01 || residue == 2'b10) && residue != last_residue[j]) train_lanes++;
       last_residue[j] = residue;
       residue_now[j] = residue;
@@ -570,7 +584,9 @@ module lrc_partner (
       moving = rs.position;
       read_bond = rs.old_bond;
       if (!rs.old_failed) begin
-        if (rslot >= rs_dup && rslot < rs_dup + QUALIFY_SLOTS) begin
+        if (rslot == rs_dup && mismatch_before[rs.new_bond] >= rs_dup - HISTORY_SLOTS) begin
+          finish_receive_step(RESULT_NAK);
+        end else if (rslot >= rs_dup && rslot < rs_dup + QUALIFY_SLOTS) begin
           if (raw[2*rs.new_bond +: 2] != raw[2*rs.old_bond +: 2]) finish_receive_step(RESULT_NAK);
         end else if (rslot >= rs_dup + QUALIFY_SLOTS && rslot < rs_dup + QUALIFY_SLOTS + GUARD_SLOTS) begin
           if (raw[2*rs.new_bond +: 2] != raw[2*rs.old_bond +: 2]) finish_receive_step(RESULT_NAK);

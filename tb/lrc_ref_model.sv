@@ -80,6 +80,9 @@ package lrc_ref_model;
   int          reads_dropped  [CHANNELS];
   int          read_latency_worst;
   bit          latency_on;
+  bit          latency_watch;                 // record the least and most latency of each channel
+  int          latency_least [CHANNELS];
+  int          latency_most  [CHANNELS];
 
   function automatic void read_sent(input int c, input body_t body, input bit drop, input longint unsigned stamp);
     read_entry_t entry;
@@ -130,10 +133,12 @@ package lrc_ref_model;
       if (found > 0) for (int i = 0; i <= found; i++) void'(read_expect[c].pop_front());
       return;
     end
-    if (latency_on) begin
+    if (latency_on || latency_watch) begin
       int latency;
       latency = int'(seen - 1 - (read_expect[c][0].stamp + 2));
-      if (latency > read_latency_worst) read_latency_worst = latency;
+      if (latency_on && latency > read_latency_worst) read_latency_worst = latency;
+      if (latency_watch && (latency < latency_least[c] || latency_least[c] < 0)) latency_least[c] = latency;
+      if (latency_watch && latency > latency_most[c]) latency_most[c] = latency;
     end
     void'(read_expect[c].pop_front());
   endfunction

@@ -332,7 +332,6 @@ module tb;
     for (int c = 0; c < CHANNELS; c++) begin
       link_enabled[c] = 0;
       reset_cut(c, 1, 1);
-      for (int d = 0; d < 2; d++) for (int e = 0; e < 8; e++) step_list[c][d][e] = 8'hFF;
       maps_identity(c);
     end
   endtask
@@ -962,6 +961,7 @@ module tb;
     int          naked [CHANNELS][2];
     int          retried [CHANNELS][2];
     int          received [CHANNELS];
+    int          freeze_cycles;
     logic [31:0] data;
     reset_start();
     bring_up(8'hFF);
@@ -975,7 +975,11 @@ module tb;
       rx[c][0] = 126;
       read_guard_hit[c] = c - 2;
       read_guard_armed[c] = 1;
+      read_hit_more[c] = GUARD_SLOTS;
+      latency_least[c] = -1;
+      latency_most[c] = 0;
     end
+    latency_watch = 1;
     drop_input_kind[1] = KIND_NAK;
     drop_output_first_idle[4] = 1;
     commit_lists(8'hFF, tx, rx);
@@ -984,6 +988,17 @@ module tb;
       if (steps_naked[c][1] == 0 || step_retries[c][1] == 0)
         fail($sformatf("channel %0d: read step upset at slot %0d was not NAKed and retried", c, c - 2));
     if (drop_input_kind[1] != 4'd0) fail("channel 1: no NAK of the tile was lost");
+
+    // The new bond stays upset from its first mismatch to the end of the guard, so a select that
+    // held late would let a corrupted slot through. The slots that the freeze discards are run
+    // again, and the read latency grows by their number until the IDLE run.
+    latency_watch = 0;
+    freeze_cycles = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_hit_more[c] = 0;
+      if (c >= 2 && latency_most[c] - latency_least[c] > freeze_cycles) freeze_cycles = latency_most[c] - latency_least[c];
+    end
+    if (freeze_cycles == 0) fail("no read step froze in the guard window");
 
     // Write steps upset at the partner's input
     $display("[%0d] freeze: Write steps upset at the partner's input", cycle);
@@ -1062,6 +1077,7 @@ module tb;
     // partner counts errors there by design.
     drain();
     for (int c = 0; c < CHANNELS; c++) check_partner_clean(c, (c == 2 || c == 5) ? '1 : '0);
+    $display("FIGURE freeze_cycles %0d", freeze_cycles);
   endtask
 
   // RESETS
@@ -1181,6 +1197,7 @@ module tb;
     started = longint'(cycle);
     apb_write(map_address(1, 0, 0), 32'h40);
     handshake = int'(longint'(cycle) - started) + 4;
+    for (int e = 0; e < 8; e++) step_list[1][0][e] = (e == 0) ? 8'h40 : 8'hFF;
     $display("resets: an APB write to the table takes %0d core cycles", handshake - 4);
     for (int k = 0; k <= handshake; k++) begin
       logic [15:0] address;
@@ -1195,7 +1212,11 @@ module tb;
       join
       if (aborted) fail($sformatf("APB write with a core reset %0d cycles in did not complete", k));
       wait_core_ready();
-      apb_expect(address, 32'hFF, $sformatf("MAP entry written with a core reset %0d cycles in", k));
+      apb_read(address, data);
+      if (data != {24'h0, step_list[1][0][k % 8]} && data != 32'h40 + k)
+        fail($sformatf("MAP entry written with a core reset %0d cycles in reads %h, expected %h or %h",
+                       k, data, step_list[1][0][k % 8], 32'h40 + k));
+      step_list[1][0][k % 8] = data[7:0];
     end
     bring_up(8'hFF);
 
@@ -1845,6 +1866,8 @@ module tb;
     check_partner_clean(0, '0);
   endtask
 
+  `include "cases_repair.svh"
+
   // MAIN
   initial begin
     watchdog_ns = 0.0;
@@ -1866,6 +1889,7 @@ module tb;
       "backpressure": begin watchdog_ns = 20000.0; run_backpressure(); end
       "apb":          begin watchdog_ns = 40000.0; run_apb(); end
       "crc_error":    begin watchdog_ns = 20000.0; run_crc_error(); end
+      "repair_rules": begin watchdog_ns = 30000.0; run_repair_rules(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
