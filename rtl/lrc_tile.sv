@@ -278,6 +278,7 @@ module lrc_tile
   logic                   rx_control;
   logic                   live_seen;
   logic                   train_reset;
+  logic                   retrain;
   logic                   jump_start;
   logic                   jump_done;
   logic                   remap_hold;
@@ -332,6 +333,7 @@ module lrc_tile
     .tx_word          (tx_word),
     .live_seen        (live_seen),
     .train_reset      (train_reset),
+    .retrain          (retrain),
     .jump_start       (jump_start),
     .jump_done        (jump_done),
     .remap_hold       (remap_hold),
@@ -355,6 +357,7 @@ module lrc_tile
     .jump_done        (jump_done),
     .hold             (remap_hold),
     .step_busy        (step_busy),
+    .retrain          (retrain),
     .commit           (commit),
     .list_write       (list_write),
     .tx_list          (tx_list),

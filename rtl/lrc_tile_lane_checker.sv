@@ -8,6 +8,7 @@ module lrc_tile_lane_checker
   input  logic [1:0] btest_expect,
   input  logic [1:0] lane_now,         // slot n, in R1
   input  logic [1:0] lane_back1,       // slot n - 1
+  input  logic [1:0] lane_back2,       // slot n - 2
   input  logic [1:0] lane_back3,       // slot n - 3
   input  logic [1:0] lane_back4,       // slot n - 4
   input  logic       lane_back5,       // later bit of slot n - 5
@@ -19,7 +20,7 @@ module lrc_tile_lane_checker
   output logic [7:0] count,            // LANE_ERR
   output logic       count_rise,
   output logic       compare_mismatch,
-  output logic       clean,            // zero residue in this slot and the 15 before it
+  output logic       clean,            // zero residue and no zero run in this slot and the 15 before it
   output logic       train
 );
 
@@ -29,6 +30,7 @@ module lrc_tile_lane_checker
   logic [1:0]             residue;
   logic [1:0]             residue_before;
   logic                   residue_error;
+  logic                   zero_run;
   logic                   idle;
   logic                   settled;
   logic                   background_error;
@@ -43,6 +45,11 @@ module lrc_tile_lane_checker
   assign residue_before[0] = lane_back1[0] ^ lane_back4[0] ^ lane_back5;
   assign residue_before[1] = lane_back1[1] ^ lane_back4[1] ^ lane_back4[0];
   assign residue_error     = |residue;
+
+  // ZERO RUN
+  // A lane stuck at 0 meets the PRBS-7 recurrence, so its residue is 0. The pattern never has
+  // more than six 0 bits in a row, so seven of them fail the history of a new bond.
+  assign zero_run = ~|{lane_now[0], lane_back1, lane_back2, lane_back3[1]} && !(lane_now[1] && lane_back3[0]);
 
   // TRAIN
   assign train = (residue[1] ^ residue[0]) && (residue != residue_before);
@@ -63,14 +70,14 @@ module lrc_tile_lane_checker
 
   // CLEAN HISTORY
   always_ff @(posedge clk) begin
-    if (!rst_n || residue_error) begin
+    if (!rst_n || residue_error || zero_run) begin
       clean_slots <= '0;
     end else if (clean_slots != CLEAN_BITS'(HISTORY_SLOTS - 1)) begin
       clean_slots <= clean_slots + 1'b1;
     end
   end
 
-  assign clean = (clean_slots == CLEAN_BITS'(HISTORY_SLOTS - 1)) && !residue_error;
+  assign clean = (clean_slots == CLEAN_BITS'(HISTORY_SLOTS - 1)) && !residue_error && !zero_run;
 
   // BOND TEST BACKGROUNDS
   always_comb begin

@@ -125,6 +125,7 @@ module lrc_tile_lanes
       .btest_expect     (btest_expect),
       .lane_now         (raw_slot[2*j +: 2]),
       .lane_back1       (replay[0][2*j +: 2]),
+      .lane_back2       (replay[1][2*j +: 2]),
       .lane_back3       (replay[2][2*j +: 2]),
       .lane_back4       (replay[3][2*j +: 2]),
       .lane_back5       (replay[4][2*j+1]),

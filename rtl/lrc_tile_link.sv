@@ -54,6 +54,7 @@ module lrc_tile_link
   // REMAP CONTROLLER
   output logic                   live_seen,
   output logic                   train_reset,
+  input  logic                   retrain,
   output logic                   jump_start,
   input  logic                   jump_done,
   output logic                   remap_hold,
@@ -166,7 +167,7 @@ module lrc_tile_link
   logic enter_train;
   logic enter_restore;
 
-  assign enter_train   = ((state == LINK_DOWN) && link_enable) || (train_found && state != LINK_TRAIN);
+  assign enter_train   = ((state == LINK_DOWN) && link_enable) || (train_found && state != LINK_TRAIN) || (retrain && live);
   assign enter_restore = (state == LINK_TRAIN) && train_accepted && (train_sent == 7'(TRAIN_SEND_MIN));
   assign train_reset   = enter_train && link_enable;
   assign jump_start    = enter_restore || ((state == LINK_RESTORE) && list_write);

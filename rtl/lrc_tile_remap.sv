@@ -12,6 +12,7 @@ module lrc_tile_remap
   output logic                   jump_done,
   input  logic                   hold,            // bond test asked for or running
   output logic                   step_busy,
+  output logic                   retrain,         // pulse: a step got no answer to any of its tries
 
   // CONFIGURATION
   input  logic                   commit,
@@ -67,6 +68,8 @@ module lrc_tile_remap
 
   localparam logic [1:0] RESULT_DONE   = 2'd1;
   localparam logic [1:0] RESULT_FAILED = 2'd2;
+  localparam int         PRBS_WAIT     = HISTORY_SLOTS + 4;   // history and the residue's settling
+  localparam int         SILENT_TRIES  = 4;
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -108,7 +111,10 @@ module lrc_tile_remap
   logic [3:0] step_number;
   logic [3:0] tx_number;
   logic [3:0] rx_number;
-  logic [2:0] tries;
+  logic [2:0] tries;                    // tries that ended in NAK, plus the one in progress
+  logic [1:0] silent;                   // timeouts of the current step number
+  logic [4:0] prbs_slots;               // slots since the transmit map last returned a bond to PRBS
+  logic       request_pending;
   logic [5:0] timer;
   logic       timing;
   logic       duplicate_on;
@@ -222,9 +228,10 @@ module lrc_tile_remap
     request.offset     = step_rx ? 4'd0 : 4'(DUP_OFFSET);
   end
 
-  assign step_record = request[RECORD_BODY-1:0];
-  assign old_select  = 4'(step_old - {1'b0, step_position});
-  assign new_select  = 4'(step_new - {1'b0, step_position});
+  assign step_record  = request[RECORD_BODY-1:0];
+  assign step_request = request_pending && (step_rx || duplicate_on || (prbs_slots == 5'(PRBS_WAIT)));
+  assign old_select   = 4'(step_old - {1'b0, step_position});
+  assign new_select   = 4'(step_new - {1'b0, step_position});
 
   // STEP EVENTS
   logic attempt_left;
@@ -245,6 +252,7 @@ module lrc_tile_remap
   assign write_nak     = (state == S_MARK) && duplicate_on && answer_nak;
   assign mark_timeout  = (state == S_MARK) && answer_timeout && !write_ack && !write_nak;
   assign req_timeout   = (state == S_REQ) && answer_timeout && !mark_match;
+  assign retrain       = (mark_timeout || req_timeout) && (silent == 2'(SILENT_TRIES - 1));
 
   always_comb begin
     read_outcome = 1'b0;
@@ -254,7 +262,7 @@ module lrc_tile_remap
       read_outcome = 1'b1;
       read_ack     = new_bond_clean;
       switch_now   = new_bond_clean;
-    end else if (mark_match && window_late) begin
+    end else if (mark_match && (window_late || !new_bond_clean)) begin
       read_outcome = 1'b1;
     end
     if (state == S_WINDOW) begin
@@ -273,7 +281,7 @@ module lrc_tile_remap
   assign idle_run_request = write_nak;
   assign step_busy        = (state == S_MARK) || (state == S_REQ) || (state == S_WINDOW);
   assign step_done        = write_ack || (read_outcome && read_ack);
-  assign step_failed      = (write_nak || mark_timeout || req_timeout || (read_outcome && !read_ack)) && !attempt_left;
+  assign step_failed      = ((write_nak || (read_outcome && !read_ack)) && !attempt_left) || retrain;
 
   // CONTROL
   logic walk_start;
@@ -296,11 +304,12 @@ module lrc_tile_remap
       step_rx        <= 1'b0;
       state_step     <= '0;
       state_result   <= RESULT_NONE;
-      step_request   <= 1'b0;
+      request_pending <= 1'b0;
       timing         <= 1'b0;
       timer          <= '0;
       duplicate_on   <= 1'b0;
       tries          <= '0;
+      silent         <= '0;
       window         <= '0;
       qualify_failed <= 1'b0;
     end else begin
@@ -317,7 +326,7 @@ module lrc_tile_remap
         timer <= timer + 6'd1;
       end
       if (step_sent) begin
-        step_request <= 1'b0;
+        request_pending <= 1'b0;
         timing       <= 1'b1;
         timer        <= '0;
       end
@@ -352,7 +361,8 @@ module lrc_tile_remap
             step_rx        <= walk_rx;
             step_number    <= walk_rx ? rx_number + 4'd1 : tx_number + 4'd1;
             tries          <= 3'd1;
-            step_request   <= 1'b1;
+            silent         <= '0;
+            request_pending <= 1'b1;
             timing         <= 1'b0;
             duplicate_on   <= 1'b0;
             qualify_failed <= 1'b0;
@@ -393,23 +403,26 @@ module lrc_tile_remap
         S_MARK: begin
           if (!live) begin
             state        <= S_IDLE;
-            step_request <= 1'b0;
+            request_pending <= 1'b0;
             timing       <= 1'b0;
           end else if (write_ack) begin
             state       <= S_IDLE;
             timing      <= 1'b0;
             last_step   <= step_number;
             last_result <= RESULT_DONE;
-          end else if (write_nak || mark_timeout) begin
+          end else if (mark_timeout) begin
+            timing          <= 1'b0;
+            silent          <= silent + 2'd1;
+            request_pending <= !retrain;
+          end else if (write_nak) begin
             timing <= 1'b0;
+            silent <= '0;
             if (attempt_left) begin
-              tries        <= tries + 3'd1;
-              step_request <= 1'b1;
-              if (write_nak) begin
-                duplicate_on <= 1'b0;
-                tx_number    <= tx_number + 4'd1;
-                step_number  <= tx_number + 4'd1;
-              end
+              tries           <= tries + 3'd1;
+              request_pending <= 1'b1;
+              duplicate_on    <= 1'b0;
+              tx_number       <= tx_number + 4'd1;
+              step_number     <= tx_number + 4'd1;
             end else begin
               state        <= S_IDLE;
               remap_run    <= 1'b0;
@@ -426,27 +439,20 @@ module lrc_tile_remap
         S_REQ: begin
           if (!live) begin
             state        <= S_IDLE;
-            step_request <= 1'b0;
+            request_pending <= 1'b0;
             timing       <= 1'b0;
           end else if (mark_match) begin
             timing         <= 1'b0;
-            step_request   <= 1'b0;
+            request_pending <= 1'b0;
             window         <= window_start;
             qualify_failed <= 1'b0;
             if (!read_outcome) begin
               state <= S_WINDOW;
             end
           end else if (req_timeout) begin
-            timing <= 1'b0;
-            if (attempt_left) begin
-              tries        <= tries + 3'd1;
-              step_request <= 1'b1;
-            end else begin
-              state       <= S_IDLE;
-              remap_run   <= 1'b0;
-              last_step   <= step_number;
-              last_result <= RESULT_FAILED;
-            end
+            timing          <= 1'b0;
+            silent          <= silent + 2'd1;
+            request_pending <= !retrain;
           end
         end
 
@@ -473,9 +479,10 @@ module lrc_tile_remap
         end else if (attempt_left) begin
           state        <= S_REQ;
           tries        <= tries + 3'd1;
+          silent       <= '0;
           rx_number    <= rx_number + 4'd1;
           step_number  <= rx_number + 4'd1;
-          step_request <= 1'b1;
+          request_pending <= 1'b1;
           timing       <= 1'b0;
         end else begin
           state       <= S_IDLE;
@@ -484,6 +491,17 @@ module lrc_tile_remap
           last_result <= RESULT_FAILED;
         end
       end
+    end
+  end
+
+  // PRBS AGE OF THE IDLE BONDS
+  // Any bond that the transmit map returns to PRBS restarts the count, so a MARK waits for the
+  // youngest idle bond. Only a retry after NAK waits in practice, because a walk takes longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !live || tx_sel_identity || (tx_sel_write && tx_sel_value == SEL_IDLE)) begin
+      prbs_slots <= '0;
+    end else if (prbs_slots != 5'(PRBS_WAIT)) begin
+      prbs_slots <= prbs_slots + 5'd1;
     end
   end
 
@@ -586,7 +604,7 @@ module lrc_tile_remap
       tx_sel_bond  = step_old;
       tx_sel_value = SEL_IDLE;
     end
-    if (write_nak || (mark_timeout && !attempt_left && duplicate_on)) begin
+    if (write_nak) begin
       tx_sel_write = 1'b1;
       tx_sel_value = SEL_IDLE;
     end
