@@ -2,6 +2,7 @@
 module lrc_top_cfg_master (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               table_rst_n,    // power-on: both resets asserted
   input  logic                               scan_en,
 
   // APB ACCESS FROM THE BRIDGE
@@ -99,7 +100,7 @@ module lrc_top_cfg_master (
 
   lrc_top_map_table u_map_table (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (table_rst_n),
     .scan_en       (scan_en),
     .write         (request && is_map && request_write),
     .write_channel (map_channel),

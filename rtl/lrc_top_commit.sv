@@ -22,18 +22,24 @@ module lrc_top_commit (
   localparam logic [7:0] TILE_COMMIT  = 8'h92;
   localparam logic [7:0] TILE_TX_LIST = 8'hA0;  // RX_LIST follows at 0xA8
   localparam int         LAST_STEP    = 2 * MAX_FAILED;
+  localparam int         LAST_ENTRY   = 2 * MAX_FAILED - 1;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic       pending;
+    logic       reload;     // lists only, after a core reset
     logic [4:0] step;
     logic       restart;
+    logic       last;
     logic       step_clk;
 
     assign restart = start && start_mask[c];
+    assign last    = step == (reload ? 5'(LAST_ENTRY) : 5'(LAST_STEP));
 
     // Steps 0 to 15 write TX_LIST[0..7] and RX_LIST[0..7] from the matching table entries, and
     // step 16 writes the tile's COMMIT. A new COMMIT of a busy channel starts it over.
-    assign write[c]      = pending && !hold[c];
+    // The core reset clears the tile's lists but not the table, so every channel reloads its
+    // lists when the reset ends, before restore can send them, and is not committed.
+    assign write[c]      = pending && !hold[c] && rst_n;
     assign read_entry[c] = step[3:0];
     assign write_addr[c] = step[4] ? TILE_COMMIT : (TILE_TX_LIST | {4'd0, step[3:0]});
     assign write_data[c] = step[4] ? 8'd1 : read_data[c];
@@ -41,23 +47,25 @@ module lrc_top_commit (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pending <= 1'b0;
+        pending <= 1'b1;
+        reload  <= 1'b1;
       end else if (restart) begin
         pending <= 1'b1;
-      end else if (write[c] && step == 5'(LAST_STEP)) begin
+        reload  <= 1'b0;
+      end else if (write[c] && last) begin
         pending <= 1'b0;
       end
     end
 
     lrc_clock_gate u_step_gate (
       .clk         (clk),
-      .enable      (restart || write[c]),
+      .enable      (restart || write[c] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (step_clk)
     );
 
     always_ff @(posedge step_clk) begin
-      step <= restart ? 5'd0 : step + 5'd1;
+      step <= (restart || !rst_n) ? 5'd0 : step + 5'd1;
     end
   end
 

@@ -105,6 +105,19 @@ module sanidine_lrc
     .rst_n_sync (apb_rst_n_sync)
   );
 
+  // The repair-map table keeps its lists through a core reset alone, and is cleared only while
+  // both resets are asserted, as at power-on.
+  logic apb_rst_n_core;
+  logic table_rst_n;
+
+  lrc_reset_sync u_table_reset_sync (
+    .clk        (group_clk[0]),
+    .rst_n      (apb_rst_n),
+    .rst_n_sync (apb_rst_n_core)
+  );
+
+  assign table_rst_n = core_rst_n_sync || apb_rst_n_core;
+
   // APB SLAVE AND CROSSING
   logic        issue;
   logic        handshake_idle;
@@ -173,6 +186,7 @@ module sanidine_lrc
   lrc_top_cfg_master u_cfg_master (
     .clk            (group_clk[0]),
     .rst_n          (core_rst_n_sync),
+    .table_rst_n    (table_rst_n),
     .scan_en        (scan_en),
     .request        (request),
     .request_addr   (request_addr),
