@@ -174,11 +174,13 @@ removes it in the models and its state in the RTL. The cases are kept in
        history on every try (``step_off_failed_bond_after_vacated_bond``,
        ``retry_after_nak_on_same_new_bond``)
      - A MARK waits until its new bond has carried PRBS for 20 slots
-     - Open
+     - In the RTL: our MARK waits 20 slots after the transmit map last returned a bond to
+       PRBS; the partner model waits on its own new bond
    * - A bond stuck at 0 passes the PRBS-7 check and compares equal on zero data
        (``stuck_new_bond_on_constant_data``)
      - Check the new bond's history on every step, and fail a lane on seven equal bits
-     - Open
+     - In the RTL, with seven 0 bits in place of seven equal bits, because PRBS-7 has a run
+       of seven 1 bits in every period; the run feeds the history only, not ``LANE_ERR``
    * - After a reset of our tile a reused step number is answered from the partner's
        old state (``reset_reuses_step_number``)
      - Accepting train clears step numbers, the recorded result and any step
@@ -197,11 +199,13 @@ removes it in the models and its state in the RTL. The cases are kept in
    * - A core reset clears the lists, so restore restores empty ones
        (``core_reset_loses_lists``)
      - Keep the lists through a core reset
-     - Open
+     - In the RTL: the table is cleared only while both resets are asserted, and the top
+       writes its lists into each tile when the core reset ends
    * - A second failure under another record copy during a repair stops every MARK
        (``second_failure_during_repair``)
      - Retrain when a step gets no answer after its retries
-     - Open
+     - In the RTL: the fourth unanswered MARK or REQ of one step number retrains; only a
+       NAK counts as a failed try
    * - A COMMIT during restore leaves the ends on different maps
        (``commit_during_restore``)
      - Restore sends the lists it started with

@@ -297,7 +297,8 @@ reached at APB address 0x1000 + 0x400c + 4r.
      - ``TX_LIST[e]``
      - RW
      - 0xFF
-     - [7:0] failed transmit bond, 0xFF for none
+     - [7:0] failed transmit bond, 0xFF for none. At the top, the lists are written
+       again from ``MAP`` when the core reset ends
    * - 0xA8 to 0xAF
      - ``RX_LIST[e]``
      - RW
@@ -371,7 +372,8 @@ Top registers
      - RW
      - 0xFF
      - At 0x100 + 4(16c + 8d + e): [7:0] failed bond e of channel c, direction d
-       (0 transmit, 1 receive), 0xFF for none
+       (0 transmit, 1 receive), 0xFF for none. Cleared only while both resets are
+       asserted, and kept through either reset alone
    * - 0x1000 to 0x2FFC
      - tile window
      - 
@@ -527,8 +529,8 @@ a REQ with a MARK of the same step number.
 
 Transmitter T of the stepping direction:
 
-1. Sends MARK in slot m. From slot m + ``offset`` (``offset`` is 4) it drives p on b2
-   as well as on b.
+1. Sends MARK in slot m, once b2 has carried its PRBS-7 pattern in each of the 20 slots
+   before m. From slot m + ``offset`` (``offset`` is 4) it drives p on b2 as well as on b.
 2. On ACK of the step, or a link state that reports it as ACK, it returns b to PRBS.
    On NAK, or a link state that reports NAK, it returns b2 to PRBS and p stays on b.
 3. If neither arrives within 64 slots of the MARK, it sends MARK again with the same
@@ -537,10 +539,12 @@ Transmitter T of the stepping direction:
 Receiver R of the stepping direction, on a MARK whose step number differs from
 ``state_step``:
 
-1. Qualification. If ``old_failed`` is 0, R compares bond b2 with bond b, both bits,
-   in the 8 slots from the duplicate's first slot. If ``old_failed`` is 1, b is not
-   read: b2 qualifies when its PRBS checker saw no mismatch in the 16 slots before the
-   duplicate's first slot. If qualification fails, R sends NAK and keeps b.
+1. Qualification. On every step, b2 qualifies only when its PRBS checker saw no failure
+   in the 16 slots before the duplicate's first slot. A slot fails when its residue is
+   nonzero or when it completes a run of seven 0 bits. If ``old_failed`` is 0, R also
+   compares bond b2 with bond b, both bits, in the 8 slots from the duplicate's first
+   slot. If ``old_failed`` is 1, b is not read. If qualification fails, R sends NAK and
+   keeps b.
 2. Switch. R moves s(p) to b2 in the slot after the qualification window.
 3. Guard. If ``old_failed`` is 0, R keeps comparing b2 with b for 8 more slots. A
    mismatch on b2 in these slots freezes the step (below): the select returns to b and
@@ -677,8 +681,12 @@ Requests that meet
        that arrive before train is accepted are bad slots and count in ``CRC_ERR``.
    * - A failed step
      - A NAK retries the step under a new step number, and a timeout sends MARK (or REQ)
-       again under the same number. After four tries the step is reported failed
+       again under the same number. After the fourth NAK the step is reported failed
        (``EVENT`` bit 2, ``STATUS`` result 2) and remapping stops until the next ``COMMIT``.
+   * - A step without answer
+     - When the fourth MARK (or REQ) of one step number gets no answer within 64 slots,
+       our tile raises ``EVENT`` bit 2 and retrains the link. Restore then sets both ends
+       to the target maps of the lists.
    * - A clear and a count in the same cycle
      - A ``LANE_ERR`` or ``CRC_ERR`` clear and an error in the same cycle leave a count
        of 1. An ``EVENT`` clear and a new event in the same cycle leave the bit set.
@@ -688,6 +696,10 @@ Requests that meet
    * - APB access, commit and poller on one tile port
      - The APB access goes first, then the commit, then the poller, which resumes where
        it stopped. A ``COMMIT`` to a channel whose commit is still running starts it again.
+   * - Core reset alone
+     - ``MAP`` keeps its lists, and the top writes them into every tile's ``TX_LIST``
+       and ``RX_LIST`` when the reset ends. Train and restore then return both ends to
+       the target maps of those lists.
    * - Core reset during an APB access
      - The access completes with ``apb_pslverr`` high and ``apb_prdata`` 0 once the APB
        side sees the reset. A request that the core side sees during reset is never

@@ -87,6 +87,13 @@ select registers load through an enable rather than a clock gate. Gating them to
 allows, for the clock power of about 2,100 small registers. The same checker compares lane b2 with lane b
 during a step, checks the backgrounds of the bond test and detects train.
 
+The checker also keeps the PRBS history that qualifies a new bond: the count of slots since
+the lane last failed its check, up to 16. A lane fails when its residue is nonzero or when
+it shows seven 0 bits in a row. A lane stuck at 0 meets the PRBS-7 recurrence, so its
+residue stays 00, but the pattern never holds more than six 0 bits in a row (its one run of
+seven is of 1 bits, and a lane stuck at 1 gives a nonzero residue). The zero run feeds the
+history only, and ``LANE_ERR`` still counts nonzero residues.
+
 Freeze
 ~~~~~~
 
@@ -102,6 +109,15 @@ becomes 2. The replay buffer holds ``REPLAY_DEPTH`` = 4 slots of 272 bits, twice
 one freeze. The partner's IDLE run after each NAK takes the lag back, and a MARK decoded
 while the lag is not 0 is answered NAK, so no step starts on a lagged pipeline and the lag
 never exceeds 2. The freeze still raises no hold-off without room for two more slots.
+
+The freeze time (``bench_freeze_cycles``, at most 2) is the number of core cycles from the
+slot in which the checker sees the mismatch to the first slot that the crossbar reads with
+the old select again. The testbench measures it at the ports. In the freeze run the
+partner upsets the new bond of a read-direction step from one slot of the guard window to
+its end, so a select that held late would pass a corrupted slot and a flit would be lost.
+No flit is lost, and the read latency of each channel grows by the number of slots that
+the freeze discards and runs again, which is the freeze time. The run prints the largest
+growth as ``FIGURE freeze_cycles``.
 
 Receive FIFO
 ~~~~~~~~~~~~
@@ -188,9 +204,15 @@ Step timing
    * - MARK timeout
      - 64 slots
      - Round trip of about 20 slots, MARK offset and both windows, with margin
+   * - PRBS age of the new bond at MARK
+     - 20 slots
+     - 16 slots of history and 4 for the residue to settle
    * - Retries of a failed step
      - 3
-     - Then the step is reported failed and remapping stops
+     - After the fourth NAK the step is reported failed and remapping stops
+   * - MARKs of one step number
+     - 4
+     - With no answer to any of them our tile retrains the link
 
 Cost
 ~~~~
@@ -219,6 +241,20 @@ The cost of a step is the slots of each stream that carry no data because of it.
 The worst is 8 slots, at the limit of ``REPLAY_DEPTH`` + 4 = 8. No cost waits on
 the round trip, because the duplicate runs until the answer arrives.
 
+A transmitter sends MARK only once the new bond has carried its PRBS pattern for 20
+slots, so that the receiver's history of that bond holds no slot of an earlier duplicate.
+Our tile counts the slots since its transmit map last returned any bond to PRBS, and holds
+a first MARK until the count reaches 20. A walk takes 137 slots, so in practice only the
+retry after a NAK waits, 20 slots from the NAK, of which the IDLE run takes 5. A repeat after a timeout does not wait,
+because its duplicate is already on the bond. The wait costs no slot of either stream.
+
+A MARK that gets no answer is repeated every 64 slots under the same step number. When the
+fourth MARK (or REQ) of a step number times out, the link control of that direction is
+taken to be broken, for example by a second failed bond under another record copy that no
+list names yet. Our tile then raises the step-failed event and retrains the link. Restore
+carries the lists on 17 bonds each, so it works where link control does not, and sets
+both ends to the target maps of the lists. Software then adds the new bond to the list.
+
 Train and restore
 -----------------
 
@@ -244,12 +280,15 @@ Resets
      - Clears
      - Minimum length
    * - ``core_rst_n``
-     - Every tile, the skid buffers, the map table, the configuration master, the poller,
-       the sequencer and the core side of the APB bridge
+     - Every tile, the skid buffers, the configuration master, the poller, the sequencer
+       and the core side of the APB bridge
      - 24 ``core_clk`` cycles and 4 ``apb_clk`` cycles (20 ns)
    * - ``apb_rst_n``
      - The APB slave and the APB side of the bridge
      - 4 ``apb_clk`` cycles (20 ns)
+   * - Both together
+     - The map table as well
+     - 24 ``core_clk`` cycles of overlap
 
 The core reset must last long enough for its synchronizer (two cycles), the pipeline that
 carries it to each tile and its skid buffers (two), the tile's own reset register (one), and
@@ -259,6 +298,14 @@ flight is abandoned. While the core domain is in reset, ``fab_wr_ready`` and
 ``apb_pslverr`` high. After the core reset the link trains
 again, and the fabric ports become ready when it is live. A core reset of the partner
 alone is seen as train.
+
+The map table keeps the failed-bond lists through a core reset alone, because restore must
+send the lists of the repaired maps that the partner still holds. A reset of every domain,
+as at power-on, clears it. The table takes its reset from both resets, with ``apb_rst_n``
+synchronized to ``core_clk``. A tile's own ``TX_LIST`` and ``RX_LIST`` take the core reset,
+so the commit sequencer writes every channel's lists from the table again as soon as the
+core reset ends, without ``COMMIT``. The 16 writes take about 20 cycles, and restore
+sends the first LIST word at least 96 slots after ``LINK_EN`` is written.
 
 While ``apb_rst_n`` is low the APB slave holds ``apb_pready`` low and ignores
 accesses. The core side finishes an access that it has started, and its result is
