@@ -195,9 +195,9 @@ Step timing
    * - Qualification window
      - 8 slots
      - At 2.4 Gb/s, 16 bits compared on the new bond
-   * - PRBS history for a failed old bond
+   * - PRBS history of the new bond
      - 16 slots
-     - Same check on the idle bond's own pattern
+     - Same check on the idle bond's own pattern, on every step
    * - Guard window after the switch
      - 8 slots
      - Covers the replay lag and the freeze pipeline

@@ -88,6 +88,13 @@
       fail("channel 6: the read step upset in qualification was not NAKed and retried");
     check_selects(0, 0);
 
+    // Retrain, restore of the list, then a commit that adds the second bond
+    wait_retrain(5, trains, 3000);
+    wait_target(8'h20, 400);
+    partner_bad[5] = 0;
+    tx[5][1] = 89;
+    commit_lists(8'h20, tx, rx);
+
     // The steps onto the stuck bond fail, and no later flit is dropped
     wait_event(2, 2, 60, "the write step onto a bond stuck at 0 never failed");
     check_step_failed(2, "the write step onto a bond stuck at 0");
@@ -101,12 +108,7 @@
     if (partner_bad[2] != 0) fail($sformatf("channel 2: the partner received %0d bad slots after the failed step", partner_bad[2]));
     tile_expect(3, T_CRC_ERR, 32'h0, "CRC_ERR after the failed step");
 
-    // Retrain, restore of the list, then a commit that adds the second bond
-    wait_retrain(5, trains, 3000);
-    wait_target(8'h20, 400);
-    partner_bad[5] = 0;
-    tx[5][1] = 89;
-    commit_lists(8'h20, tx, rx);
+    // Second bond repaired
     wait_target(8'h20, 10000);
     check_selects(5, 10);
     write_on[5] = 1;
