@@ -88,7 +88,8 @@
       "+test=backpressure",
       "+test=apb",
       "+test=crc_error",
-      "+test=link_rules"
+      "+test=link_rules",
+      "+test=repair_rules"
     ],
     "seconds": 40
   },
