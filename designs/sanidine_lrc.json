@@ -85,7 +85,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=apb",
-      "+test=crc_error"
+      "+test=crc_error",
+      "+test=mutant_checks"
     ],
     "seconds": 40
   },

@@ -1845,6 +1845,8 @@ module tb;
     check_partner_clean(0, '0);
   endtask
 
+  `include "cases_mutants.svh"
+
   // MAIN
   initial begin
     watchdog_ns = 0.0;
@@ -1866,6 +1868,7 @@ module tb;
       "backpressure": begin watchdog_ns = 20000.0; run_backpressure(); end
       "apb":          begin watchdog_ns = 40000.0; run_apb(); end
       "crc_error":    begin watchdog_ns = 20000.0; run_crc_error(); end
+      "mutant_checks": begin watchdog_ns = 30000.0; run_mutant_checks(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
