@@ -52,7 +52,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 1.25,
       "target_ns": 1.25
     }
   ],
@@ -89,7 +89,8 @@
       "+test=apb",
       "+test=crc_error",
       "+test=link_rules",
-      "+test=repair_rules"
+      "+test=repair_rules",
+      "+test=mutant_checks"
     ],
     "seconds": 40
   },

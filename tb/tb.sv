@@ -1868,6 +1868,7 @@ module tb;
 
   `include "cases_link.svh"
   `include "cases_repair.svh"
+  `include "cases_mutants.svh"
 
   // MAIN
   initial begin
@@ -1892,6 +1893,7 @@ module tb;
       "crc_error":    begin watchdog_ns = 20000.0; run_crc_error(); end
       "link_rules":   begin watchdog_ns = 40000.0; run_link_rules(); end
       "repair_rules": begin watchdog_ns = 30000.0; run_repair_rules(); end
+      "mutant_checks": begin watchdog_ns = 30000.0; run_mutant_checks(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
