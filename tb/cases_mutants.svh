@@ -109,6 +109,10 @@
     #(1.0);
     core_reset_begin();
     apb_rst_n = 1'b0;
+
+    // With both resets asserted the map table clears, as at power-on
+    for (int c = 0; c < CHANNELS; c++)
+      for (int d = 0; d < 2; d++) for (int e = 0; e < 8; e++) step_list[c][d][e] = 8'hFF;
     release core_clk;
     release apb_clk;
     #(core_reset_ns());
