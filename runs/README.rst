@@ -148,4 +148,13 @@ lines, the diagnosis and the fix.
      - 116 router markers, 1 short
      - 
      - ``top_first_pass.rst``, ``signoff_first_full.rst``
-
+   * - Link-control rules, bench at both levels
+     - ``061d910``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``link_rules.rst``
