@@ -245,15 +245,16 @@ A transmitter sends MARK only once the new bond has carried its PRBS pattern for
 slots, so that the receiver's history of that bond holds no slot of an earlier duplicate.
 Our tile counts the slots since its transmit map last returned any bond to PRBS, and holds
 a first MARK until the count reaches 20. A walk takes 137 slots, so in practice only the
-retry after a NAK waits, 20 slots from the NAK, of which the IDLE run takes 5. A repeat after a timeout does not wait,
-because its duplicate is already on the bond. The wait costs no slot of either stream.
+retry after a NAK waits, 20 slots from the NAK, of which the IDLE run takes 5. A repeat
+after a timeout does not wait, because its duplicate is already on the bond. The wait
+costs no slot of either stream.
 
 A MARK that gets no answer is repeated every 64 slots under the same step number. When the
 fourth MARK (or REQ) of a step number times out, the link control of that direction is
 taken to be broken, for example by a second failed bond under another record copy that no
 list names yet. Our tile then raises the step-failed event and retrains the link. Restore
-carries the lists on 17 bonds each, so it works where link control does not, and sets
-both ends to the target maps of the lists. Software then adds the new bond to the list.
+carries every bit on 17 bonds, so it works where link control does not, and sets both
+ends to the target maps of the lists. Software then adds the new bond to the list.
 
 Train and restore
 -----------------
