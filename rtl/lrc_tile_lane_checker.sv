@@ -1,4 +1,4 @@
-// Checker of one receive lane: PRBS-7 residue, error count, step compare and train.
+// Checker of one receive lane: PRBS-7 residue, error count and step compare.
 module lrc_tile_lane_checker
   import lrc_pkg::*;
 (
@@ -11,7 +11,6 @@ module lrc_tile_lane_checker
   input  logic [1:0] lane_back2,       // slot n - 2
   input  logic [1:0] lane_back3,       // slot n - 3
   input  logic [1:0] lane_back4,       // slot n - 4
-  input  logic       lane_back5,       // later bit of slot n - 5
   input  logic       lane_free,        // no position selects the lane
   input  logic       compare_target,   // lane is the new bond of an enabled compare
   input  logic       compare_source,   // lane is the old bond of an enabled compare
@@ -20,15 +19,13 @@ module lrc_tile_lane_checker
   output logic [7:0] count,            // LANE_ERR
   output logic       count_rise,
   output logic       compare_mismatch,
-  output logic       clean,            // zero residue and no zero run in this slot and the 15 before it
-  output logic       train
+  output logic       clean             // zero residue and no zero run in this slot and the 15 before it
 );
 
   localparam int SETTLE_BITS = $clog2(CHECK_SETTLE + 1);
   localparam int CLEAN_BITS  = $clog2(HISTORY_SLOTS);
 
   logic [1:0]             residue;
-  logic [1:0]             residue_before;
   logic                   residue_error;
   logic                   zero_run;
   logic                   idle;
@@ -42,17 +39,12 @@ module lrc_tile_lane_checker
   // Each bit is XORed with the bits six and seven before it in the lane's bit stream.
   assign residue[0]        = lane_now[0] ^ lane_back3[0] ^ lane_back4[1];
   assign residue[1]        = lane_now[1] ^ lane_back3[1] ^ lane_back3[0];
-  assign residue_before[0] = lane_back1[0] ^ lane_back4[0] ^ lane_back5;
-  assign residue_before[1] = lane_back1[1] ^ lane_back4[1] ^ lane_back4[0];
   assign residue_error     = |residue;
 
   // ZERO RUN
   // A lane stuck at 0 meets the PRBS-7 recurrence, so its residue is 0. The pattern never has
   // more than six 0 bits in a row, so seven of them fail the history of a new bond.
   assign zero_run = ~|{lane_now[0], lane_back1, lane_back2, lane_back3[1]} && !(lane_now[1] && lane_back3[0]);
-
-  // TRAIN
-  assign train = (residue[1] ^ residue[0]) && (residue != residue_before);
 
   // SETTLE
   // The count restarts outside the live check as well, so that the bonds' round trip after

@@ -128,7 +128,6 @@ module lrc_tile_lanes
       .lane_back2       (replay[1][2*j +: 2]),
       .lane_back3       (replay[2][2*j +: 2]),
       .lane_back4       (replay[3][2*j +: 2]),
-      .lane_back5       (replay[4][2*j+1]),
       .lane_free        (!lane_used[j]),
       .compare_target   (cmp_enable && (cmp_new_bond == 8'(j))),
       .compare_source   (cmp_enable && (cmp_old_bond == 8'(j))),
@@ -137,8 +136,7 @@ module lrc_tile_lanes
       .count            (lane_count[j]),
       .count_rise       (lane_rise[j]),
       .compare_mismatch (lane_mismatch[j]),
-      .clean            (lane_clean[j]),
-      .train            ()
+      .clean            (lane_clean[j])
     );
   end
 
