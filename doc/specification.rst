@@ -412,7 +412,12 @@ gives W = 190.512 um and H = 136.08 um, on the row and site grid. The replay dep
 (8,320 um2), which is its planned size from here on, and 51.5% of the L after placement.
 The top's own logic is planned at 26,800 cells for the same reason. The RTL is frozen at
 these sizes, with a tile outline of 190.512 by 136.08 um (25,925 um2 bounding box) and a
-top outline of 819.072 by 317.25 um (259,851 um2). The PHY is 90.256 by
+top outline of 819.072 by 317.25 um (259,851 um2). The link and repair rules that the
+protocol review called for after the freeze (CRC marking, train forms, restore lists, lag
+report, the receive FIFO of 22 entries, the bond history, the MARK wait and the retrain)
+bring the tile to 60,141 cells (8,953 um2 after synthesis), which fill 55.7% of the frozen
+L after placement. The outlines stay, so the floorplan check holds the placed tile to that
+figure within 2 points. The PHY is 90.256 by
 63.04 um and sits 2.5 um inside both notch edges. Bond pins sit on the two notch edges in lane order, from
 the outer corner to the inner corner and up the vertical edge, transmit and receive of
 each lane side by side, so each nine-lane crossbar window is local. The crossbars,

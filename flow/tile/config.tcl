@@ -35,7 +35,8 @@ set die_height 136.08                   ;# 252 x 0.54
 set notch_x [expr {$die_width / 2.0}]
 set notch_y [expr {$die_height / 2.0}]
 set core_margin 1.08                    ;# 4 rows, 20 sites
-set utilization_target 52.0             ;# percent of the L, cells without taps
+set utilization_target 52.0             ;# percent of the L, cells without taps, at the RTL freeze
+set utilization_placed 55.7             ;# the rules added after the freeze, in the frozen outline
 set utilization_tolerance 2.0
 
 # TAPS
