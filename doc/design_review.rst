@@ -364,3 +364,13 @@ from the rules.
      - Classify through the target map of ``rlist[1]`` and run ``make model`` and
        ``make model-rules`` again
      - ``lost_jumped`` with a read list of bond 0
+
+The RTL follows these findings as far as the bench shows: the zero run fails only on seven
+0 bits (``repair_rules``), an IDLE run goes out without a break and a state change during it
+is sent again, the receive FIFO holds 22 entries, the lag is reported in record bit 47 with
+a repeat after 32 quiet slots, the second train form starts its cycle at its first slot,
+only a NAK counts as a failed try and the fourth unanswered MARK or REQ retrains, and
+``lost_jumped`` uses a read list of bond 0. Still open: a lost BTEST (no rule yet), a link
+whose control breaks while no step runs (nothing retrains it), and the power-on clear of the
+kept lists, which the RTL gives by clearing the table only while both resets are asserted
+rather than by a new tile input. The models were not run again after these changes.

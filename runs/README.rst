@@ -158,3 +158,43 @@ lines, the diagnosis and the fix.
      - 
      - 
      - ``link_rules.rst``
+   * - Repair rules and freeze figure, bench at both levels
+     - ``03a4995``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair_rules.rst``
+   * - Top, clock and repair experiments on the fabric ports
+     - ``ec1a878``, flow of ``c765584``
+     - repair after the trees
+     - -18.8 (flow, placement wires)
+     - -36
+     - -100.6
+     - 
+     - 
+     - 
+     - ``top_clock_ports.rst``
+   * - Top, grid kept off the tiles' fabric edge
+     - ``ec1a878``, flow of ``cf459ce``
+     - final
+     - -58.8 (flow)
+     - 
+     - -79.9
+     - 0
+     - 0 router markers
+     - 
+     - ``top_pin_access.rst``
+   * - Tile, amended RTL placed in the frozen outline
+     - ``58426ba``
+     - detailed placement
+     - +20.8
+     - 0
+     - not timed
+     - 
+     - 
+     - 10,442
+     - this table

@@ -5,7 +5,7 @@ The protocol models found counterexamples in the link rules that the RTL of ``ec
 did not yet remove (design review, section Protocol models). We added one bench case for
 each to the run ``link_rules`` (``tb/cases_link.svh``). The run brings all eight channels
 up once and then takes each case on its own channel. It was run first on the RTL of
-``ec1a878`` with the bench of ``d6d9c5a``, in Poppy and through
+``ec1a878`` with the bench of ``d6d9c5a``, in the four-state simulator and through
 ``signoff run signoff/lrc_tile.toml --only lock,design,bench``, and then on the changed
 RTL of ``061d910`` with the bench of ``436eb43`` through the same command at both levels.
 

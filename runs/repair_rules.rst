@@ -125,7 +125,7 @@ upsets are retried at once and NAKed on their history.
 The same command on ``signoff/lrc_tile.toml`` passes with the same figures, the runs
 taking 50 s. An earlier top run of the bench, on a less loaded machine, took 58 s, of
 which ``repair_rules`` took 7.3 s. Before these cases the bench took about 52 s. All nine
-runs also pass in the four-state simulator (``poppy sim``, seed 1), with the same output.
+runs also pass in the four-state simulator (seed 1), with the same output.
 
 Synthesis of the tile (``make build/lrc_tile/synth/lrc_tile.v``):
 

@@ -18,28 +18,36 @@ lower and upper edges, and the control column at the left. The routed tile is in
 and one whole sign-off run each; the open items stand in `signoff/pending`. Each figure
 below names the commit and run that made it (records in `runs/`).
 
-The RTL is frozen at `ec1a878`. The outlines that 52% utilization of the tile's L gives
-are 190.512 by 136.08 um for the tile (25,925 um2 bounding box) and 819.072 by 317.25 um
-for the top (259,851 um2). Later RTL changes need a reason from a report, a review or a
-failing test.
+The RTL was frozen at `ec1a878` with the outlines that 52% utilization of the tile's L
+gives: 190.512 by 136.08 um for the tile (25,925 um2 bounding box) and 819.072 by 317.25 um
+for the top (259,851 um2). The protocol models and their review then called for the amended
+link and repair rules (CRC marking, train forms, restore lists, lag report, a 22-entry
+receive FIFO, bond history, MARK wait, retrain, lists kept through a core reset), which
+are in the RTL from `58426ba` with a failing-then-passing bench case each
+(`runs/link_rules.rst`, `runs/repair_rules.rst`). They bring the tile to 60,141 cells, 55.7%
+of the same L. The routed layouts and whole sign-off runs below are still those of the
+frozen RTL; no layout of the amended RTL has been routed yet.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Payload per channel, write and read | 268.8 Gb/s | 268.91 and 268.91 | `517273a`, sign-off bench |
 | Read latency, bond port to fabric port | at most 6 cycles | 6 | `517273a`, sign-off bench |
 | Remap cost above the replay depth | at most 4 cycles | 3 (7 slots, depth 4) | `517273a`, sign-off bench |
-| Bench runs | all pass | 8 of 8 at both levels | `4fda6eb`, CI |
+| Bench runs | all pass | 11 of 11 at both levels | `58426ba`, CI |
+| Freeze time, mismatch to select held | at most 2 cycles | 2 (measured at the ports) | `58426ba`, CI |
 | Mutants caught | 26 of 30, 14 of 20 control | tile 24 and 16, top 24 and 17: open | `4fda6eb`, CI |
 | Coverage, lines and branches | 90% | tile 95.8% and 96.2%, top 95.2% and 95.1% | `517273a`, sign-off coverage |
 | Tile setup at SS, func | slack not negative | +28.7 ps (hold at FF +8.3 ps) | `cd77d83`, tile whole run |
-| Tile setup at SS, func, placed | within 5% of 0.833 ns | +34.5 ps | `cd77d83`, tile flow |
+| Tile setup at SS, func, placed | within 5% of 0.833 ns | +34.5 ps at the freeze, +20.8 ps with the amended rules | `cd77d83` and `58426ba`, tile flow |
 | Top setup at SS, func, placed | within 5% of 0.833 ns (-42 ps) | +146.4 ps | `381e376`, top flow |
 | Top setup at SS, func, routed | slack not negative | -106.6 ps on 1,798 fabric inputs (hold at FF -44.3 ps): open | `381e376`, top whole run |
+| Top router markers at the tiles' fabric edge | none | 116 and one short at `381e376`; none with the grid kept off the edge, in a flow run at four threads (not yet a sign-off run) | `cf459ce`, `runs/top_pin_access.rst` |
+| Top port registers from the mean arrival | within 41.65 ps | up to 58.1 ps: open; the tree's spread and three experiments in `runs/top_clock_ports.rst` | `381e376`, top whole run |
 | Flat timing, func | slack not negative | setup -217.8 ps at SS, hold -64.5 ps at FF | `e4f20b3`, flat-timing |
 | Flat timing, shift and capture | slack not negative | setup +162.7 ps at SS, hold -68.8 ps at FF | `e4f20b3`, flat-timing |
-| Tile cells (synthesis) | 25,000 planned, 75,000 allowed | 55,981 | `cd77d83`, tile flow |
+| Tile cells (synthesis) | 25,000 planned, 75,000 allowed | 55,981 at the freeze, 60,141 with the amended rules | `cd77d83` and `58426ba`, tile flow |
 | Top cells of its own (synthesis) | 16,000 planned, 48,000 allowed | 26,848 | `ec1a878`, top flow |
-| Tile utilization of the L | 52% | 51.5% | `cd77d83`, floorplan check |
+| Tile utilization of the L | 52% at the freeze | 51.5% at the freeze, 55.7% with the amended rules (floorplan check holds 55.7 +- 2) | `cd77d83` and `58426ba`, floorplan check |
 | SLVT share of cells, routed | at most 28% | tile 8.1%, top 3.7% | `cd77d83` and `381e376`, vt_share |
 | Tile static IR drop, func, bond test | 0.7% | 0.44% (VDD), 0.49% (VSS) at 32.6 mW | `cd77d83` layout, bench of `517273a`, tile check run |
 | Top static IR drop, func, bond test | 1.7% | 0.97% (VDD), 0.88% (VSS), without the tiles' power: not a real figure yet (see `runs/signoff_first_full.rst`) | `381e376`, top whole run |
