@@ -35,8 +35,8 @@ frozen RTL; no layout of the amended RTL has been routed yet.
 | Remap cost above the replay depth | at most 4 cycles | 3 (7 slots, depth 4) | `517273a`, sign-off bench |
 | Bench runs | all pass | 11 of 11 at both levels | `58426ba`, CI |
 | Freeze time, mismatch to select held | at most 2 cycles | 2 (measured at the ports) | `58426ba`, CI |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 24 and 16, top 24 and 17: open | `4fda6eb`, CI |
-| Coverage, lines and branches | 90% | tile 95.8% and 96.2%, top 95.2% and 95.1% | `517273a`, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 25 and 17, top 22 and 17 (a new draw on the amended RTL): open | `58426ba`, CI |
+| Coverage, lines and branches | 90% | tile 97.7% and 97.5%, top 97.2% and 96.6% | `58426ba`, CI |
 | Tile setup at SS, func | slack not negative | +28.7 ps (hold at FF +8.3 ps) | `cd77d83`, tile whole run |
 | Tile setup at SS, func, placed | within 5% of 0.833 ns | +34.5 ps at the freeze, +20.8 ps with the amended rules | `cd77d83` and `58426ba`, tile flow |
 | Top setup at SS, func, placed | within 5% of 0.833 ns (-42 ps) | +146.4 ps | `381e376`, top flow |
