@@ -198,3 +198,13 @@ lines, the diagnosis and the fix.
      - 
      - 10,442
      - this table
+   * - Tile, amended RTL routed
+     - ``ffc5580`` (RTL of ``58426ba``)
+     - final
+     - +29.5 (flow)
+     - 0
+     - +7.6
+     - 
+     - 1,088 router markers at the bond pins, as at ``cd77d83``
+     - 11,065
+     - this table

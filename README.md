@@ -25,8 +25,10 @@ link and repair rules (CRC marking, train forms, restore lists, lag report, a 22
 receive FIFO, bond history, MARK wait, retrain, lists kept through a core reset), which
 are in the RTL from `58426ba` with a failing-then-passing bench case each
 (`runs/link_rules.rst`, `runs/repair_rules.rst`). They bring the tile to 60,141 cells, 55.7%
-of the same L. The routed layouts and whole sign-off runs below are still those of the
-frozen RTL; no layout of the amended RTL has been routed yet.
+of the same L. The whole sign-off runs and the routed top below are still those of the
+frozen RTL. The tile of the amended RTL has been routed by the flow (func setup +29.5 ps at
+SS and hold +7.6 ps at FF by the flow's own report), but no sign-off run has seen it, and
+the top has not been rebuilt on it.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -38,6 +40,7 @@ frozen RTL; no layout of the amended RTL has been routed yet.
 | Mutants caught | 26 of 30, 14 of 20 control | tile 25 and 17, top 22 and 17 (a new draw on the amended RTL): open | `58426ba`, CI |
 | Coverage, lines and branches | 90% | tile 97.7% and 97.5%, top 97.2% and 96.6% | `58426ba`, CI |
 | Tile setup at SS, func | slack not negative | +28.7 ps (hold at FF +8.3 ps) | `cd77d83`, tile whole run |
+| Tile setup at SS, func, amended RTL | slack not negative | +29.5 ps (hold at FF +7.6 ps), flow's own report, not sign-off | `ffc5580`, tile flow |
 | Tile setup at SS, func, placed | within 5% of 0.833 ns | +34.5 ps at the freeze, +20.8 ps with the amended rules | `cd77d83` and `58426ba`, tile flow |
 | Top setup at SS, func, placed | within 5% of 0.833 ns (-42 ps) | +146.4 ps | `381e376`, top flow |
 | Top setup at SS, func, routed | slack not negative | -106.6 ps on 1,798 fabric inputs (hold at FF -44.3 ps): open | `381e376`, top whole run |
