@@ -3,3 +3,6 @@
 # neighbours, which no limit of the project asks for. At global route that took 8,600 buffers
 # on 7,900 nets and the incremental route overflowed, so those cures are off.
 set_signoff_parts -noise_cures 0
+
+# Estimates read the extraction rules, so that the tree and the repairs see what extraction will
+set_extraction_rules_file $::extraction_rules
