@@ -13,11 +13,13 @@ set_thread_count $thread_count
 # different points of this tree put up to 1.1 ns between the registers of one scan phase.
 set timing_corners {slow SS fast FF}
 read_stage place sdc/sanidine_lrc_func.sdc
-apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
+# The tool's settings come last, since wire settings given after them replace the extraction
+# rules that its estimates read
+apply_tool_setup
 
 set detached [detach_phy_clocks [get_full_name [get_nets -of_objects [get_ports core_clk]]]]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \

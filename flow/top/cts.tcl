@@ -8,11 +8,13 @@ set_thread_count $thread_count
 # Setup is repaired at the slow corner and hold at both
 set timing_corners {slow SS fast FF}
 read_stage clock
-apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
+# The tool's settings come last, since wire settings given after them replace the extraction
+# rules that its estimates read
+apply_tool_setup
 
 # TEST TREES
 # test_clk to the phase counter, and each phase to the tiles' scan clocks and to the clock
@@ -37,9 +39,9 @@ clock_tree_synthesis -clk_nets [get_nets $tile_nets] -buf_list $clock_buffers -r
 set ::clock_tree_built 1
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
+estimate_parasitics -placement
 read_sdc_strict $flow_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 report_corner_slack

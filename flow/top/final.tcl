@@ -26,6 +26,9 @@ foreach {corner tag} $timing_corners {
 }
 
 # TIMING
+# Port budgets count from the mean clock arrival, which needs the extracted parasitics
+read_sdc_strict $flow_sdc
+set_propagated_clock [all_clocks]
 report_clock_latency
 report_corner_slack
 report_placed_timing $build_dir/final flow

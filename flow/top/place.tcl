@@ -6,10 +6,12 @@ source flow/top/checks.tcl
 set_thread_count $thread_count
 
 read_stage pdn
-apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The tool's settings come last, since wire settings given after them replace the extraction
+# rules that its estimates read
+apply_tool_setup
 
 # Area is cheap at the top, whose strips are mostly empty, so repair may buy time with it.
 set_effort $place_effort

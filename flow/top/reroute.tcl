@@ -6,10 +6,12 @@ set_thread_count $thread_count
 set timing_corners {slow SS fast FF}
 set ::clock_tree_built 1
 read_stage route
-apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The tool's settings come last, since wire settings given after them replace the extraction
+# rules that its estimates read
+apply_tool_setup
 file mkdir $build_dir/reroute
 
 # REROUTE OF THE MARKED NETS

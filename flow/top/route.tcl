@@ -7,15 +7,20 @@ set_thread_count $thread_count
 set timing_corners {slow SS fast FF}
 set ::clock_tree_built 1
 read_stage cts
-apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The tool's settings come last, since wire settings given after them replace the extraction
+# rules that its estimates read
+apply_tool_setup
 file mkdir $build_dir/route
 
 # GLOBAL ROUTE
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# Port budgets follow the mean clock arrival on the global routes
+read_sdc_strict $flow_sdc
+set_propagated_clock [all_clocks]
 report_corner_slack
 
 # REPAIR ON GLOBAL ROUTES

@@ -1,6 +1,7 @@
 source flow/top/config.tcl
 source flow/common/read_design.tcl
 source flow/common/reports.tcl
+source flow/top/checks.tcl
 set_thread_count $thread_count
 
 # Placed timing by estimates, later stages with the trees propagated and, once routed, the
@@ -19,11 +20,17 @@ if {$stage ne "place"} {
 read_stage $stage sdc/sanidine_lrc_$mode.sdc
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+apply_tool_setup
 
 if {$stage eq "final"} {
   read_spef $build_dir/final/${design}_[expr {$tag eq "FF" ? "ff" : "ss"}].spef
 } else {
   estimate_parasitics -placement
+}
+# Port budgets count from the mean clock arrival, which needs the parasitics
+if {$stage ne "place"} {
+  read_sdc_strict sdc/sanidine_lrc_$mode.sdc
+  set_propagated_clock [all_clocks]
 }
 report_placed_timing $build_dir/$stage $name
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end -digits 1 \
