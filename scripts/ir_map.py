@@ -4,6 +4,7 @@
 import argparse
 import csv
 import os
+import shutil
 import struct
 import subprocess
 import sys
@@ -153,7 +154,7 @@ def net_panel(name, kind, points, names, supply, die, bins):
     }
 
 
-def draw(panels, supply, title, output, die):
+def draw(panels, supply, title, output, die, die_given):
     map_height = round(MAP_WIDTH * (die[3] - die[1]) / (die[2] - die[0]))
     panel_height = HEADER_HEIGHT + max(map_height, 120) + MARGIN
     width = MARGIN + MAP_WIDTH + BAR_GAP + BAR_WIDTH + LABEL_WIDTH
@@ -210,7 +211,7 @@ def draw(panels, supply, title, output, die):
     bin_width = (die[2] - die[0]) / panels[0]["columns"]
     bin_height = (die[3] - die[1]) / panels[0]["rows"]
     text.append((MARGIN, height - 6, 11,
-                 f"Die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, bins of {bin_width:.1f} x "
+                 f"{'Die' if die_given else 'Instances over'} {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, bins of {bin_width:.1f} x "
                  f"{bin_height:.1f} um coloured by their worst instance, grey where none is placed"))
 
     with tempfile.TemporaryDirectory() as folder:
@@ -219,14 +220,15 @@ def draw(panels, supply, title, output, die):
         command = ["convert", raster, "-font", "DejaVu-Sans", "-fill", "black"]
         for x, y, size, string in text:
             command += ["-pointsize", str(size), "-annotate", f"+{x}+{y}", string]
-        command += ["+dither", "-colors", "96", "-strip", f"PNG8:{output}"]
+        picture = os.path.join(folder, "picture.png")
+        command += ["+dither", "-colors", "96", "-strip", f"PNG8:{picture}"]
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0:
             raise InputError(f"convert failed: {result.stderr.strip()}")
-    size = os.path.getsize(output)
-    if size > SIZE_LIMIT:
-        os.remove(output)
-        raise InputError(f"{output}: {size} bytes, over the limit of {SIZE_LIMIT}")
+        size = os.path.getsize(picture)
+        if size > SIZE_LIMIT:
+            raise InputError(f"{output}: {size} bytes, over the limit of {SIZE_LIMIT}")
+        shutil.copyfile(picture, output)
     return size
 
 
@@ -241,6 +243,10 @@ def main():
     parser.add_argument("--die", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="die corners in um; by default the extent of the points")
     args = parser.parse_args()
+
+    # A failed run leaves no picture behind, not even an older one
+    if os.path.exists(args.output):
+        os.remove(args.output)
 
     try:
         if args.supply <= 0:
@@ -265,7 +271,7 @@ def main():
 
         panels = [net_panel("VDD", "drop", vdd_points, vdd_names, args.supply, die, args.bins),
                   net_panel("VSS", "rise", vss_points, vss_names, args.supply, die, args.bins)]
-        size = draw(panels, args.supply, args.title, args.output, die)
+        size = draw(panels, args.supply, args.title, args.output, die, bool(args.die))
     except InputError as error:
         print(f"ir_map: error: {error}", file=sys.stderr)
         return 1
