@@ -1,6 +1,29 @@
-source flow/tile/config.tcl
+# CHECK_LEVEL names the block, tile (the default) or top
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "tile"}]
+if {$level ni {tile top}} {
+  puts "view_check error: CHECK_LEVEL $level is neither tile nor top"
+  exit 1
+}
+source flow/$level/config.tcl
 source flow/common/read_design.tcl
 source scripts/spef_check.tcl
+if {$level eq "top"} {
+  source flow/top/checks.tcl
+}
+
+# PORTS OF EACH LEVEL
+# Clock ports, the static and reset inputs whose paths are bounded by a maximum delay, and the
+# master clock of each generated clock. The top's scan phases are derived from test_clk, and
+# its view gives their arcs against that port.
+if {$level eq "tile"} {
+  set clock_names {clk scan_clk_a scan_clk_b}
+  set static_names {test_mode scan_en}
+  set generated_clock_masters {}
+} else {
+  set clock_names {core_clk apb_clk test_clk}
+  set static_names {test_mode scan_en core_rst_n apb_rst_n}
+  set generated_clock_masters {scan_ph0 test_clk scan_ph1 test_clk scan_ph2 test_clk scan_ph3 test_clk}
+}
 
 proc input_setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -106,13 +129,15 @@ proc view_value {templates arcs clock types tables variables side} {
 
 # LAYOUT
 # Worst path of one port against one clock, or "none": setup or hold margin of an input,
-# latest or earliest arrival of an output, both in ps from the clock edge at its port.
-proc layout_value {port clock period direction side} {
+# latest or earliest arrival of an output, both in ps from the clock edge at its port. The
+# port's delay is set on port_clock, and its registers are on register_clock, which is the
+# same clock or one generated from it.
+proc layout_value {port register_clock port_clock period direction side} {
   if {$direction eq "input"} {
-    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -path_group $clock]
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -path_group $register_clock]
   } else {
-    set paths [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $side -group_path_count 1 \
-                 -path_group $clock]
+    set paths [find_timing_paths -from [get_clocks $register_clock] -to $port -path_delay $side -group_path_count 1 \
+                 -path_group $port_clock]
   }
   if {[llength $paths] == 0} {
     return "none"
@@ -122,6 +147,25 @@ proc layout_value {port clock period direction side} {
     return [expr {$side eq "max" ? $period - $slack : -$slack}]
   }
   return [expr {$side eq "max" ? $period - $slack : $slack}]
+}
+
+# Table variables of a port's arcs: the slew at an input as timed, no load beyond an output
+proc port_variables {direction port} {
+  if {$direction eq "input"} {
+    set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+    return [dict create related_pin_transition 0.0 constrained_pin_transition $slew]
+  }
+  return [dict create input_net_transition 0.0 total_output_net_capacitance 0.0]
+}
+
+# Checks of a port, each {check side timing_types tables pick}
+proc port_checks {direction} {
+  if {$direction eq "input"} {
+    return [list setup max {setup_rising} {rise_constraint fall_constraint} max \
+                 hold min {hold_rising} {rise_constraint fall_constraint} max]
+  }
+  return [list latest max {rising_edge} {cell_rise cell_fall} max \
+               earliest min {rising_edge} {cell_rise cell_fall} min]
 }
 
 if {[catch {
@@ -137,6 +181,11 @@ if {[catch {
   set views_without_clock_drivers 1
   set ::clock_tree_built 1
   read_stage final
+  if {$level eq "top"} {
+    apply_tool_setup
+    set_layer_rc -layer M8 -resistance $m8_resistance
+    set_layer_rc -layer M9 -resistance $m9_resistance
+  }
   read_spef_checked [string tolower $tag] $spef
   lassign [read_view $view] templates pins
   puts "view_check corner=[string tolower $tag] view=$view spef=$spef pins=[dict size $pins]"
@@ -145,23 +194,20 @@ if {[catch {
   # the pin. The static inputs, whose paths are bounded by a maximum delay, are left out.
   set_clock_uncertainty 0 [all_clocks]
   set_load 0 [all_outputs]
-  set clock_ports [get_ports {clk scan_clk_a scan_clk_b}]
-  set static_ports [get_ports {test_mode scan_en}]
-  set static_names [lmap port $static_ports {get_full_name $port}]
   set inputs {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {$port ni $clock_ports && $name ni $static_names} {
+    if {$name ni $clock_names && $name ni $static_names} {
       lappend inputs $port
     }
   }
   set outputs [all_outputs]
 
-  set report [open $output/check_[string tolower $tag].rpt w]
-  puts $report [format "%-28s %-10s %-6s %10s %10s %8s" port clock check layout view difference]
-  set compared 0
-  set failures 0
-  set worst 0.0
+  # Layout values first, by port, clock port and check. A port that clocks several clocks (the
+  # top's test_clk and its phases) gets the worst over them, as its view does.
+  set layout_values [dict create]
+  set arc_variables [dict create]
+  set clock_groups [dict create]
   # Inputs first, with the derates, which the view's checks hold. Its arcs to the outputs are
   # left for the level above to derate, so the outputs are timed without them.
   foreach {direction ports} [list input $inputs output $outputs] {
@@ -170,30 +216,60 @@ if {[catch {
   }
   foreach clock [all_clocks] {
     set clock_name [get_full_name $clock]
-    set period [get_property $clock period]
-    set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
+    set port_clock [expr {[dict exists $generated_clock_masters $clock_name]
+                          ? [get_clocks [dict get $generated_clock_masters $clock_name]] : $clock}]
+    set port_clock_name [get_full_name $port_clock]
+    set period [get_property $port_clock period]
+    set clock_port [get_full_name [lindex [get_property $port_clock sources] 0]]
+    if {$direction eq "input"} {
+      dict lappend clock_groups $clock_port $clock_name
+    }
 
-    # Each port starts or ends its paths at the clock's edge alone
+    # Each port starts or ends its paths at the edge of its port's clock alone. A generated
+    # clock's registers are timed against its master, so that the source latency from the
+    # port is counted, as in the view.
     unset_input_delay $inputs
     unset_output_delay $outputs
-    set_input_delay 0 -clock $clock $inputs
-    set_output_delay 0 -clock $clock $outputs
+    set_input_delay 0 -clock $port_clock $inputs
+    set_output_delay 0 -clock $port_clock $outputs
 
     foreach port $ports {
       set name [get_full_name $port]
-      set arcs [expr {[dict exists $pins $name] ? [dict get $pins $name] : {}}]
-      if {$direction eq "input"} {
-        set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
-        set variables [dict create related_pin_transition 0.0 constrained_pin_transition $slew]
-        set checks [list setup max {setup_rising} {rise_constraint fall_constraint} max \
-                         hold min {hold_rising} {rise_constraint fall_constraint} max]
-      } else {
-        set variables [dict create input_net_transition 0.0 total_output_net_capacitance 0.0]
-        set checks [list latest max {rising_edge} {cell_rise cell_fall} max \
-                         earliest min {rising_edge} {cell_rise cell_fall} min]
+      dict set arc_variables [list $name $clock_port] [port_variables $direction $port]
+      foreach {check side types tables pick} [port_checks $direction] {
+        set key [list $name $clock_port $check]
+        set layout [layout_value $port $clock_name $port_clock_name $period $direction $side]
+        if {![dict exists $layout_values $key]} {
+          dict set layout_values $key $layout
+        } elseif {$layout ne "none"} {
+          set found [dict get $layout_values $key]
+          if {$found eq "none" || ($pick eq "max" ? $layout > $found : $layout < $found)} {
+            dict set layout_values $key $layout
+          }
+        }
       }
-      foreach {check side types tables pick} $checks {
-        set layout [layout_value $port $clock_name $period $direction $side]
+    }
+  }
+  }
+
+  # COMPARISON
+  set report [open $output/check_[string tolower $tag].rpt w]
+  puts $report [format "%-28s %-10s %-6s %10s %10s %8s" port clock check layout view difference]
+  set compared 0
+  set failures 0
+  set worst 0.0
+  foreach {direction ports} [list input $inputs output $outputs] {
+  dict for {clock_port clocks} $clock_groups {
+    set clock_name [expr {[llength $clocks] == 1 ? [lindex $clocks 0] : $clock_port}]
+    if {[llength $clocks] > 1 && $direction eq "input"} {
+      puts "view_check port=$clock_port clocks=[join $clocks ,]"
+    }
+    foreach port $ports {
+      set name [get_full_name $port]
+      set arcs [expr {[dict exists $pins $name] ? [dict get $pins $name] : {}}]
+      set variables [dict get $arc_variables [list $name $clock_port]]
+      foreach {check side types tables pick} [port_checks $direction] {
+        set layout [dict get $layout_values [list $name $clock_port $check]]
         set model [view_value $templates $arcs $clock_port $types $tables $variables $pick]
         if {$layout eq "none" && $model eq "none"} {
           continue
