@@ -10,6 +10,7 @@ include scripts/checks.mk
 include scripts/extra_checks.mk
 include flow/flow.mk
 include flow/top/top.mk
+include scripts/handoff.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff
