@@ -38,11 +38,13 @@ $(eval $(call tile_stage,route,$(TILE_PD)/cts/lrc_tile.odb $(TILE_FLOW_SDC) $(TI
 $(eval $(call tile_stage,final,$(TILE_PD)/route/lrc_tile.odb $(TILE_FLOW_SDC) $(TILE_FLOW_COMMON) flow/tile/final.tcl \
   scripts/spef_check.tcl))
 
-$(TILE_PD)/floorplan/lrc_tile.def $(TILE_PD)/pins/lrc_tile.def $(TILE_PD)/pdn/lrc_tile.def: %.def: %.odb
-$(TILE_PD)/place/lrc_tile.def $(TILE_PD)/place/lrc_tile.v: $(TILE_PD)/place/lrc_tile.odb
-$(TILE_PD)/cts/lrc_tile.def $(TILE_PD)/route/lrc_tile.def: %.def: %.odb
+# Files that a stage writes beside its database. The empty recipe has make look at their dates
+# again once the stage has run, so that what is built from them follows.
+$(TILE_PD)/floorplan/lrc_tile.def $(TILE_PD)/pins/lrc_tile.def $(TILE_PD)/pdn/lrc_tile.def: %.def: %.odb ;
+$(TILE_PD)/place/lrc_tile.def $(TILE_PD)/place/lrc_tile.v: $(TILE_PD)/place/lrc_tile.odb ;
+$(TILE_PD)/cts/lrc_tile.def $(TILE_PD)/route/lrc_tile.def: %.def: %.odb ;
 $(TILE_PD)/final/lrc_tile.def $(TILE_PD)/final/lrc_tile.v $(TILE_PD)/final/lrc_tile_ss.spef \
-  $(TILE_PD)/final/lrc_tile_ff.spef: $(TILE_PD)/final/lrc_tile.odb
+  $(TILE_PD)/final/lrc_tile_ff.spef: $(TILE_PD)/final/lrc_tile.odb ;
 
 # Placed timing in each mode, by that mode's own constraints
 TILE_MODES := func shift capture
@@ -103,7 +105,7 @@ $(TILE_PD)/views/lrc_tile_%.lib: $(TILE_PD)/final/lrc_tile.odb flow/tile/views.t
 	  > $(TILE_PD)/views/views_$*.log 2>&1 || { tail -30 $(TILE_PD)/views/views_$*.log; rm -f $@; exit 1; }
 	@test -s $@
 
-$(TILE_PD)/views/lrc_tile_pins.lef: $(TILE_PD)/views/lrc_tile_tt.lib
+$(TILE_PD)/views/lrc_tile_pins.lef: $(TILE_PD)/views/lrc_tile_tt.lib ;
 
 $(TILE_PD)/views/lrc_tile.lef: $(TILE_PD)/views/lrc_tile_pins.lef $(TILE_PD)/final/lrc_tile.def scripts/tile_abstract.py
 	$(KLAYOUT_PYTHON) scripts/tile_abstract.py --pins $< --def $(TILE_PD)/final/lrc_tile.def \

@@ -37,11 +37,13 @@ $(eval $(call top_stage,route,$(TOP_PD)/cts/sanidine_lrc.odb $(TOP_FLOW_SDC) $(T
 $(eval $(call top_stage,reroute,$(TOP_PD)/route/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/reroute.tcl))
 $(eval $(call top_stage,final,$(TOP_PD)/reroute/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/final.tcl $(PNR_EXTRACT_SETUP)))
 
-$(TOP_PD)/floorplan/sanidine_lrc.def $(TOP_PD)/pins/sanidine_lrc.def $(TOP_PD)/pdn/sanidine_lrc.def: %.def: %.odb
-$(TOP_PD)/place/sanidine_lrc.def $(TOP_PD)/place/sanidine_lrc.v: $(TOP_PD)/place/sanidine_lrc.odb
-$(TOP_PD)/cts/sanidine_lrc.def $(TOP_PD)/route/sanidine_lrc.def $(TOP_PD)/reroute/sanidine_lrc.def: %.def: %.odb
+# Files that a stage writes beside its database. The empty recipe has make look at their dates
+# again once the stage has run, so that what is built from them follows.
+$(TOP_PD)/floorplan/sanidine_lrc.def $(TOP_PD)/pins/sanidine_lrc.def $(TOP_PD)/pdn/sanidine_lrc.def: %.def: %.odb ;
+$(TOP_PD)/place/sanidine_lrc.def $(TOP_PD)/place/sanidine_lrc.v: $(TOP_PD)/place/sanidine_lrc.odb ;
+$(TOP_PD)/cts/sanidine_lrc.def $(TOP_PD)/route/sanidine_lrc.def $(TOP_PD)/reroute/sanidine_lrc.def: %.def: %.odb ;
 $(TOP_PD)/final/sanidine_lrc.def $(TOP_PD)/final/sanidine_lrc.v $(TOP_PD)/final/sanidine_lrc_ss.spef \
-  $(TOP_PD)/final/sanidine_lrc_ff.spef: $(TOP_PD)/final/sanidine_lrc.odb
+  $(TOP_PD)/final/sanidine_lrc_ff.spef: $(TOP_PD)/final/sanidine_lrc.odb ;
 
 # Placed timing in each mode, by that mode's own constraints
 TOP_MODES := func shift capture
@@ -89,7 +91,7 @@ $(TOP_PD)/views/sanidine_lrc_%.lib: $(TOP_PD)/final/sanidine_lrc.odb flow/top/vi
 	  > $(TOP_PD)/views/views_$*.log 2>&1 || { tail -30 $(TOP_PD)/views/views_$*.log; rm -f $@; exit 1; }
 	@test -s $@
 
-$(TOP_PD)/views/sanidine_lrc.lef: $(TOP_PD)/views/sanidine_lrc_tt.lib
+$(TOP_PD)/views/sanidine_lrc.lef: $(TOP_PD)/views/sanidine_lrc_tt.lib ;
 
 # The picture is drawn by OpenROAD from the DEF, which is all that it reads of this flow.
 $(TOP_PD)/place/sanidine_lrc.png: $(TOP_PD)/place/sanidine_lrc.def flow/top/picture.tcl flow/top/config.tcl
