@@ -87,3 +87,93 @@ Conclusions for the next layout
   experiment is one way to meet it.
 
 Not run: no routed layout or sign-off run was made with any of these changes.
+
+Estimates against extraction
+----------------------------
+
+On the amended RTL (flow of ``372a37d``) the routed top missed func setup by 62.8 ps at SS
+and hold by 82.3 ps at FF in the flow's own reports by mode, and 253 port registers lay
+over 41.65 ps from the mean arrival at SS. We compared the clock arrivals of the core_clk
+registers on one database, the clock stage of the frozen RTL, three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Mean arrival at SS (ps)
+     - Spread of the top's own registers (ps)
+     - Worst port register off the mean (ps)
+   * - Placement estimate, as the flow read it
+     - 739.1
+     - 700.7 to 776.9
+     - 38.3
+   * - Global-route estimate
+     - 757.1
+     - 658.1 to 862.8
+     - 105.6
+   * - Placement estimate with the extraction rules read
+     - 608.0
+     - 548.1 to 656.8
+     - 59.8
+   * - Extracted SPEF of the routed layout
+     - 615.6
+     - 552.8 to 673.2
+     - 62.8
+
+The flow's estimates ignored the extraction rules (the tool warns EST-0324 once wire
+settings are given), so the tree builder, the repairs and the placed reports saw a tree
+balanced within 40 ps that extraction spread over 120 ps, with channels 2, 3, 6 and 7
+early. The stages gave their wire settings after the tool's settings, which replaced the
+rules. Further, every stage read the constraints before any parasitics were loaded, so
+the reference register of the port budgets (``at_mean_arrival``) was picked on a tree
+without wires, and hold repair padded against the wrong register.
+
+Fixes and experiments, all from the same placement, figures from the flow's own timing of
+the final stage by mode (``flow/top/timing.tcl``, one corner a session), not from sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Func setup SS
+     - Func hold FF
+     - Shift hold SS / FF
+     - Port registers over 41.65 ps (SS)
+   * - None (flow of ``372a37d``)
+     - -62.8
+     - -82.3
+     - -127.5 / -79.3
+     - 253
+   * - Estimates read the extraction rules (``366db36``)
+     - -39.4
+     - -61.8
+     - -102.1 / -76.4
+     - 7
+   * - And the constraints are read again once parasitics are set (``675f626``)
+     - +2.0
+     - -42.3
+     - -65.3 / -49.8
+     - 10
+   * - And delay buffers before early registers after the trees, three rounds to the
+       80th percentile of the estimated arrivals (390 buffers)
+     - -19.1
+     - -39.2
+     - -60.2 / -52.3
+     - 147
+   * - And hold repair on the extracted layout under the merged constraints, with reroute
+     - not reached
+     - not reached
+     - not reached
+     - 
+
+The first two fixes are in the flow. The delay buffers balanced the estimate (623 to 678 ps)
+but not the routed layout, where group 0 came 28 ps late and groups 1 and 3 20 ps early,
+so they are not kept. The hold repair on the extracted layout found 4,074 ends, reached
+its limit of 12,315 buffers and undid its round.
+
+What is left comes from the tree: at FF the ungated registers of a skid group (valid and
+ready flags) arrive up to 100 ps before the gated data registers of other groups, the
+group 2 multiplexer's subtree is the earliest at SS and FF, and the builder reaches the
+skid clock gates up to 150 ps before their last register (CTS-0927). The remaining func
+hold misses are on these ports (for example ``u_skid_rd4.main_valid`` to
+``fab_rd_valid[4]``, -42.3 ps at FF, launched at 341.5 ps against a reference at 443 ps).
