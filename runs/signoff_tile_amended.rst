@@ -1,0 +1,44 @@
+Tile sign-off on the amended RTL
+================================
+
+Whole run of ``signoff run signoff/lrc_tile.toml -j 6 --record`` at ``372a37d``, on the
+tile that the flow routed from the amended RTL (60,141 cells, the frozen outline of
+190.512 by 136.08 um). Its figures are the ``lrc_tile`` rows of ``runs/signoff.csv``.
+Verdict: SIGNOFF FAIL, with gate simulation failing, the mutants open and one stale
+pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, placement, structure, crossings, equiv, rtl, grid, routing, drc, lvs
+     - pass (DRC ran 258 rules; 0 router, LVS or deck markers)
+   * - bench, coverage
+     - pass: 16 of 16 runs; lines 97.7%, branches 97.5%
+   * - slack, corners, parasitics, electrical, clocks, sdc, constrained, exceptions
+     - pass: func setup +33.1 ps at SS, hold +7.2 ps (worst of all corners); port registers
+       within 11.1 ps of the mean at SS (limit 41.65)
+   * - power, ir
+     - pass: 34.11 mW on the bond test at TT; drop 0.43% on VDD and 0.45% on VSS (limit 0.7%)
+   * - gatesim
+     - fail: 20 of 22; the capture run of ``+test=mutant_checks`` fails on both netlists
+   * - mutants
+     - open: 25 of 30 (83.3%, 85% needed), 17 of 20 control; one more proved equivalent
+   * - record
+     - fail: the pending row for the record itself no longer had a failure under it
+
+The failing gate-level lines::
+
+    [14835] mutant_checks: Capture edges on the scan phases
+    [14839] ERROR channel 0: the PHY's transmit register changed on a scan_ph2 edge, its phase A is scan_ph0
+    [14839] ERROR channel 1: the PHY's transmit register changed on a scan_ph3 edge, its phase A is scan_ph1
+
+Every channel fails the same way, always on the edge of its tile's phase B, so the tile's
+transmit side behaves in test mode as if clocked on the other scan clock, or settles on its
+first phase B edge. The equivalence proof compares the netlists with the RTL only at
+test_mode = 0 (the run says so), so nothing proves the netlists' test mode. The cause is not
+found yet; the row stays in ``signoff/pending``.
+
+Not run: the tile's flow was not changed for this run, so its layout is the one that the
+README's flow figures of ``ffc5580`` describe.
