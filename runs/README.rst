@@ -208,3 +208,53 @@ lines, the diagnosis and the fix.
      - 1,088 router markers at the bond pins, as at ``cd77d83``
      - 11,065
      - this table
+   * - Tile, amended RTL, whole sign-off
+     - ``372a37d``
+     - sign-off
+     - +33.1 (sign-off)
+     - 0
+     - +7.2
+     - 0
+     - 0 (deck, LVS, router)
+     - 11,000
+     - ``signoff_tile_amended.rst``
+   * - Top, amended RTL routed by the flow of the frozen RTL
+     - ``372a37d``
+     - final
+     - -62.8 (flow, by mode)
+     - -44,288
+     - -82.3
+     - 0
+     - 0 router markers
+     - 
+     - ``top_clock_ports.rst``
+   * - Top, estimates with the extraction rules and constraints read after the parasitics
+     - ``675f626``
+     - final
+     - +2.0 (flow, by mode)
+     - 0
+     - -42.3
+     - 0
+     - 0 router markers
+     - 
+     - ``top_clock_ports.rst``
+   * - Top, delay buffers on early clock sinks (not kept)
+     - experiment on ``675f626``
+     - final
+     - -19.1 (flow, by mode)
+     - -3,846
+     - -39.2
+     - 
+     - 
+     - 
+     - ``top_clock_ports.rst``
+   * - Top, hold repair on the extracted layout, merged constraints (not kept)
+     - experiment on ``44dbd25``
+     - routed ECO
+     - +9.3 (flow, merged)
+     - 0
+     - -59.0 (merged), undone
+     - 
+     - 
+     - 
+     - ``top_clock_ports.rst``

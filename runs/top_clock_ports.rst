@@ -168,8 +168,12 @@ the final stage by mode (``flow/top/timing.tcl``, one corner a session), not fro
 
 The first two fixes are in the flow. The delay buffers balanced the estimate (623 to 678 ps)
 but not the routed layout, where group 0 came 28 ps late and groups 1 and 3 20 ps early,
-so they are not kept. The hold repair on the extracted layout found 4,074 ends, reached
-its limit of 12,315 buffers and undid its round.
+so they are not kept. The hold repair on the extracted layout, under the merged
+constraints of the flow, found 4,074 ends, reached its limit of 12,315 buffers and undid
+its round. Run again on the routed top of ``44dbd25`` with the buffer limit raised to 40%,
+it put in 14,365 hold buffers, which legalization could not place (DPL-0033), and undid
+the round again. The merged constraints fail hold on 4,613 ends at FF, where sign-off, one
+mode at a time, finds 1,222 in func and 1,322 in shift (whole run of ``44dbd25``).
 
 What is left comes from the tree: at FF the ungated registers of a skid group (valid and
 ready flags) arrive up to 100 ps before the gated data registers of other groups, the
