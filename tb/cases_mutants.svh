@@ -121,20 +121,92 @@
   endtask
 
   // A tile write reaches its own channel only, whatever its data. Bond 118 (0x76) written to
-  // TX_LIST[5] of channel 3 has the bits of channels 1, 2, 4, 5 and 6 set.
+  // TX_LIST[5] of channel 3 has the bits of channels 1, 2, 4, 5 and 6 set. The links are live, so
+  // a write that also reached another channel as a bond-test start would start its test.
   task automatic tile_write_isolation();
+    int btests [CHANNELS];
     $display("[%0d] mutant_checks: A tile write reaches its own channel only", cycle);
+    for (int c = 0; c < CHANNELS; c++) btests[c] = partner_btests[c];
     tile_write(3, T_TX_LIST + 5, 32'h76);
-    for (int c = 0; c < CHANNELS; c++)
+    core_cycles(40);
+    for (int c = 0; c < CHANNELS; c++) begin
       tile_expect(c, T_TX_LIST + 5, (c == 3) ? 32'h76 : 32'hFF, "TX_LIST[5] after a write to channel 3");
+      tile_expect(c, T_BTEST, 32'h0, "BTEST after a write to TX_LIST[5] of channel 3");
+      if (partner_btests[c] != btests[c]) fail($sformatf("channel %0d: a bond test started after a write to TX_LIST[5] of channel 3", c));
+    end
     tile_write(3, T_TX_LIST + 5, 32'hFF);
+  endtask
+
+  // STEPS ONTO LOW BONDS
+  // Restore brings channel 0 up on receive list {31, 86}. A write step onto bond 128, which is
+  // stuck at 1 toward the partner, must fail after four tries, and STATUS must keep the number and
+  // result of the last finished step while the tries run. Receive list {30, 84} then takes three
+  // upward steps: position 84 from bond 85 to 86 with the old bond good, so the partner's upset of
+  // bond 86 in the qualification window must be NAKed, then position 83 onto bond 85 and position
+  // 30 onto bond 31, whose clean history must qualify it.
+  task automatic low_bond_steps();
+    logic [7:0]  tx [CHANNELS][8];
+    logic [7:0]  rx [CHANNELS][8];
+    logic [31:0] last_status;
+    logic [31:0] data;
+    int          busy_reads;
+    int          done;
+    int          naked;
+    int          retried;
+    lane_mask_t  skip;
+
+    $display("[%0d] mutant_checks: A write step that fails, then read steps onto bonds 86 and 31", cycle);
+    clear_lists(tx, rx);
+    rx[0][0] = 31;
+    rx[0][1] = 86;
+    relink(8'h01, tx, rx);
+    channel_traffic(8'h01, 1);
+    core_cycles(40);
+
+    down_stuck1[0][128] = 1;
+    tile_read(0, T_STATUS, last_status);
+    tx[0][0] = 127;
+    commit_lists(8'h01, tx, rx);
+    busy_reads = 0;
+    data = last_status;
+    for (int i = 0; i < 150 && !(data[13:12] == 2'd2 && !data[2]); i++) begin
+      tile_read(0, T_STATUS, data);
+      if (data[2]) begin
+        busy_reads++;
+        if (data[13:8] != last_status[13:8])
+          fail($sformatf("channel 0: STATUS %h during a step, the last finished step gave %h", data, last_status));
+      end
+    end
+    if (data[13:12] != 2'd2 || data[2]) fail($sformatf("channel 0: STATUS %h, the write step onto a stuck bond never failed", data));
+    if (busy_reads == 0) fail("channel 0: STATUS never showed the failing write step in progress");
+    down_stuck1[0][128] = 0;
+    tile_write(0, T_EVENT, 32'hF);
+
+    done = steps_done[0][1];
+    naked = steps_naked[0][1];
+    retried = step_retries[0][1];
+    read_guard_hit[0] = -5;
+    read_guard_armed[0] = 1;
+    tx[0][0] = 8'hFF;
+    rx[0][0] = 30;
+    rx[0][1] = 84;
+    commit_lists(8'h01, tx, rx);
+    wait_target(8'h01, 3000);
+    if (steps_naked[0][1] == naked || step_retries[0][1] == retried)
+      fail("channel 0: the read step onto bond 86 upset in qualification was not NAKed and retried");
+    if (steps_done[0][1] - done != 3) fail($sformatf("channel 0: %0d read steps done, expected 3", steps_done[0][1] - done));
+    check_selects(0, 3);
+
+    drain();
+    skip = '0;
+    skip[128] = 1;
+    check_partner_clean(0, skip);
   endtask
 
   task automatic run_mutant_checks();
     reset_start();
-    wait_core_ready();
-    tile_write_isolation();
     bring_up(8'hFF);
+    tile_write_isolation();
     idle_lane_sweep();
     capture_run();
 
@@ -146,4 +218,5 @@
     drain();
     for (int c = 0; c < CHANNELS; c++)
       if (writes_received[c] == 0 || reads_received[c] == 0) fail($sformatf("channel %0d: no traffic after the test mode", c));
+    low_bond_steps();
   endtask
