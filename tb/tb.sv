@@ -9,7 +9,9 @@ module tb;
   logic          apb_clk;
   logic          apb_rst_n;
   logic          test_clk;
-  logic          test_mode;
+  // Starts high, so that driving it low at reset is a falling edge that clears the phase
+  // counter, as leaving X does in a four-state simulator
+  logic          test_mode = 1'b1;
   logic          scan_en;
   logic [135:0]  scan_in;
   logic [135:0]  scan_out;
