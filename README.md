@@ -14,9 +14,9 @@ staggered 200 MHz shift phases.
 The routed top above is 819.1 by 317.3 um: eight tiles (blue, as their abstracts) in two
 mirrored rows with the bond PHYs in their notches, the fabric spine in the strips along the
 lower and upper edges, and the control column at the left. The routed tile is in
-`runs/lrc_tile_final.png`. The design is **not signed off**. Both levels have reached GDS
-and one whole sign-off run each; the open items stand in `signoff/pending`. Each figure
-below names the commit and run that made it (records in `runs/`).
+`runs/lrc_tile_final.png`; both pictures are of the layouts of the whole runs below. The
+design is **not signed off**: neither level has a SIGNOFF PASS, and no release has been made. The open items stand in `signoff/pending`. Each figure below
+names the commit and run that made it (records in `runs/`).
 
 The RTL was frozen at `ec1a878` with the outlines that 52% utilization of the tile's L
 gives: 190.512 by 136.08 um for the tile (25,925 um2 bounding box) and 819.072 by 317.25 um
@@ -25,41 +25,55 @@ link and repair rules (CRC marking, train forms, restore lists, lag report, a 22
 receive FIFO, bond history, MARK wait, retrain, lists kept through a core reset), which
 are in the RTL from `58426ba` with a failing-then-passing bench case each
 (`runs/link_rules.rst`, `runs/repair_rules.rst`). They bring the tile to 60,141 cells, 55.7%
-of the same L. The whole sign-off runs and the routed top below are still those of the
-frozen RTL. The tile of the amended RTL has been routed by the flow (func setup +29.5 ps at
-SS and hold +7.6 ps at FF by the flow's own report), but no sign-off run has seen it, and
-the top has not been rebuilt on it.
+of the same L. The specification planned 25,000 cells a tile and 16,000 for the top; the
+tile needs 60,141 at replay depth 4 and the top 26,762 of its own, within the limits of
+75,000 and 48,000.
+
+Both levels of the amended RTL have a whole sign-off run. The tile (`372a37d`) passes every
+layout, timing, power and IR check. It failed gate simulation of the bench's capture run,
+whose cause was the testbench (fixed since, not yet run again at gate level), and fell one
+mutant short, which the bench now makes up (27 of 30 in a later mutants run). The top (`44dbd25`) was routed with
+estimates that read the extraction rules and port budgets taken after the parasitics
+(`runs/top_clock_ports.rst`), which brought func setup from -106.6 ps to -2.3 ps and the
+router markers, the LVS short and the DRC markers to none; hold, port skew and IR drop with
+the tiles' power stay open.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Payload per channel, write and read | 268.8 Gb/s | 268.91 and 268.91 | `517273a`, sign-off bench |
-| Read latency, bond port to fabric port | at most 6 cycles | 6 | `517273a`, sign-off bench |
-| Remap cost above the replay depth | at most 4 cycles | 3 (7 slots, depth 4) | `517273a`, sign-off bench |
-| Bench runs | all pass | 11 of 11 at both levels | `58426ba`, CI |
-| Freeze time, mismatch to select held | at most 2 cycles | 2 (measured at the ports) | `58426ba`, CI |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 25 and 17, top 22 and 17 (a new draw on the amended RTL): open | `58426ba`, CI |
-| Coverage, lines and branches | 90% | tile 97.7% and 97.5%, top 97.2% and 96.6% | `58426ba`, CI |
-| Tile setup at SS, func | slack not negative | +28.7 ps (hold at FF +8.3 ps) | `cd77d83`, tile whole run |
-| Tile setup at SS, func, amended RTL | slack not negative | +29.5 ps (hold at FF +7.6 ps), flow's own report, not sign-off | `ffc5580`, tile flow |
-| Tile setup at SS, func, placed | within 5% of 0.833 ns | +34.5 ps at the freeze, +20.8 ps with the amended rules | `cd77d83` and `58426ba`, tile flow |
-| Top setup at SS, func, placed | within 5% of 0.833 ns (-42 ps) | +146.4 ps | `381e376`, top flow |
-| Top setup at SS, func, routed | slack not negative | -106.6 ps on 1,798 fabric inputs (hold at FF -44.3 ps): open | `381e376`, top whole run |
-| Top router markers at the tiles' fabric edge | none | 116 and one short at `381e376`; none with the grid kept off the edge, in a flow run at four threads (not yet a sign-off run) | `cf459ce`, `runs/top_pin_access.rst` |
-| Top port registers from the mean arrival | within 41.65 ps | up to 58.1 ps: open; the tree's spread and three experiments in `runs/top_clock_ports.rst` | `381e376`, top whole run |
-| Flat timing, func | slack not negative | setup -217.8 ps at SS, hold -64.5 ps at FF | `e4f20b3`, flat-timing |
-| Flat timing, shift and capture | slack not negative | setup +162.7 ps at SS, hold -68.8 ps at FF | `e4f20b3`, flat-timing |
-| Tile cells (synthesis) | 25,000 planned, 75,000 allowed | 55,981 at the freeze, 60,141 with the amended rules | `cd77d83` and `58426ba`, tile flow |
-| Top cells of its own (synthesis) | 16,000 planned, 48,000 allowed | 26,848 | `ec1a878`, top flow |
-| Tile utilization of the L | 52% at the freeze | 51.5% at the freeze, 55.7% with the amended rules (floorplan check holds 55.7 +- 2) | `cd77d83` and `58426ba`, floorplan check |
-| SLVT share of cells, routed | at most 28% | tile 8.1%, top 3.7% | `cd77d83` and `381e376`, vt_share |
-| Tile static IR drop, func, bond test | 0.7% | 0.44% (VDD), 0.49% (VSS) at 32.6 mW | `cd77d83` layout, bench of `517273a`, tile check run |
-| Top static IR drop, func, bond test | 1.7% | 0.97% (VDD), 0.88% (VSS), without the tiles' power: not a real figure yet (see `runs/signoff_first_full.rst`) | `381e376`, top whole run |
-| Static IR drop in shift, tile and top summed | 3% | 0.57% (VDD), 0.69% (VSS) | `e4f20b3`, shift-ir |
-| Shift-clock skew within a phase | under 100 ps | 135, 163, 46 and 92 ps at SS (73 ps at FF): open | `e4f20b3`, shift-clocks |
-| Phase offsets | within 10% of 1.25 ns | up to 175 ps off at SS (102 at FF): open | `e4f20b3`, shift-clocks |
-| Scan shift of every chain, four-state reset check | pass | pass (16 tile chains and the top's 8 on the routed netlists) | `e4f20b3`, scan-shift, four-state |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: structure, power, IR, a stale coverage row; open: mutants, gate simulation, record (all layout and timing checks pass; structure, power, IR and gate simulation pass in a later check run with the committed bench) | `cd77d83`, tile whole run |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: open slack, clocks, routing, LVS (one short), DRC (12 M4 spacing), macros (tool), mutants, levels, record; structure, crossings and sdc since listed; the rest failed only on stale pending rows | `381e376`, top whole run |
+| Payload per channel, write and read | 268.8 Gb/s | 268.91 and 268.91 | `372a37d`, tile whole run |
+| Read latency, bond port to fabric port | at most 6 cycles | 6 | `372a37d`, tile whole run |
+| Remap cost above the replay depth | at most 4 cycles | 3 (7 slots, depth 4) | `372a37d`, tile whole run |
+| Freeze time, mismatch to select held | at most 2 cycles | 2 (measured at the ports) | `372a37d`, tile whole run |
+| Bench runs | all pass | 16 of 16 at both levels on the RTL | `372a37d` tile and `44dbd25` top whole runs |
+| Gate simulation | all pass | tile 20 of 22 (the capture run failed with one random start, a testbench fault fixed at `d6de08c`, not yet run again at gate level), top 22 of 22 | `372a37d` tile and `44dbd25` top whole runs |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 27 and 18; top 22 and 17: open (`runs/mutants_amended.rst`) | `afe2b26` tile mutants run, `44dbd25` top whole run |
+| Coverage, lines and branches | 90% | tile 97.7% and 97.5%, top 97.2% and 96.6% | `372a37d` tile and `44dbd25` top whole runs |
+| Tile setup at SS, func | slack not negative | +33.1 ps (hold +7.2 ps, worst corner) | `372a37d`, tile whole run |
+| Tile port registers from the mean arrival | within 41.65 ps | 11.1 ps at SS | `372a37d`, tile whole run |
+| Tile setup at SS, func, placed | within 5% of 0.833 ns | +20.8 ps | `58426ba`, tile flow |
+| Top setup at SS, func, placed | within 5% of 0.833 ns (-42 ps) | +146.4 ps (frozen RTL) | `381e376`, top flow |
+| Top setup at SS, func, routed | slack not negative | -2.3 ps on 3 ends: open | `44dbd25`, top whole run |
+| Top hold, routed | slack not negative | func -39.8 ps at FF on 1,222 ends, shift and capture -46.4 ps at FF on 1,322: open | `44dbd25`, top whole run |
+| Top port registers from the mean arrival | within 41.65 ps | 6 of 5,808 up to 56.4 ps at SS: open | `44dbd25`, top whole run |
+| Top routing, LVS, DRC | clean | 0 router markers, LVS pass, DRC pass (258 rules on 525 of 2,624 windows, as the command samples) | `44dbd25`, top whole run |
+| Flat timing, func | slack not negative | setup -59.7 ps at SS, hold -72.9 ps at SS and -55.6 ps at FF: open | `44dbd25` top, `372a37d` tile, flat-timing |
+| Flat timing, shift and capture | slack not negative | setup +250.9 ps at SS, hold -94.0 ps at FF: open | `44dbd25` top, `372a37d` tile, flat-timing |
+| Tile cells (synthesis) | 25,000 planned, 75,000 allowed | 60,141 | `372a37d`, tile whole run |
+| Top cells of its own (synthesis) | 16,000 planned, 48,000 allowed | 26,762 | `44dbd25`, top whole run |
+| Tile utilization of the L | 52% at the freeze | 55.7% with the amended rules (floorplan check holds 55.7 +- 2) | `58426ba`, floorplan check |
+| SLVT share of cells, routed | at most 28% | tile 9.0%, top 8.0% | `372a37d` tile and `44dbd25` top layouts, vt_share |
+| Tile static IR drop, func, bond test | 0.7% | 0.43% (VDD), 0.45% (VSS) at 34.11 mW | `372a37d`, tile whole run |
+| Top static IR drop, func, with the tiles' power | 1.7% | 1.90% (VDD), 1.77% (VSS): open | `44dbd25`, top whole run |
+| Static IR drop in shift, tile and top summed | 3% | 0.58% (VDD), 0.70% (VSS) | `44dbd25` top, `372a37d` tile, shift-ir |
+| Shift-clock skew within a phase | under 100 ps | 112.9, 96.8, 80.4 and 56.7 ps at SS (91.6 ps at most at FF): scan_ph0 open | `44dbd25`, shift-clocks |
+| Phase offsets | within 10% of 1.25 ns | at most 104.0 ps off at SS (72.2 at FF) | `44dbd25`, shift-clocks |
+| Scan shift of every chain, four-state reset check | pass | pass (16 tile chains, the top's 8, and the four-state run, on the routed netlists) | `44dbd25` top and `372a37d` tile layouts, scan-shift, four-state |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: gate simulation; open: mutants (both addressed since, not yet in a whole run) | `372a37d`, tile whole run |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: IR drop; open: slack, clocks, mutants, macros (tool), levels; the rest failed only on rows of the earlier run that now pass, since removed | `44dbd25`, top whole run |
+
+The IR-drop maps of both levels and modes in `runs/ir_*.png` were drawn by `make ir-maps`
+(`scripts/ir_map.py`) from the tile's run at `372a37d`, the top's run at `44dbd25` and the
+shift-ir check of those layouts; each picture names its runs.
 
 ## Layout of the repository
 
@@ -91,5 +105,9 @@ It runs three jobs side by side: `signoff run --only lock,design,bench,mutants,c
 at each level (testbench on the RTL, mutants and coverage), and the tile's flow from
 synthesis through global placement with its floorplan check, followed by the equivalence
 proof of the placed tile against the RTL and `signoff run --early` at both levels.
-`make signoff` rebuilds every level to GDS and runs the whole
-sign-off, and `make model` runs the protocol models (outside CI).
+
+`make signoff` rebuilds every level to GDS and runs the whole sign-off and the project's own
+checks. `make ir-maps` then draws the IR-drop maps from those runs, `make handoff` collects
+the views of both levels with a manifest of their sums, and `make tile-view-check` and
+`make top-view-check` compare each level's Liberty views with its layout. `make model` runs
+the protocol models (outside CI).
