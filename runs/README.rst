@@ -258,3 +258,13 @@ lines, the diagnosis and the fix.
      - 
      - 
      - ``top_clock_ports.rst``
+   * - Top, amended RTL, whole sign-off
+     - ``44dbd25``
+     - sign-off
+     - -2.3 (sign-off)
+     - -4.7
+     - -46.4
+     - 0
+     - 0 (deck on 525 windows, LVS, router)
+     - 7,733
+     - ``signoff_top_amended.rst``
