@@ -31,8 +31,8 @@ tile needs 60,141 at replay depth 4 and the top 26,762 of its own, within the li
 
 Both levels of the amended RTL have a whole sign-off run. The tile (`372a37d`) passes every
 layout, timing, power and IR check. It failed gate simulation of the bench's capture run,
-whose cause was the testbench (fixed since, not yet run again at gate level), and fell one
-mutant short, which the bench now makes up (27 of 30 in a later mutants run). The top (`44dbd25`) was routed with
+whose cause was the testbench (fixed since, and passing at gate level in a later run), and fell
+one mutant short, which the bench now makes up (27 of 30 in a later mutants run). The top (`44dbd25`) was routed with
 estimates that read the extraction rules and port budgets taken after the parasitics
 (`runs/top_clock_ports.rst`), which brought func setup from -106.6 ps to -2.3 ps and the
 router markers, the LVS short and the DRC markers to none; hold, port skew and IR drop with
@@ -45,7 +45,7 @@ the tiles' power stay open.
 | Remap cost above the replay depth | at most 4 cycles | 3 (7 slots, depth 4) | `372a37d`, tile whole run |
 | Freeze time, mismatch to select held | at most 2 cycles | 2 (measured at the ports) | `372a37d`, tile whole run |
 | Bench runs | all pass | 16 of 16 at both levels on the RTL | `372a37d` tile and `44dbd25` top whole runs |
-| Gate simulation | all pass | tile 20 of 22 (the capture run failed with one random start, a testbench fault fixed at `d6de08c`, not yet run again at gate level), top 22 of 22 | `372a37d` tile and `44dbd25` top whole runs |
+| Gate simulation | all pass | tile 22 of 22 after the testbench fix of `d6de08c` (20 of 22 in the whole run at `372a37d`), top 22 of 22 | `dc469f4` tile gatesim run, `44dbd25` top whole run |
 | Mutants caught | 26 of 30, 14 of 20 control | tile 27 and 18; top 22 and 17: open (`runs/mutants_amended.rst`) | `afe2b26` tile mutants run, `44dbd25` top whole run |
 | Coverage, lines and branches | 90% | tile 97.7% and 97.5%, top 97.2% and 96.6% | `372a37d` tile and `44dbd25` top whole runs |
 | Tile setup at SS, func | slack not negative | +33.1 ps (hold +7.2 ps, worst corner) | `372a37d`, tile whole run |
@@ -68,7 +68,7 @@ the tiles' power stay open.
 | Shift-clock skew within a phase | under 100 ps | 112.9, 96.8, 80.4 and 56.7 ps at SS (91.6 ps at most at FF): scan_ph0 open | `44dbd25`, shift-clocks |
 | Phase offsets | within 10% of 1.25 ns | at most 104.0 ps off at SS (72.2 at FF) | `44dbd25`, shift-clocks |
 | Scan shift of every chain, four-state reset check | pass | pass (16 tile chains, the top's 8, and the four-state run, on the routed netlists) | `44dbd25` top and `372a37d` tile layouts, scan-shift, four-state |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: gate simulation; open: mutants (both addressed since, not yet in a whole run) | `372a37d`, tile whole run |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: gate simulation; open: mutants (both pass in later runs of those checks, not yet in a whole run) | `372a37d`, tile whole run |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: IR drop; open: slack, clocks, mutants, macros (tool), levels; the rest failed only on rows of the earlier run that now pass, since removed | `44dbd25`, top whole run |
 
 The IR-drop maps of both levels and modes in `runs/ir_*.png` were drawn by `make ir-maps`
