@@ -36,9 +36,12 @@ The failing gate-level lines::
 
 Every channel fails the same way, always on the edge of its tile's phase B, so the tile's
 transmit side behaves in test mode as if clocked on the other scan clock, or settles on its
-first phase B edge. The equivalence proof compares the netlists with the RTL only at
-test_mode = 0 (the run says so), so nothing proves the netlists' test mode. The cause is not
-found yet; the row stays in ``signoff/pending``.
+first phase B edge. The cause was the testbench: test_mode started at 0 in the two-state
+simulator, so the phase counter, which test_mode low clears asynchronously, kept the random
+start 11 of that seed, and every phase came two test_clk edges late. The same seed fails on
+the RTL. With test_mode starting high (``d6de08c``), ``signoff run --only gatesim`` at
+``dc469f4`` passed all 22 gate-level runs. The equivalence proof still compares the netlists
+with the RTL only at test_mode = 0 (the run says so).
 
 Not run: the tile's flow was not changed for this run, so its layout is the one that the
 README's flow figures of ``ffc5580`` describe.
