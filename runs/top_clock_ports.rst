@@ -120,9 +120,9 @@ registers on one database, the clock stage of the frozen RTL, three ways:
      - 552.8 to 673.2
      - 62.8
 
-The flow's estimates ignored the extraction rules (the tool warns EST-0324 once wire
-settings are given), so the tree builder, the repairs and the placed reports saw a tree
-balanced within 40 ps that extraction spread over 120 ps, with channels 2, 3, 6 and 7
+The flow's estimates ignored the extraction rules once wire settings were given (see the
+layout settings in ``tools/README.rst``), so the tree builder, the repairs and the placed
+reports saw a tree balanced within 40 ps that extraction spread over 120 ps, with channels 2, 3, 6 and 7
 early. The stages gave their wire settings after the tool's settings, which replaced the
 rules. Further, every stage read the constraints before any parasitics were loaded, so
 the reference register of the port budgets (``at_mean_arrival``) was picked on a tree
@@ -171,13 +171,13 @@ but not the routed layout, where group 0 came 28 ps late and groups 1 and 3 20 p
 so they are not kept. The hold repair on the extracted layout, under the merged
 constraints of the flow, found 4,074 ends, reached its limit of 12,315 buffers and undid
 its round. Run again on the routed top of ``44dbd25`` with the buffer limit raised to 40%,
-it put in 14,365 hold buffers, which legalization could not place (DPL-0033), and undid
+it put in 14,365 hold buffers, which legalization could not place, and undid
 the round again. The merged constraints fail hold on 4,613 ends at FF, where sign-off, one
 mode at a time, finds 1,222 in func and 1,322 in shift (whole run of ``44dbd25``).
 
 What is left comes from the tree: at FF the ungated registers of a skid group (valid and
 ready flags) arrive up to 100 ps before the gated data registers of other groups, the
 group 2 multiplexer's subtree is the earliest at SS and FF, and the builder reaches the
-skid clock gates up to 150 ps before their last register (CTS-0927). The remaining func
+skid clock gates up to 150 ps before their last register, by its own report. The remaining func
 hold misses are on these ports (for example ``u_skid_rd4.main_valid`` to
 ``fab_rd_valid[4]``, -42.3 ps at FF, launched at 341.5 ps against a reference at 443 ps).
