@@ -107,9 +107,10 @@ $(TILE_PD)/views/lrc_tile_%.lib: $(TILE_PD)/final/lrc_tile.odb flow/tile/views.t
 
 $(TILE_PD)/views/lrc_tile_pins.lef: $(TILE_PD)/views/lrc_tile_tt.lib ;
 
+# The supply straps are listed in pieces of the tile's M5 strap pitch, where its grid feeds them.
 $(TILE_PD)/views/lrc_tile.lef: $(TILE_PD)/views/lrc_tile_pins.lef $(TILE_PD)/final/lrc_tile.def scripts/tile_abstract.py
 	$(KLAYOUT_PYTHON) scripts/tile_abstract.py --pins $< --def $(TILE_PD)/final/lrc_tile.def \
-	  --layers M1 M2 M3 M4 M5 M6 --output $@
+	  --layers M1 M2 M3 M4 M5 M6 --supply-segment 5.4 --output $@
 
 # Each Liberty view against the routed tile of its corner, port by port. The view's tables sit on
 # a grid of slews and loads, which left up to 7.1 ps between view and layout at SS. A tolerance

@@ -15,6 +15,8 @@ def parse_arguments():
     parser.add_argument("--layers", nargs="+", required=True, help="routing layers that the tile uses")
     parser.add_argument("--clearance", type=float, default=0.096,
                         help="um kept free around each signal pin, so that the top reaches it")
+    parser.add_argument("--supply-segment", type=float, default=0.0,
+                        help="um; supply straps are listed as pieces this long (0 keeps them whole)")
     parser.add_argument("--output", required=True)
     return parser.parse_args()
 
@@ -80,6 +82,32 @@ def obstructions(outline, pins, layers, clearance):
     return found
 
 
+# A supply strap listed as one rectangle is taken by an IR analysis at the top as drawing the
+# tile's whole current at its centre. Listed in pieces, one for each of the tile's own strap
+# pitches below it, the strap draws the current along its length, as the tile does.
+def split_supply_straps(text, segment, units):
+    lines = []
+    use = None
+    for line in text.splitlines(keepends=True):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            use = None
+        elif words[:1] == ["USE"]:
+            use = words[1]
+        if use in ("POWER", "GROUND") and words[:1] == ["RECT"]:
+            x0, y0, x1, y1 = (round(float(value) * units) for value in words[1:5])
+            step = round(segment * units)
+            indent = line[:len(line) - len(line.lstrip())]
+            if x1 - x0 >= 2 * step:
+                pieces = max(1, round((x1 - x0) / step))
+                edges = [x0 + (x1 - x0) * index // pieces for index in range(pieces)] + [x1]
+                for left, right in zip(edges, edges[1:]):
+                    lines.append(f"{indent}RECT {left / units:.3f} {y0 / units:.3f} {right / units:.3f} {y1 / units:.3f} ;\n")
+                continue
+        lines.append(line)
+    return "".join(lines)
+
+
 def main():
     arguments = parse_arguments()
     units, outline = read_outline(arguments.def_file)
@@ -91,6 +119,8 @@ def main():
 
     with open(arguments.pins) as stream:
         text = stream.read()
+    if arguments.supply_segment > 0:
+        text = split_supply_straps(text, arguments.supply_segment, units)
     match = re.search(r"(?ms)^  OBS\n.*?^  END\n", text)
     if not match:
         sys.exit(f"tile_abstract: no OBS in {arguments.pins}")
