@@ -35,13 +35,16 @@ $(eval $(call top_stage,clock,$(TOP_PD)/place/sanidine_lrc.odb sdc/sanidine_lrc_
 $(eval $(call top_stage,cts,$(TOP_PD)/clock/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/cts.tcl))
 $(eval $(call top_stage,route,$(TOP_PD)/cts/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/route.tcl))
 $(eval $(call top_stage,reroute,$(TOP_PD)/route/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/reroute.tcl))
-$(eval $(call top_stage,final,$(TOP_PD)/reroute/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/final.tcl $(PNR_EXTRACT_SETUP)))
+$(eval $(call top_stage,eco,$(TOP_PD)/reroute/sanidine_lrc.odb sdc/sanidine_lrc_func.sdc sdc/sanidine_lrc_shift.sdc \
+  sdc/sanidine_lrc_capture.sdc sdc/sanidine_lrc_common.sdc $(TOP_FLOW_COMMON) flow/top/eco.tcl $(PNR_EXTRACT_SETUP)))
+$(eval $(call top_stage,final,$(TOP_PD)/eco/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/final.tcl $(PNR_EXTRACT_SETUP)))
 
 # Files that a stage writes beside its database. The empty recipe has make look at their dates
 # again once the stage has run, so that what is built from them follows.
 $(TOP_PD)/floorplan/sanidine_lrc.def $(TOP_PD)/pins/sanidine_lrc.def $(TOP_PD)/pdn/sanidine_lrc.def: %.def: %.odb ;
 $(TOP_PD)/place/sanidine_lrc.def $(TOP_PD)/place/sanidine_lrc.v: $(TOP_PD)/place/sanidine_lrc.odb ;
-$(TOP_PD)/cts/sanidine_lrc.def $(TOP_PD)/route/sanidine_lrc.def $(TOP_PD)/reroute/sanidine_lrc.def: %.def: %.odb ;
+$(TOP_PD)/cts/sanidine_lrc.def $(TOP_PD)/route/sanidine_lrc.def $(TOP_PD)/reroute/sanidine_lrc.def \
+  $(TOP_PD)/eco/sanidine_lrc.def: %.def: %.odb ;
 $(TOP_PD)/final/sanidine_lrc.def $(TOP_PD)/final/sanidine_lrc.v $(TOP_PD)/final/sanidine_lrc_ss.spef \
   $(TOP_PD)/final/sanidine_lrc_ff.spef: $(TOP_PD)/final/sanidine_lrc.odb ;
 
@@ -84,8 +87,8 @@ $(TOP_PD)/final/sanidine_lrc.gds: $(TOP_PD)/final/sanidine_lrc.def $(BUILD)/lrc_
 # typical one. The netlist and the SPEF of each corner are those of the final stage, and the
 # constraints of each mode are the files in sdc/.
 TOP_VIEW_CORNERS := ss tt ff
-$(TOP_PD)/views/sanidine_lrc_%.lib: $(TOP_PD)/final/sanidine_lrc.odb flow/top/views.tcl $(TOP_FLOW_COMMON) $(TOP_FLOW_SDC) \
-  $(PNR_EXTRACT_SETUP)
+$(TOP_PD)/views/sanidine_lrc_%.lib: $(TOP_PD)/final/sanidine_lrc.odb $(TOP_PD)/final/sanidine_lrc_ss.spef \
+  $(TOP_PD)/final/sanidine_lrc_ff.spef flow/top/views.tcl $(TOP_FLOW_COMMON) $(TOP_FLOW_SDC)
 	@mkdir -p $(@D)
 	@$(TOP_PD_ENV) TOP_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) $(PNR_FLAGS) flow/top/views.tcl \
 	  > $(TOP_PD)/views/views_$*.log 2>&1 || { tail -30 $(TOP_PD)/views/views_$*.log; rm -f $@; exit 1; }
@@ -107,7 +110,7 @@ $(TOP_PD)/final/sanidine_lrc.png: $(TOP_PD)/final/sanidine_lrc.def flow/top/pict
 	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 KB"; rm -f $@; exit 1; }
 
 .PHONY: top-floorplan top-pins top-pdn top-place top-place-timing top-picture check-top-floorplan ci-top-place
-.PHONY: top-views top-clock top-cts top-route top-final top-gds top-cts-timing top-final-timing top-final-picture
+.PHONY: top-views top-clock top-cts top-route top-eco top-final top-gds top-cts-timing top-final-timing top-final-picture
 
 top-floorplan: $(TOP_PD)/floorplan/sanidine_lrc.odb
 top-pins: $(TOP_PD)/pins/sanidine_lrc.odb
@@ -120,6 +123,7 @@ top-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_PD)/views/sanidine_lrc_$(c
   $(TOP_PD)/final/sanidine_lrc.v $(TOP_PD)/final/sanidine_lrc_ss.spef $(TOP_PD)/final/sanidine_lrc_ff.spef
 top-cts: $(TOP_PD)/cts/sanidine_lrc.odb
 top-route: $(TOP_PD)/route/sanidine_lrc.odb
+top-eco: $(TOP_PD)/eco/sanidine_lrc.odb
 top-final: $(TOP_PD)/final/sanidine_lrc.odb
 top-gds: $(TOP_PD)/final/sanidine_lrc.gds
 top-final-picture: $(TOP_PD)/final/sanidine_lrc.png
