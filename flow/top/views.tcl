@@ -16,7 +16,8 @@ apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing {*}[extraction_options]
+# The final stage's extraction, whose wires are the same at every corner
+read_spef $build_dir/final/${design}_[expr {$tag eq "FF" ? "ff" : "ss"}].spef
 
 # TIMING MODEL
 file mkdir $build_dir/views
