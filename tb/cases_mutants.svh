@@ -2,6 +2,8 @@
 
   // Every receive bond below the spares, made idle by the lists of one channel or another, must
   // count a stuck bond. Round 0 takes the even bonds of each channel's block of 16, round 1 the odd.
+  // The transmit lists are full as well, with bonds below 64 in every entry, so restore must see
+  // all sixteen echoes match.
   task automatic idle_lane_sweep();
     logic [7:0]  tx [CHANNELS][8];
     logic [7:0]  rx [CHANNELS][8];
@@ -10,7 +12,10 @@
       $display("[%0d] mutant_checks: Idle receive bonds, round %0d", cycle, round);
       clear_lists(tx, rx);
       for (int c = 0; c < CHANNELS; c++)
-        for (int e = 0; e < 8; e++) rx[c][e] = 8'(16 * c + 2 * e + round);
+        for (int e = 0; e < 8; e++) begin
+          tx[c][e] = 8'(7 * e + c);
+          rx[c][e] = 8'(16 * c + 2 * e + round);
+        end
       relink(8'hFF, tx, rx);
       core_cycles(40);
       for (int c = 0; c < CHANNELS; c++)
@@ -25,6 +30,82 @@
             fail($sformatf("channel %0d: LANE_ERR[%0d] of an idle bond stuck at 1 for 24 slots reads %0d", c, rx[c][e], data));
         end
     end
+  endtask
+
+  // TRAIN ON 128 LANES
+
+  // One bond in each block of 16 toward the tiles is stuck at 0 while the partners leave reset,
+  // so exactly 128 lanes show the first train form. A live tile must accept it. The partner
+  // leaves train only after it has accepted the tile's own train, which shows the acceptance.
+  task automatic train_on_128_lanes();
+    bit waiting;
+    $display("[%0d] mutant_checks: Partner train on exactly 128 lanes", cycle);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 8; k++) up_stuck0[c][16 * k + 3] = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      partner_reset[c] = 1;
+      reset_cut(c, 1, 0);
+    end
+    core_cycles(12);
+    for (int c = 0; c < CHANNELS; c++) partner_reset[c] = 0;
+    waiting = 1;
+    for (int i = 0; i < 400 && waiting; i++) begin
+      core_cycles(4);
+      waiting = 0;
+      for (int c = 0; c < CHANNELS; c++) if (partner_link[c] == 0) waiting = 1;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      up_stuck0[c] = '0;
+      if (partner_link[c] == 0) fail($sformatf("channel %0d: the partner's train on exactly 128 lanes was not accepted", c));
+    end
+    for (int c = 0; c < CHANNELS; c++) wait_partner_live(c, 1500);
+    wait_live(8'hFF);
+  endtask
+
+  // The tiles train again from LINK_EN while one slot in every 16 toward them is noise on all
+  // bonds. Each noisy slot breaks the train run for at most three slots at a time, so the tile
+  // must accept the partner's train within the partner's 64 slots, and the partner must not
+  // train a second time.
+  task automatic train_through_noise();
+    int trains [CHANNELS];
+    bit trained [CHANNELS];
+    bit waiting;
+    $display("[%0d] mutant_checks: Train through one noisy slot in 16", cycle);
+    for (int c = 0; c < CHANNELS; c++) begin
+      trains[c] = partner_trains[c];
+      trained[c] = 0;
+      tile_write(c, T_CTRL, 32'h0);
+    end
+    core_cycles(8);
+    for (int c = 0; c < CHANNELS; c++) link_enabled[c] = 0;
+    core_cycles(40);
+    // Noise stops on a channel once its partner has left train
+    fork
+      for (int c = 0; c < CHANNELS; c++) begin
+        link_enabled[c] = 1;
+        tile_write(c, T_CTRL, 32'h1);
+      end
+      begin
+        waiting = 1;
+        for (int i = 0; i < 120 && waiting; i++) begin
+          core_cycles(15);
+          for (int c = 0; c < CHANNELS; c++) begin
+            if (partner_link[c] == 0) trained[c] = 1;
+            if (!(trained[c] && partner_link[c] != 0)) up_noise[c] = '1;
+          end
+          core_cycles(1);
+          waiting = 0;
+          for (int c = 0; c < CHANNELS; c++) begin
+            up_noise[c] = '0;
+            if (!(trained[c] && partner_link[c] != 0)) waiting = 1;
+          end
+        end
+      end
+    join
+    wait_live(8'hFF);
+    for (int c = 0; c < CHANNELS; c++)
+      if (partner_trains[c] - trains[c] != 1)
+        fail($sformatf("channel %0d: the partner trained %0d times, once expected", c, partner_trains[c] - trains[c]));
   endtask
 
   // Tile t has group A on scan_ph(p) and group B on scan_ph(p+2), with p = (t div 4 + t mod 4) mod 2.
@@ -138,12 +219,12 @@
   endtask
 
   // STEPS ONTO LOW BONDS
-  // Restore brings channel 0 up on receive list {31, 86}. A write step onto bond 128, which is
+  // Restore brings channel 0 up on receive list {23, 31, 86}. A write step onto bond 128, which is
   // stuck at 1 toward the partner, must fail after four tries, and STATUS must keep the number and
-  // result of the last finished step while the tries run. Receive list {30, 84} then takes three
-  // upward steps: position 84 from bond 85 to 86 with the old bond good, so the partner's upset of
-  // bond 86 in the qualification window must be NAKed, then position 83 onto bond 85 and position
-  // 30 onto bond 31, whose clean history must qualify it.
+  // result of the last finished step while the tries run. Receive list {22, 30, 84} then takes four
+  // upward steps: position 83 from bond 85 to 86 with the old bond good, so the partner's upset of
+  // bond 86 in the qualification window must be NAKed, then position 82 onto bond 85, position 29
+  // onto bond 31 and position 22 onto bond 23, whose clean histories must qualify them.
   task automatic low_bond_steps();
     logic [7:0]  tx [CHANNELS][8];
     logic [7:0]  rx [CHANNELS][8];
@@ -155,10 +236,11 @@
     int          retried;
     lane_mask_t  skip;
 
-    $display("[%0d] mutant_checks: A write step that fails, then read steps onto bonds 86 and 31", cycle);
+    $display("[%0d] mutant_checks: A write step that fails, then read steps onto bonds 86, 31 and 23", cycle);
     clear_lists(tx, rx);
-    rx[0][0] = 31;
-    rx[0][1] = 86;
+    rx[0][0] = 23;
+    rx[0][1] = 31;
+    rx[0][2] = 86;
     relink(8'h01, tx, rx);
     channel_traffic(8'h01, 1);
     core_cycles(40);
@@ -188,14 +270,15 @@
     read_guard_hit[0] = -5;
     read_guard_armed[0] = 1;
     tx[0][0] = 8'hFF;
-    rx[0][0] = 30;
-    rx[0][1] = 84;
+    rx[0][0] = 22;
+    rx[0][1] = 30;
+    rx[0][2] = 84;
     commit_lists(8'h01, tx, rx);
     wait_target(8'h01, 3000);
     if (steps_naked[0][1] == naked || step_retries[0][1] == retried)
       fail("channel 0: the read step onto bond 86 upset in qualification was not NAKed and retried");
-    if (steps_done[0][1] - done != 3) fail($sformatf("channel 0: %0d read steps done, expected 3", steps_done[0][1] - done));
-    check_selects(0, 3);
+    if (steps_done[0][1] - done != 4) fail($sformatf("channel 0: %0d read steps done, expected 4", steps_done[0][1] - done));
+    check_selects(0, 2);
 
     drain();
     skip = '0;
@@ -207,6 +290,8 @@
     reset_start();
     bring_up(8'hFF);
     tile_write_isolation();
+    train_on_128_lanes();
+    train_through_noise();
     idle_lane_sweep();
     capture_run();
 
