@@ -32,7 +32,7 @@
     end
   endtask
 
-  // TRAIN ON 128 LANES
+  // TRAIN ACCEPTANCE
 
   // One bond in each block of 16 toward the tiles is stuck at 0 while the partners leave reset,
   // so exactly 128 lanes show the first train form. A live tile must accept it. The partner
@@ -79,6 +79,7 @@
     core_cycles(8);
     for (int c = 0; c < CHANNELS; c++) link_enabled[c] = 0;
     core_cycles(40);
+
     // Noise stops on a channel once its partner has left train
     fork
       for (int c = 0; c < CHANNELS; c++) begin
