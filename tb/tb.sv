@@ -4,34 +4,10 @@ module tb;
   import lrc_ref_model::*;
 
   // TOP PORTS
-  logic          core_clk;
-  logic          core_rst_n;
-  logic          apb_clk;
-  logic          apb_rst_n;
-  logic          test_clk;
   // Starts high, so that driving it low at reset is a falling edge that clears the phase
   // counter, as leaving X does in a four-state simulator
-  logic          test_mode = 1'b1;
-  logic          scan_en;
-  logic [135:0]  scan_in;
-  logic [135:0]  scan_out;
-  logic [15:0]   apb_paddr;
-  logic          apb_psel;
-  logic          apb_penable;
-  logic          apb_pwrite;
-  logic [31:0]   apb_pwdata;
-  logic [31:0]   apb_prdata;
-  logic          apb_pready;
-  logic          apb_pslverr;
-  logic          irq;
-  logic [7:0]    fab_wr_valid;
-  logic [7:0]    fab_wr_ready;
-  logic [1791:0] fab_wr_data;
-  logic [127:0]  fab_wr_cmd;
-  logic [7:0]    fab_rd_valid;
-  logic [7:0]    fab_rd_ready;
-  logic [1791:0] fab_rd_data;
-  logic [127:0]  fab_rd_cmd;
+  logic test_mode = 1'b1;
+  `include "lrc_top_ports.svh"
 
   sanidine_lrc dut (
     .core_clk     (core_clk),
@@ -642,19 +618,7 @@ module tb;
   task automatic reset_start();
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
-    test_clk = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    apb_paddr = '0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_pwdata = '0;
-    fab_wr_valid = '0;
-    fab_wr_data = '0;
-    fab_wr_cmd = '0;
-    fab_rd_ready = '1;
+    drive_inputs_idle();
     core_in_reset = 1;
     core_reset_cycles = 0;
     core_cycles(30);
@@ -1105,19 +1069,7 @@ module tb;
     $display("[%0d] resets: Power-on: an access in the first APB cycle after apb_rst_n rises, core still in reset", cycle);
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
-    test_clk = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    apb_paddr = '0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_pwdata = '0;
-    fab_wr_valid = '0;
-    fab_wr_data = '0;
-    fab_wr_cmd = '0;
-    fab_rd_ready = '1;
+    drive_inputs_idle();
     core_in_reset = 1;
     core_reset_cycles = 0;
     core_cycles(30);

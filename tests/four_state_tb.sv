@@ -2,7 +2,6 @@
 module four_state_tb;
 
   localparam int CHANNELS = 8;
-  localparam int SCAN_PORTS = 136;
   localparam realtime RESET_START = 1.0;
   localparam realtime RESET_END = 21.0;     // 20 ns, which covers 24 core_clk and 4 apb_clk cycles
   localparam int CORE_CYCLES = 1500;
@@ -16,32 +15,8 @@ module four_state_tb;
   localparam logic [7:0] TILE_CTRL = 8'h90;
   localparam logic [7:0] TILE_STATUS = 8'h91;
 
-  logic                        core_clk;
-  logic                        core_rst_n;
-  logic                        apb_clk;
-  logic                        apb_rst_n;
-  logic                        test_clk;
-  logic                        test_mode;
-  logic                        scan_en;
-  logic [SCAN_PORTS-1:0]       scan_in;
-  logic [SCAN_PORTS-1:0]       scan_out;
-  logic [15:0]                 apb_paddr;
-  logic                        apb_psel;
-  logic                        apb_penable;
-  logic                        apb_pwrite;
-  logic [31:0]                 apb_pwdata;
-  logic [31:0]                 apb_prdata;
-  logic                        apb_pready;
-  logic                        apb_pslverr;
-  logic                        irq;
-  logic [CHANNELS-1:0]         fab_wr_valid;
-  logic [CHANNELS-1:0]         fab_wr_ready;
-  logic [CHANNELS*224-1:0]     fab_wr_data;
-  logic [CHANNELS*16-1:0]      fab_wr_cmd;
-  logic [CHANNELS-1:0]         fab_rd_valid;
-  logic [CHANNELS-1:0]         fab_rd_ready;
-  logic [CHANNELS*224-1:0]     fab_rd_data;
-  logic [CHANNELS*16-1:0]      fab_rd_cmd;
+  logic test_mode;
+  `include "../tb/lrc_top_ports.svh"
 
   sanidine_lrc dut (.*);
 
@@ -214,19 +189,7 @@ module four_state_tb;
     apb_reset_cycles = 0;
     core_checked = 1'b0;
     apb_checked = 1'b0;
-    test_clk = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    apb_paddr = '0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_pwdata = '0;
-    fab_wr_valid = '0;
-    fab_wr_data = '0;
-    fab_wr_cmd = '0;
-    fab_rd_ready = '1;
+    drive_inputs_idle();
     for (int c = 0; c < CHANNELS; c++) begin
       writes[c] = 0;
       reads[c] = 0;
