@@ -616,17 +616,26 @@ module tb;
   // Every input is driven from time 0, both resets are low, and the outputs are judged only once
   // the resets have acted.
   task automatic reset_start();
+    power_on_reset(0.37);
+    core_cycles(4);
+    release_core(0.21);
+  endtask
+
+  // Both resets low for 30 core cycles, then apb_rst_n released alone after apb_delay_ns
+  task automatic power_on_reset(input real apb_delay_ns);
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     drive_inputs_idle();
     core_in_reset = 1;
     core_reset_cycles = 0;
     core_cycles(30);
-    #(0.37);
+    #(apb_delay_ns);
     apb_rst_n = 1'b1;
-    core_cycles(4);
+  endtask
+
+  task automatic release_core(input real delay_ns);
     for (int c = 0; c < CHANNELS; c++) partner_reset[c] = 0;
-    #(0.21);
+    #(delay_ns);
     core_reset_end();
   endtask
 
@@ -1067,23 +1076,14 @@ module tb;
 
     // Power-on: an access in the first APB cycle after apb_rst_n rises, core still in reset
     $display("[%0d] resets: Power-on: an access in the first APB cycle after apb_rst_n rises, core still in reset", cycle);
-    core_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    drive_inputs_idle();
-    core_in_reset = 1;
-    core_reset_cycles = 0;
-    core_cycles(30);
-    #(0.41);
-    apb_rst_n = 1'b1;
+    power_on_reset(0.41);
     apb_first_access(0, TOP_ID, 32'h0, data, error);
     if (data != ID_VALUE || error) fail($sformatf("ID right after APB reset: %h, pslverr %0d", data, error));
     apb_expect(TOP_STATUS, 32'h0, "top STATUS during core reset");
     apb_read(map_address(0, 0, 0), data, 1);
     apb_read(tile_address(0, T_STATUS), data, 1);
     apb_write(TOP_THRESHOLD, 32'h12, 1);
-    for (int c = 0; c < CHANNELS; c++) partner_reset[c] = 0;
-    #(0.23);
-    core_reset_end();
+    release_core(0.23);
     bring_up(8'hFF);
     traffic(1);
     core_cycles(200);
