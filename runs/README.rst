@@ -268,3 +268,33 @@ lines, the diagnosis and the fix.
      - 0 (deck on 525 windows, LVS, router)
      - 7,733
      - ``signoff_top_amended.rst``
+   * - Tile, amended RTL, whole sign-off: SIGNOFF PASS
+     - ``8a5d676``
+     - sign-off
+     - +33.1 (sign-off)
+     - 0
+     - +7.2
+     - 0
+     - 0 (deck, LVS, router)
+     - 11,000
+     - ``signoff_tile_amended.rst``
+   * - Top, abstract with pieced supply straps, IR on the routed top of ``44dbd25``
+     - experiment on ``44dbd25``
+     - IR analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_ir_tiles.rst`` (drop 1.90% to 0.93%)
+   * - Top, ECO stage: port clock buffers and hold repair by mode
+     - ``416440c``
+     - final
+     - -0.4 (flow, by mode)
+     - -0.8
+     - -36.8
+     - 0
+     - 0 router markers
+     - 
+     - ``top_eco.rst``

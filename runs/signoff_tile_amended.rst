@@ -45,3 +45,25 @@ with the RTL only at test_mode = 0 (the run says so).
 
 Not run: the tile's flow was not changed for this run, so its layout is the one that the
 README's flow figures of ``ffc5580`` describe.
+
+Whole run at ``8a5d676``
+------------------------
+
+``signoff run signoff/lrc_tile.toml -j 8 --record``, started at ``8a5d676`` on the same
+layout (the tile's flow inputs are unchanged since ``372a37d``), ended after 102 minutes with:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 5850 s
+   PASS  mutants      2 of 2 items passed, 6111 s
+   SIGNOFF PASS lrc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Every figure is the same as at ``372a37d`` (func setup +33.1 ps at SS, hold +7.2 ps, 34.11 mW,
+drop 0.45% at most, port registers within 11.1 ps). Mutants: 27 of 30 and 18 of 20 control,
+survivors 8, 9, 22 and control 99 and 102, as argued in ``runs/mutants_amended.rst``.
+
+The bench changed in the working tree while the run went on: the top's new mutant checks
+(``31051e9``, in the shared ``tb/cases_mutants.svh``) and the shared port file of the top's
+benches (``79d4811``). The run's list of inputs gives ``tb/tb.sv`` of ``79d4811``; which
+version each of bench, coverage, gate simulation and mutants compiled is not recorded. CI runs
+bench, mutants and coverage again on the landing commit; gate simulation is not in CI.
