@@ -298,3 +298,13 @@ lines, the diagnosis and the fix.
      - 0 router markers
      - 
      - ``top_eco.rst``
+   * - Top, whole sign-off with the ECO stage and the pieced tile abstract
+     - ``41c1402``
+     - sign-off
+     - -3.4 (sign-off)
+     - -27.5
+     - -26.7
+     - 0
+     - 0 (deck on 525 windows, LVS, router)
+     - 8,668
+     - ``signoff_top_amended.rst``

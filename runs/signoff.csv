@@ -25,17 +25,17 @@ sanidine_lrc,bench_rd_latency_cycles,6
 sanidine_lrc,bench_remap_cycles,7
 sanidine_lrc,bench_replay_depth,4
 sanidine_lrc,bench_wr_gbps,268.91
-sanidine_lrc,cell_area_um2,7732.93
+sanidine_lrc,cell_area_um2,8668.07
 sanidine_lrc,core_area_um2,258693
 sanidine_lrc,die_area_um2,259851
 sanidine_lrc,excepted_endpoints,862
 sanidine_lrc,exceptions,22
-sanidine_lrc,hold_slack_ns,-0.046396
+sanidine_lrc,hold_slack_ns,-0.026738
 sanidine_lrc,max_delays_ns,5.833
 sanidine_lrc,period_ns,0.833
-sanidine_lrc,power_mw,296.291
+sanidine_lrc,power_mw,298.537
 sanidine_lrc,remap_overhead_cycles,3
-sanidine_lrc,setup_slack_ns,-0.002319
+sanidine_lrc,setup_slack_ns,-0.00339
 sanidine_lrc,synth_cells,26762
 sanidine_lrc,timed_endpoints,91450
-sanidine_lrc,wire_length_um,697237
+sanidine_lrc,wire_length_um,717808

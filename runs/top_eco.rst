@@ -62,8 +62,10 @@ session, extracted wires), before the stage (the layout of ``44dbd25``) and afte
      - 6 (sign-off)
      - 1 (flow's arrivals, ``u_cfg_pipe2.g_hop[1].wdata_q[15]``, 54.1 ps late)
 
-The sign-off figures of the new layout are in the top's whole run recorded in
-``runs/signoff.csv``.
+The top's whole run at ``41c1402`` on this layout (``runs/signoff_top_amended.rst``) gives
+func setup -3.4 ps at SS on 19 ends, func hold -26.7 ps at FF on 353 ends (-8.3 ps at TT, met
+at SS), shift and capture hold -25.4 ps at FF on 509 ends (-11.4 ps at TT, met at SS), and no
+port register over the limit (37.0 ps at SS, 41.55 ps at FF).
 
 What is left
 ------------

@@ -48,4 +48,10 @@ the same metal as before. The top's grid generator places its M7 to M6 vias on e
 so a strap of the top that crosses a seam between two pieces gets the via of one piece: 180
 of the 6,244 vias into the tiles are narrower than before, and the count is the same.
 
-The drop of the new layout is in the top's whole run recorded in ``runs/signoff.csv``.
+The top's whole run at ``41c1402``, on the layout rebuilt with this abstract, passes with
+0.90% on VDD and 0.90% on VSS. The worst point is now in the control column:
+
+.. code-block:: text
+
+   drop/VDD pass 0.89743 % (at most 1.7), 6.28 mV at clkbuf_0__15490_ (51.084, 306.45)
+   drop/VSS pass 0.902 % (at most 1.7), 6.31 mV at _41571_ (51.165, 306.72)
