@@ -27,12 +27,10 @@ A stage ``eco`` between ``reroute`` and ``final`` (``flow/top/eco.tcl``):
 
    port delay round 1: mean arrival 598.4 ps, 14 port registers early
    port delay round 2: mean arrival 598.4 ps, 0 port registers early
-   Found 3271 endpoints with hold violations.
-   Inserted 11431 hold buffers.
    eco: 11445 cells added, 17677 nets to route again
-   check_drc: 0 violations.
 
-The stage takes about 3.5 minutes on eight threads.
+Hold repair found 3,271 ends that miss in some scene and inserted 11,431 buffers; the router's
+check of the result finds no violation. The stage takes about 3.5 minutes on eight threads.
 
 Figures
 -------

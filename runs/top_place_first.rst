@@ -32,6 +32,6 @@ bond-test start still reaches every tile of a mask in the same cycle. They add 1
 flops. The placement after the fix is recorded in the run table.
 
 The PHY overlaps its tile's bounding box by design (it sits in the notch), and the
-placer refuses that (``MPL-0041``, then ``DPL-0033`` in the placement check). The flow
+placer refuses that: the macro placer stops, and so does the placement check. The flow
 accepts exactly these eight overlaps, and ``scripts/check_top_floorplan.py`` checks
 that each PHY lies inside its own tile's notch.
