@@ -308,3 +308,13 @@ lines, the diagnosis and the fix.
      - 0 (deck on 525 windows, LVS, router)
      - 8,668
      - ``signoff_top_amended.rst``
+   * - CI on a clean clone, both levels' function checks and the tile to placement
+     - ``aaca4bd``
+     - early sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35 minutes; mutants tile 27 of 30 (pass), top 25 of 30 (open)

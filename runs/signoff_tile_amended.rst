@@ -65,5 +65,6 @@ survivors 8, 9, 22 and control 99 and 102, as argued in ``runs/mutants_amended.r
 The bench changed in the working tree while the run went on: the top's new mutant checks
 (``31051e9``, in the shared ``tb/cases_mutants.svh``) and the shared port file of the top's
 benches (``79d4811``). The run's list of inputs gives ``tb/tb.sv`` of ``79d4811``; which
-version each of bench, coverage, gate simulation and mutants compiled is not recorded. CI runs
-bench, mutants and coverage again on the landing commit; gate simulation is not in CI.
+version each of bench, coverage, gate simulation and mutants compiled is not recorded. CI at
+``aaca4bd``, on the final bench, passed bench, coverage and mutants again at this level (27 of 30
+and 18 of 20 control); gate simulation is not in CI.
