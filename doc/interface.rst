@@ -287,12 +287,14 @@ reached at APB address 0x1000 + 0x400c + 4r.
      - ``BTEST``
      - RW
      - 0
-     - Write 1 to [0] to start the bond test; read [0] running, [1] done
+     - Write 1 to [0] to start the bond test; read [0] running, [1] done, [2] the
+       receive direction was not tested in the last test (section Bond test)
    * - 0x95
      - ``EVENT``
      - R, W1C
      - 0
-     - [0] CRC error, [1] step done, [2] step failed, [3] lane error count rose
+     - [0] CRC error, [1] step done, [2] step failed or link retrained on a failure
+       (sections Bond test and Requests that meet), [3] lane error count rose
    * - 0xA0 to 0xA7
      - ``TX_LIST[e]``
      - RW
@@ -600,9 +602,13 @@ While the lag is 2, read data reaches the top's ports eight cycles after it ente
 Bond test
 ---------
 
-BTEST in slot m starts the bond test at slot m + ``offset`` at the sender. The receiver
-of BTEST answers with BTEST and starts its own test at the same offset from its own
-BTEST slot. During the test both crossbars are bypassed and every bond of each
+Before its BTEST, our tile sends the state STOP in two link-control flits, and it holds
+STOP until the test has ended, so that the partner's read stream is held for the whole
+test even if one of the two BTEST flits is lost. Data flits already in flight reach the
+receive FIFO as usual. BTEST in slot m starts the bond test at slot m + ``offset`` at the
+sender. The receiver of BTEST answers with BTEST and starts its own test at the same
+offset from its own BTEST slot. Each end checks its receive direction from the BTEST
+that it decodes, plus that flit's ``offset``, never from its own BTEST slot. During the test both crossbars are bypassed and every bond of each
 direction carries, counted from the test's first slot:
 
 .. list-table::
@@ -623,6 +629,22 @@ The receiver compares every lane with the expected value and leaves out the firs
 slots of each row and the first eight slots of PRBS. Each slot with a mismatch adds 1 to
 the lane's ``LANE_ERR``. After slot 559 both ends return to the live maps. The fabric
 ports are not ready during the test, and the read stream is idle.
+
+If our tile decodes no BTEST from the partner within 64 slots of its own BTEST slot, its
+receive direction is not tested in this test: ``BTEST`` bit 2 reads 1 until the next
+start, no ``LANE_ERR`` counts for the test, and a BTEST decoded later is ignored. From our
+BTEST slot until 64 slots after the last slot of our own test, a receive direction that is
+not under test counts no bad slot in ``CRC_ERR`` and no idle lane in ``LANE_ERR``, since
+the partner may be sending its test pattern unseen. Link-control and data flits are
+still taken in that window. The test ends, and ``BTEST`` bit 1 sets, once both
+directions' windows have passed.
+
+A live end that decodes no link-control or data flit in 128 consecutive slots, outside
+this window of its own bond test, has lost its link control. Our tile then raises
+``EVENT`` bit 2 and retrains the link. A healthy partner sends a link-control or data flit
+in every slot, so the count is reached only when link control no longer gets through,
+for instance when two bonds under different record copies have failed and neither is on
+a list. Train itself shows such bonds (section Train and restore).
 
 Train and restore
 -----------------
@@ -645,6 +667,11 @@ changes form. An end in train that has not accepted yet, or a live end, accepts 
 form. An end in restore accepts only the first, so the tail of train from an end that
 has already accepted ours is never taken for a new train. An end in train that has
 accepted ignores both.
+
+In train and in restore, in each slot in which at least 128 lanes show one train form,
+every lane that shows neither form adds 1 to its ``LANE_ERR``. A failed bond fits no
+form, so after a train ``LANE_ERR`` names the bonds that the lists should hold, and the
+lists written then are applied by the next restore, or by steps if the link stays live.
 
 On acceptance an end sets both maps to identity, sends train for at least 64 slots in
 all, and then enters restore. A live end or an end in restore that accepts train sends
@@ -724,6 +751,14 @@ Requests that meet
      - When the fourth MARK (or REQ) of one step number gets no answer within 64 slots,
        our tile raises ``EVENT`` bit 2 and retrains the link. Restore then sets both ends
        to the target maps of the lists.
+   * - Link control lost with no step in progress
+     - After 128 slots in which no link-control or data flit is decoded, our tile raises
+       ``EVENT`` bit 2 and retrains the link (section Bond test). ``LANE_ERR`` after the
+       train names the failed bonds; lists written and committed then are applied by
+       steps, or, if those get no answer, by the restore of the next retrain.
+   * - BTEST or its answer lost
+     - The partner's read stream is held by STOP. A direction whose BTEST is not decoded
+       is not tested, counts nothing, and is reported in ``BTEST`` bit 2.
    * - A clear and a count in the same cycle
      - A ``LANE_ERR`` or ``CRC_ERR`` clear and an error in the same cycle leave a count
        of 1. An ``EVENT`` clear and a new event in the same cycle leave the bit set.

@@ -95,6 +95,12 @@ residue stays 00, but the pattern never holds more than six 0 bits in a row (its
 seven is of 1 bits, and a lane stuck at 1 gives a nonzero residue). The zero run feeds the
 history only, and ``LANE_ERR`` still counts nonzero residues.
 
+In train and restore the checker counts each slot in which its lane fits neither train
+form while at least 128 lanes fit one. The lane counts of the train detector reach their
+threshold three registers after R1, so each lane's "fits neither" bit is delayed by three
+registers (408 registers a tile) to meet the threshold of its own slot. A failed bond
+fits no form, so a train leaves the failed bonds' counts in ``LANE_ERR`` for the lists.
+
 Freeze
 ~~~~~~
 
@@ -290,6 +296,12 @@ end. Restore takes only the first form, which an end sends before it has accepte
 so accepts a reset of the other end at once. Each lane's detector takes the residue of
 the slot in R1 and of the slot before it, which needs the later bit of the slot five
 back, one register a lane beyond the replay buffer.
+
+A live tile that has decoded no link-control or data flit for 128 slots, outside the
+window of its own bond test, raises ``EVENT`` bit 2 and retrains. The partner's stream
+holds a link-control or data flit in every slot, so only a link whose control no longer
+gets through reaches the count; two failed bonds under different record copies that no
+list holds are the case that no step can mend, since no MARK gets through.
 
 Restore sends the lists that our tile holds when it begins, and the remap controller
 walks to their target maps at the same time. A list write or a commit during restore
