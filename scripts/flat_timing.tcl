@@ -23,6 +23,41 @@ proc group_slack {side {group ""}} {
   return [list $worst $total [llength $failing]]
 }
 
+# A path is a port path when it starts or ends at a port of the top. The chip's port budgets
+# count from the mean clock arrival at the registers, which in this flat session takes in the
+# tiles' registers too, so they are not the budgets that the top's own timing and its view
+# give. Internal paths, register to register across the hierarchy, are the ones that judge how
+# the tile and top budgets fit.
+proc is_port_path {path} {
+  foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if {[get_ports -quiet [get_full_name $point]] ne ""} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Worst slack, total negative slack and failing ends of port paths and of internal paths. The
+# worst slack of a scope is read among the paths within the window's slack, or given as none.
+proc scope_slack {side window} {
+  set figures [dict create ports [list none 0.0 0] internal [list none 0.0 0]]
+  foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 \
+                  -endpoint_path_count 1 -slack_max $window] {
+    set scope [expr {[is_port_path $path] ? "ports" : "internal"}]
+    lassign [dict get $figures $scope] worst total count
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0.0} {
+      set total [expr {$total + $slack}]
+      incr count
+    }
+    dict set figures $scope [list $worst $total $count]
+  }
+  return $figures
+}
+
 if {[catch {
   set mode [input_setting CHECK_MODE]
   set output [input_setting CHECK_OUTPUT]
@@ -44,6 +79,12 @@ if {[catch {
     lassign [group_slack $side] worst total count
     puts [format "flat_timing mode=%s corner=%s check=%s clock=all wns_ps=%s tns_ps=%.1f failing_ends=%d" \
             $mode $corner $check [slack_text $worst] $total $count]
+    set window 50.0
+    dict for {scope figures} [scope_slack $side $window] {
+      lassign $figures worst total count
+      puts [format "flat_timing mode=%s corner=%s check=%s scope=%s wns_ps=%s tns_ps=%.1f failing_ends=%d window_ps=%.0f" \
+              $mode $corner $check $scope [slack_text $worst] $total $count $window]
+    }
   }
 
   # PATHS
