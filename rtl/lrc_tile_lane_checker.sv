@@ -16,6 +16,8 @@ module lrc_tile_lane_checker
   input  logic       compare_source,   // lane is the old bond of an enabled compare
   input  logic [1:0] source_bits,
   input  logic       count_clear,
+  input  logic       train_slot,       // at least 128 lanes fit one train form, slot n - 3
+  input  logic       train_misfit,     // this lane fits neither form in that slot
   output logic [7:0] count,            // LANE_ERR
   output logic       count_rise,
   output logic       compare_mismatch,
@@ -84,7 +86,8 @@ module lrc_tile_lane_checker
   // LANE_ERR
   // A clear in the cycle of an error leaves a count of 1, so that no error is lost.
   assign count_up = (check_mode == CHECK_LIVE && settled && idle && residue_error)
-                 || (check_mode == CHECK_BTEST && background_error);
+                 || (check_mode == CHECK_BTEST && background_error)
+                 || (check_mode == CHECK_TRAIN && train_slot && train_misfit);
   assign count_rise = count_up && (count_clear || count != 8'hFF);
 
   always_ff @(posedge clk) begin

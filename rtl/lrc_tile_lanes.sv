@@ -67,6 +67,7 @@ module lrc_tile_lanes
   logic [LANES-1:0]                       lane_rise;
   logic [LANES-1:0]                       lane_mismatch;
   logic [LANES-1:0]                       lane_clean;
+  logic [LANES-1:0]                       lane_misfit;
   logic [7:0]                             count_next;
   logic                                   clean_next;
   logic [SLOT_BITS-1:0]                   prbs;
@@ -133,6 +134,8 @@ module lrc_tile_lanes
       .compare_source   (cmp_enable && (cmp_old_bond == 8'(j))),
       .source_bits      (source_bits),
       .count_clear      (count_clear && (count_select == 8'(j))),
+      .train_slot       (train_seen || train_late_seen),
+      .train_misfit     (lane_misfit[j]),
       .count            (lane_count[j]),
       .count_rise       (lane_rise[j]),
       .compare_mismatch (lane_mismatch[j]),
@@ -160,7 +163,8 @@ module lrc_tile_lanes
     .lane_back3      (replay[2]),
     .lane_back4      (replay[3]),
     .train_seen      (train_seen),
-    .train_late_seen (train_late_seen)
+    .train_late_seen (train_late_seen),
+    .lane_misfit     (lane_misfit)
   );
 
   // COUNTER READ, CLEAN HISTORY AND EVENT

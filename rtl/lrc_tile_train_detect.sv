@@ -9,7 +9,8 @@ module lrc_tile_train_detect
   input  logic [SLOT_BITS-1:0] lane_back3,      // slot n - 3
   input  logic [SLOT_BITS-1:0] lane_back4,      // slot n - 4
   output logic                 train_seen,      // first form: residue 10 and 01 in turn, earlier bit first
-  output logic                 train_late_seen  // second form: residue cycle 00, 10, 11, 01
+  output logic                 train_late_seen, // second form: residue cycle 00, 10, 11, 01
+  output logic [LANES-1:0]     lane_misfit      // lane fits neither form, in the slot of train_seen
 );
 
   localparam int GROUP_LANES  = 4;
@@ -86,5 +87,16 @@ module lrc_tile_train_detect
       train_late_seen <= lane_total(late_block) >= 8'(TRAIN_LANES_MIN);
     end
   end
+
+  // MISFIT LANES
+  // The misfit bits take the same three registers as the lane counts, so that each meets the
+  // threshold of its own slot.
+  logic [2:0][LANES-1:0] misfit;
+
+  always_ff @(posedge clk) begin
+    misfit <= {misfit[1:0], ~(early | late)};
+  end
+
+  assign lane_misfit = misfit[2];
 
 endmodule
