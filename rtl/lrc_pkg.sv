@@ -82,6 +82,7 @@ package lrc_pkg;
   localparam int STEP_RETRIES     = 3;
   localparam int IDLE_RUN         = 5;
   localparam int CHECK_SETTLE     = 32;  // idle slots before a lane's checker counts
+  localparam int LINK_QUIET_SLOTS = 128; // slots without a decoded flit before a live end retrains
 
   // TRAIN AND RESTORE
   localparam int TRAIN_LANES_MIN   = 128;
@@ -99,6 +100,8 @@ package lrc_pkg;
   localparam int BTEST_OFFSET     = 8;
   localparam int BTEST_SLOTS      = 560;
   localparam int BTEST_PRBS_START = 48;
+  localparam int BTEST_ANSWER     = 64;  // slots after our BTEST in which the partner's must be decoded
+  localparam int BTEST_TAIL       = 64;  // slots after our own test's last slot with receive counts held
 
   // LINK STATES
   localparam logic [1:0] LINK_DOWN    = 2'd0;

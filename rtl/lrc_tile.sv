@@ -239,6 +239,7 @@ module lrc_tile
   logic            crc_error;
   logic            step_done;
   logic            step_failed;
+  logic            link_lost;
 
   lrc_tile_cfg u_cfg (
     .clk              (clk_b),
@@ -269,6 +270,7 @@ module lrc_tile
     .crc_error        (crc_error),
     .step_done        (step_done),
     .step_failed      (step_failed),
+    .link_lost        (link_lost),
     .lane_error_event (lane_error_event),
     .rx_sel_live      (rx_sel_live),
     .tx_sel_live      (tx_sel_live),
@@ -311,6 +313,7 @@ module lrc_tile
     .partner_stop     (partner_stop),
     .btest_running    (btest_running),
     .btest_done       (btest_done),
+    .link_lost        (link_lost),
     .r4_valid         (r4_valid),
     .r4_data          (r4_data),
     .r4_control       (r4_control),

@@ -35,6 +35,7 @@ module lrc_tile_cfg
   input  logic            crc_error,
   input  logic            step_done,
   input  logic            step_failed,
+  input  logic            link_lost,
   input  logic            lane_error_event,
   input  logic [511:0]    rx_sel_live,
   input  logic [543:0]    tx_sel_live,
@@ -98,7 +99,7 @@ module lrc_tile_cfg
   logic [3:0]  event_bits;
   logic [3:0]  event_set;
 
-  assign event_set = {lane_error_event, step_failed, step_done, crc_error};
+  assign event_set = {lane_error_event, step_failed || link_lost, step_done, crc_error};
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin

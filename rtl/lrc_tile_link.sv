@@ -20,6 +20,7 @@ module lrc_tile_link
   output logic                   partner_stop,
   output logic                   btest_running,
   output logic                   btest_done,
+  output logic                   link_lost,       // pulse: no flit decoded for 128 live slots, retrain
 
   // RECEIVE PATH
   input  logic                   r4_valid,
@@ -187,7 +188,8 @@ module lrc_tile_link
   logic enter_train;
   logic enter_restore;
 
-  assign enter_train   = ((state == LINK_DOWN) && link_enable) || (train_found && state != LINK_TRAIN) || (retrain && live);
+  assign enter_train   = ((state == LINK_DOWN) && link_enable) || (train_found && state != LINK_TRAIN) || (retrain && live)
+                      || link_lost;
   assign enter_restore = (state == LINK_TRAIN) && train_accepted && (train_sent == 7'(TRAIN_SEND_MIN));
   assign train_reset   = enter_train && link_enable;
   assign jump_start    = enter_restore;
@@ -298,6 +300,7 @@ module lrc_tile_link
   logic                        rx_test_load;
   logic                        tx_test_window;
   logic                        tx_hold;
+  logic                        test_window;
 
   function automatic logic in_test(input logic signed [TEST_BITS-1:0] slot);
     return (slot >= 0) && (slot <= TEST_LAST);
@@ -309,6 +312,7 @@ module lrc_tile_link
                         : rx_test_slot + TEST_ONE;
   assign tx_test_window = tx_test_on && in_test(tx_test_slot);
   assign tx_hold        = tx_test_on && in_test(tx_test_slot + TEST_ONE);
+  assign test_window    = (test == TEST_QUEUED) || (test == TEST_RUN);
   assign btest_running  = (test != TEST_OFF);
   assign remap_hold     = (test != TEST_OFF);
 
@@ -545,6 +549,25 @@ module lrc_tile_link
       if (rx_test_load || rx_test_on) begin
         rx_test_slot <= rx_test_next;
       end
+    end
+  end
+
+  // LINK WATCHDOG
+  // Our own bond test holds the partner's stream and its test pattern carries no flit, so the
+  // count waits for the test to end.
+  logic       watch;
+  logic       flit_seen;
+  logic [6:0] quiet_slots;
+
+  assign watch     = live_seen && !test_window;
+  assign flit_seen = rx_control || rx_data_in;
+  assign link_lost = watch && !flit_seen && (quiet_slots == 7'(LINK_QUIET_SLOTS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !watch || flit_seen) begin
+      quiet_slots <= '0;
+    end else begin
+      quiet_slots <= quiet_slots + 7'd1;
     end
   end
 
