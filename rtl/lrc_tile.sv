@@ -234,6 +234,7 @@ module lrc_tile
   logic            partner_stop;
   logic            btest_running;
   logic            btest_done;
+  logic            btest_untested;
   logic [3:0]      last_step;
   logic [1:0]      last_result;
   logic            crc_error;
@@ -265,6 +266,7 @@ module lrc_tile
     .partner_stop     (partner_stop),
     .btest_running    (btest_running),
     .btest_done       (btest_done),
+    .btest_untested   (btest_untested),
     .last_step        (last_step),
     .last_result      (last_result),
     .crc_error        (crc_error),
@@ -313,6 +315,7 @@ module lrc_tile
     .partner_stop     (partner_stop),
     .btest_running    (btest_running),
     .btest_done       (btest_done),
+    .btest_untested   (btest_untested),
     .link_lost        (link_lost),
     .r4_valid         (r4_valid),
     .r4_data          (r4_data),

@@ -30,6 +30,7 @@ module lrc_tile_cfg
   input  logic            partner_stop,
   input  logic            btest_running,
   input  logic            btest_done,
+  input  logic            btest_untested,
   input  logic [3:0]      last_step,
   input  logic [1:0]      last_result,
   input  logic            crc_error,
@@ -162,7 +163,7 @@ module lrc_tile_cfg
         ADDR_STATUS:  value[13:0]  = {last_result, last_step, btest_done, btest_running, partner_stop,
                                       stop_sent, at_target, step_busy, link_state};
         ADDR_CRC_ERR: value[15:0]  = crc_count;
-        ADDR_BTEST:   value[1:0]   = {btest_done, btest_running};
+        ADDR_BTEST:   value[2:0]   = {btest_untested, btest_done, btest_running};
         ADDR_EVENT:   value[3:0]   = event_bits;
         default: begin
           if (request_addr[7:3] == ADDR_TX_LIST[7:3]) begin

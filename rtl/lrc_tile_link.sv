@@ -20,6 +20,7 @@ module lrc_tile_link
   output logic                   partner_stop,
   output logic                   btest_running,
   output logic                   btest_done,
+  output logic                   btest_untested,  // receive direction not tested in the last test
   output logic                   link_lost,       // pulse: no flit decoded for 128 live slots, retrain
 
   // RECEIVE PATH
@@ -82,6 +83,8 @@ module lrc_tile_link
 
   localparam logic signed [SLOT_INDEX_BITS-1:0] TEST_ONE  = 1;
   localparam logic signed [SLOT_INDEX_BITS-1:0] TEST_LAST = SLOT_INDEX_BITS'(BTEST_SLOTS - 1);
+  localparam logic signed [SLOT_INDEX_BITS-1:0] TEST_ANSWER_LAST = SLOT_INDEX_BITS'(BTEST_ANSWER - BTEST_OFFSET);
+  localparam logic signed [SLOT_INDEX_BITS-1:0] TEST_TAIL_LAST   = SLOT_INDEX_BITS'(BTEST_SLOTS + BTEST_TAIL - 1);
 
   typedef enum logic [2:0] {
     SOURCE_IDLE,
@@ -109,6 +112,7 @@ module lrc_tile_link
   lc_record_t rx;
   logic       rx_test_on;
   logic       rx_test_drop;
+  logic       rx_test_quiet;    // our test runs and the receive direction is not under test
   logic [TEST_BITS-1:0] rx_test_start;
   logic       rx_accept;
   logic       rx_data_in;
@@ -118,7 +122,7 @@ module lrc_tile_link
   assign rx_control   = rx_accept && r4_control;
   assign rx_data_in   = rx_accept && r4_data;
   assign rx_deliver   = rx_data_in;
-  assign crc_error    = rx_accept && r4_bad && partner_seen;
+  assign crc_error    = rx_accept && r4_bad && partner_seen && !rx_test_quiet;
   assign flush        = !live;
 
   // A hold-off in this cycle moves the lag again, and wins.
@@ -291,7 +295,7 @@ module lrc_tile_link
 
   // BOND TEST
   // Counters hold the slot of T3 and of R1 less the test's first slot. tx_test_slot starts at
-  // -offset in the cycle in which BTEST is in T3.
+  // -offset in the cycle in which BTEST is in T3, and runs on through the tail after the test.
   test_t                       test;
   logic                        tx_test_on;
   logic signed [TEST_BITS-1:0] tx_test_slot;
@@ -306,12 +310,13 @@ module lrc_tile_link
     return (slot >= 0) && (slot <= TEST_LAST);
   endfunction
 
-  assign rx_test_load   = rx_control && (rx.kind == KIND_BTEST) && !rx_test_on;
+  assign rx_test_load   = rx_control && (rx.kind == KIND_BTEST) && !rx_test_on && !(btest_untested && test == TEST_RUN);
   assign rx_test_next   = rx_test_load
                         ? TEST_BITS'($signed(rx_flit_slot + 6'(rx_lag) + 6'd2 - r4_slot[5:0] - 6'(rx.offset)))
                         : rx_test_slot + TEST_ONE;
   assign tx_test_window = tx_test_on && in_test(tx_test_slot);
   assign tx_hold        = tx_test_on && in_test(tx_test_slot + TEST_ONE);
+  assign rx_test_quiet  = tx_test_on && !rx_test_on;
   assign test_window    = (test == TEST_QUEUED) || (test == TEST_RUN);
   assign btest_running  = (test != TEST_OFF);
   assign remap_hold     = (test != TEST_OFF);
@@ -364,8 +369,9 @@ module lrc_tile_link
   // A lost STOP or GO must cost time only. A new state goes out in two flits, STOP is sent
   // again after 16 slots without link control, and GO after 32 in which no data flit arrived.
   // While the receive pipeline lags, the state goes again after 32 slots without link control
-  // even if data arrives, so that the partner sends another IDLE run.
-  assign stop_now     = (fifo_count != 5'd0);
+  // even if data arrives, so that the partner sends another IDLE run. STOP is held from the
+  // bond test's queueing to its end, so that the partner's stream stays held if a BTEST is lost.
+  assign stop_now     = (fifo_count != 5'd0) || test_window;
   assign lagged       = (rx_lag != 3'd0);
   assign flow_change  = (stop_now != stop_sent);
   assign flow_repeat  = stop_now ? (flow_quiet >= 5'(FLOW_STOP_REPEAT - 1)) : (flow_quiet == 5'(FLOW_GO_REPEAT - 1));
@@ -486,6 +492,7 @@ module lrc_tile_link
     if (!rst_n || !live) begin
       test         <= TEST_OFF;
       btest_done   <= 1'b0;
+      btest_untested <= 1'b0;
       tx_test_on   <= 1'b0;
       tx_test_slot <= '0;
       rx_test_on   <= 1'b0;
@@ -531,9 +538,17 @@ module lrc_tile_link
         tx_test_slot <= -TEST_BITS'(BTEST_OFFSET);
       end else if (tx_test_on) begin
         tx_test_slot <= tx_test_slot + TEST_ONE;
-        if (tx_test_slot == TEST_LAST) begin
+        if (tx_test_slot == TEST_TAIL_LAST) begin
           tx_test_on <= 1'b0;
         end
+      end
+
+      // A partner's BTEST that is not decoded within 64 slots of ours leaves the receive direction
+      // untested, and one decoded later in the test is ignored.
+      if (tx_test_on && tx_test_slot == TEST_ANSWER_LAST && !rx_test_on && !rx_test_load) begin
+        btest_untested <= 1'b1;
+      end else if (test == TEST_OFF && (rx_test_load || (btest_start && partner_seen))) begin
+        btest_untested <= 1'b0;
       end
 
       // A slot of the partner's test is dropped in R4. The compare is made on the slot in R3.
@@ -614,8 +629,15 @@ module lrc_tile_link
         check_mode = CHECK_TRAIN;
       end
       default: begin
-        tx_mode    = tx_test_window ? TX_BTEST : TX_NORMAL;
-        check_mode = rx_test_window ? CHECK_BTEST : CHECK_LIVE;
+        tx_mode = tx_test_window ? TX_BTEST : TX_NORMAL;
+        // The partner may send its test pattern unseen, so no idle lane counts then.
+        if (rx_test_window) begin
+          check_mode = CHECK_BTEST;
+        end else if (rx_test_quiet) begin
+          check_mode = CHECK_OFF;
+        end else begin
+          check_mode = CHECK_LIVE;
+        end
       end
     endcase
   end
