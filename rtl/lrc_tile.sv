@@ -234,11 +234,13 @@ module lrc_tile
   logic            partner_stop;
   logic            btest_running;
   logic            btest_done;
+  logic            btest_untested;
   logic [3:0]      last_step;
   logic [1:0]      last_result;
   logic            crc_error;
   logic            step_done;
   logic            step_failed;
+  logic            link_lost;
 
   lrc_tile_cfg u_cfg (
     .clk              (clk_b),
@@ -264,11 +266,13 @@ module lrc_tile
     .partner_stop     (partner_stop),
     .btest_running    (btest_running),
     .btest_done       (btest_done),
+    .btest_untested   (btest_untested),
     .last_step        (last_step),
     .last_result      (last_result),
     .crc_error        (crc_error),
     .step_done        (step_done),
     .step_failed      (step_failed),
+    .link_lost        (link_lost),
     .lane_error_event (lane_error_event),
     .rx_sel_live      (rx_sel_live),
     .tx_sel_live      (tx_sel_live),
@@ -311,6 +315,8 @@ module lrc_tile
     .partner_stop     (partner_stop),
     .btest_running    (btest_running),
     .btest_done       (btest_done),
+    .btest_untested   (btest_untested),
+    .link_lost        (link_lost),
     .r4_valid         (r4_valid),
     .r4_data          (r4_data),
     .r4_control       (r4_control),

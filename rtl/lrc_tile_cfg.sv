@@ -30,11 +30,13 @@ module lrc_tile_cfg
   input  logic            partner_stop,
   input  logic            btest_running,
   input  logic            btest_done,
+  input  logic            btest_untested,
   input  logic [3:0]      last_step,
   input  logic [1:0]      last_result,
   input  logic            crc_error,
   input  logic            step_done,
   input  logic            step_failed,
+  input  logic            link_lost,
   input  logic            lane_error_event,
   input  logic [511:0]    rx_sel_live,
   input  logic [543:0]    tx_sel_live,
@@ -98,7 +100,7 @@ module lrc_tile_cfg
   logic [3:0]  event_bits;
   logic [3:0]  event_set;
 
-  assign event_set = {lane_error_event, step_failed, step_done, crc_error};
+  assign event_set = {lane_error_event, step_failed || link_lost, step_done, crc_error};
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -161,7 +163,7 @@ module lrc_tile_cfg
         ADDR_STATUS:  value[13:0]  = {last_result, last_step, btest_done, btest_running, partner_stop,
                                       stop_sent, at_target, step_busy, link_state};
         ADDR_CRC_ERR: value[15:0]  = crc_count;
-        ADDR_BTEST:   value[1:0]   = {btest_done, btest_running};
+        ADDR_BTEST:   value[2:0]   = {btest_untested, btest_done, btest_running};
         ADDR_EVENT:   value[3:0]   = event_bits;
         default: begin
           if (request_addr[7:3] == ADDR_TX_LIST[7:3]) begin
