@@ -33,13 +33,15 @@ proc input_setting {name} {
 }
 
 # LIBERTY VIEW
-# Templates by name, and the arcs of each pin, each {related_pin timing_type table template values}
+# Templates by name, the arcs of each pin, each {related_pin timing_type table template values},
+# and the capacitance of each pin
 proc read_view {file} {
   set channel [open $file]
   set text [read $channel]
   close $channel
   set templates [dict create]
   set pins [dict create]
+  set capacitances [dict create]
   set template ""
   set pin ""
   set related ""
@@ -56,6 +58,10 @@ proc read_view {file} {
       dict set templates $template $key [split $value ,]
     } elseif {[regexp {^pin\("([^"]+)"\)} $line -> pin]} {
       set template ""
+    } elseif {[regexp {^bus\(} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && ![dict exists $capacitances $pin] && [regexp {^capacitance : ([-+.0-9eE]+);} $line -> value]} {
+      dict set capacitances $pin $value
     } elseif {$pin ne "" && [regexp {^related_pin : "([^"]+)";} $line -> related]} {
     } elseif {$pin ne "" && [regexp {^timing_type : (\w+);} $line -> type]} {
     } elseif {$pin ne "" && [regexp {^(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)} $line -> table table_template]} {
@@ -70,7 +76,7 @@ proc read_view {file} {
       }
     }
   }
-  return [list $templates $pins]
+  return [list $templates $pins $capacitances]
 }
 
 # Linear interpolation, and extrapolation past either end, in one dimension
@@ -111,7 +117,8 @@ proc table_value {templates template numbers variables} {
   return [interpolate $axis1 $column $point1]
 }
 
-# Worst value over rise and fall and over the view's arcs of one kind, or "none"
+# Worst value over rise and fall and over the view's arcs of one kind, or "none". The variables
+# are given for each table.
 proc view_value {templates arcs clock types tables variables side} {
   set found "none"
   foreach arc $arcs {
@@ -119,7 +126,7 @@ proc view_value {templates arcs clock types tables variables side} {
     if {$related ne $clock || $type ni $types || $table ni $tables} {
       continue
     }
-    set value [table_value $templates $template $numbers $variables]
+    set value [table_value $templates $template $numbers [dict get $variables $table]]
     if {$found eq "none" || ($side eq "max" ? $value > $found : $value < $found)} {
       set found $value
     }
@@ -128,6 +135,12 @@ proc view_value {templates arcs clock types tables variables side} {
 }
 
 # LAYOUT
+# First rising edge of a clock in the units of its period; the waveform is given in seconds
+proc first_rise {name} {
+  set clock [get_clocks $name]
+  return [expr {[lindex [$clock waveform] 0] / [$clock period] * [get_property $clock period]}]
+}
+
 # Worst path of one port against one clock, or "none": setup or hold margin of an input,
 # latest or earliest arrival of an output, both in ps from the clock edge at its port. The
 # port's delay is set on port_clock, and its registers are on register_clock, which is the
@@ -142,20 +155,33 @@ proc layout_value {port register_clock port_clock period direction side} {
   if {[llength $paths] == 0} {
     return "none"
   }
-  set slack [get_property [lindex $paths 0] slack]
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
   if {$direction eq "input"} {
-    return [expr {$side eq "max" ? $period - $slack : -$slack}]
+    # The driving cell's delay into the port's own net is taken off. The view puts that net's
+    # capacitance on its pin and leaves the delay to the driver of the level above. With no
+    # input delay, the arrival at the port is that delay after the first rising edge of the
+    # port's clock (2500 ps on the tile's scan_clk_b).
+    set drive [expr {[get_property [lindex [get_property $path points] 0] arrival] - [first_rise $port_clock]}]
+    return [expr {$side eq "max" ? $period - $slack - $drive : $drive - $slack}]
   }
   return [expr {$side eq "max" ? $period - $slack : $slack}]
 }
 
-# Table variables of a port's arcs: the slew at an input as timed, no load beyond an output
-proc port_variables {direction port} {
+# Table variables of a port's arcs by table. An input's rise and fall constraints are read at
+# its rising and falling slew as timed. An output's delays are read at the capacitance of its pin
+# in the view, which the level above loads it with when nothing lies beyond the pin.
+proc port_variables {direction port side capacitance} {
   if {$direction eq "input"} {
-    set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
-    return [dict create related_pin_transition 0.0 constrained_pin_transition $slew]
+    set variables [dict create]
+    foreach {table edge} {rise_constraint rise fall_constraint fall} {
+      dict set variables $table [dict create related_pin_transition 0.0 \
+                                   constrained_pin_transition [get_property $port slew_${side}_$edge]]
+    }
+    return $variables
   }
-  return [dict create input_net_transition 0.0 total_output_net_capacitance 0.0]
+  set load [dict create input_net_transition 0.0 total_output_net_capacitance $capacitance]
+  return [dict create cell_rise $load cell_fall $load]
 }
 
 # Checks of a port, each {check side timing_types tables pick}
@@ -187,7 +213,7 @@ if {[catch {
     set_layer_rc -layer M9 -resistance $m9_resistance
   }
   read_spef_checked [string tolower $tag] $spef
-  lassign [read_view $view] templates pins
+  lassign [read_view $view] templates pins capacitances
   puts "view_check corner=[string tolower $tag] view=$view spef=$spef pins=[dict size $pins]"
 
   # The view leaves out the clock uncertainty, and its output arcs start from no load beyond
@@ -235,9 +261,10 @@ if {[catch {
 
     foreach port $ports {
       set name [get_full_name $port]
-      dict set arc_variables [list $name $clock_port] [port_variables $direction $port]
+      set capacitance [expr {[dict exists $capacitances $name] ? [dict get $capacitances $name] : 0.0}]
       foreach {check side types tables pick} [port_checks $direction] {
         set key [list $name $clock_port $check]
+        dict set arc_variables $key [port_variables $direction $port $side $capacitance]
         set layout [layout_value $port $clock_name $port_clock_name $period $direction $side]
         if {![dict exists $layout_values $key]} {
           dict set layout_values $key $layout
@@ -267,8 +294,8 @@ if {[catch {
     foreach port $ports {
       set name [get_full_name $port]
       set arcs [expr {[dict exists $pins $name] ? [dict get $pins $name] : {}}]
-      set variables [dict get $arc_variables [list $name $clock_port]]
       foreach {check side types tables pick} [port_checks $direction] {
+        set variables [dict get $arc_variables [list $name $clock_port $check]]
         set layout [dict get $layout_values [list $name $clock_port $check]]
         set model [view_value $templates $arcs $clock_port $types $tables $variables $pick]
         if {$layout eq "none" && $model eq "none"} {
