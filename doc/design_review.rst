@@ -370,7 +370,19 @@ The RTL follows these findings as far as the bench shows: the zero run fails onl
 is sent again, the receive FIFO holds 22 entries, the lag is reported in record bit 47 with
 a repeat after 32 quiet slots, the second train form starts its cycle at its first slot,
 only a NAK counts as a failed try and the fourth unanswered MARK or REQ retrains, and
-``lost_jumped`` uses a read list of bond 0. Still open: a lost BTEST (no rule yet), a link
-whose control breaks while no step runs (nothing retrains it), and the power-on clear of the
-kept lists, which the RTL gives by clearing the table only while both resets are asserted
-rather than by a new tile input. The models were not run again after these changes.
+``lost_jumped`` uses a read list of bond 0.
+
+The two findings that were left open later got rules of their own (interface note, sections
+Bond test, Train and restore and Requests that meet). For a lost BTEST our tile holds STOP
+from before its BTEST to the end of the test, checks its receive direction only from a
+partner's BTEST decoded within 64 slots of its own, and reports a direction left untested
+in ``BTEST`` bit 2. A link whose control breaks with no step in progress is retrained after
+128 slots without a decoded flit (``EVENT`` bit 2), and train itself counts the failed bonds
+in ``LANE_ERR``, so that the lists can name them before the next restore. This takes the
+place of the proposed bond test in restore, needs no new restore word and no change to the
+partner contract. The bench cases ``bond_test`` with our BTEST or its answer lost and the
+link-lost case of ``link_rules`` cover them.
+
+Still open: the power-on clear of the kept lists, which the RTL gives by clearing the table
+only while both resets are asserted rather than by a new tile input. The models were not run
+again after these changes, and the new rules were not read by a second review.

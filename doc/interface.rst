@@ -288,7 +288,8 @@ reached at APB address 0x1000 + 0x400c + 4r.
      - RW
      - 0
      - Write 1 to [0] to start the bond test; read [0] running, [1] done, [2] the
-       receive direction was not tested in the last test (section Bond test)
+       receive direction was not tested in the last test, which must then be run again
+       (section Bond test)
    * - 0x95
      - ``EVENT``
      - R, W1C
@@ -509,7 +510,8 @@ Flow control
 ------------
 
 The receiver sends STOP when its receive FIFO holds a flit and GO when the FIFO is
-empty again. A new state is sent in two consecutive link-control flits. Both are STOP or
+empty again. Our tile also holds STOP through its own bond test and in the first stage of
+its watchdog (section Bond test). A new state is sent in two consecutive link-control flits. Both are STOP or
 GO flits unless ACK or NAK is pending, whose flit then carries the state in place of
 one of them. The flits of an IDLE run carry the state too, but a lagged receiver leaves
 out the last of them, so a state that changes during a run is sent in two flits after
@@ -639,12 +641,19 @@ the partner may be sending its test pattern unseen. Link-control and data flits 
 still taken in that window. The test ends, and ``BTEST`` bit 1 sets, once both
 directions' windows have passed.
 
-A live end that decodes no link-control or data flit in 128 consecutive slots, outside
-this window of its own bond test, has lost its link control. Our tile then raises
-``EVENT`` bit 2 and retrains the link. A healthy partner sends a link-control or data flit
-in every slot, so the count is reached only when link control no longer gets through,
-for instance when two bonds under different record copies have failed and neither is on
-a list. Train itself shows such bonds (section Train and restore).
+Our tile's BTEST carries ``offset`` 8. Accepting train ends a test at once, and the
+``BTEST`` register then reads 0.
+
+Each end watches its receive direction while live, outside the window of its own bond
+test. After 1,024 consecutive slots in which it decodes no link-control or data flit, it
+holds the state STOP. A partner whose link control still gets through then sends IDLE
+flits, and the first one that decodes ends the hold. This is the case of a failed data
+bond under a full stream, where every slot is bad but link control is fine. If 128 more
+slots pass without a decoded flit, link control is lost, for instance because two bonds
+under different record copies have failed and neither is on a list. The end then retrains
+the link, and our tile raises ``EVENT`` bit 2. The first stage is longer than a bond test
+of the other end that this end missed (``offset``, 560 slots and the 64-slot tail), so a
+lost BTEST never retrains. Train shows the failed bonds (section Train and restore).
 
 Train and restore
 -----------------
@@ -716,7 +725,8 @@ Partner contract
 
 The link partner registers each direction once in its PHY as ours does, runs the same
 PRBS-7 generators and checkers and the same receive pipeline, answers MARK, REQ,
-BTEST, train and restore as above, and never starts a step of its own.
+BTEST, train and restore as above, watches its receive direction as in section Bond test,
+and never starts a step of its own.
 
 Requests that meet
 ------------------
@@ -752,19 +762,22 @@ Requests that meet
        our tile raises ``EVENT`` bit 2 and retrains the link. Restore then sets both ends
        to the target maps of the lists.
    * - Link control lost with no step in progress
-     - After 128 slots in which no link-control or data flit is decoded, our tile raises
-       ``EVENT`` bit 2 and retrains the link (section Bond test). ``LANE_ERR`` after the
+     - After 1,024 slots in which no link-control or data flit is decoded, our tile holds
+       STOP, and after 128 more it raises ``EVENT`` bit 2 and retrains the link (section
+       Bond test). A step in progress resets the count with every answer that decodes. ``LANE_ERR`` after the
        train names the failed bonds; lists written and committed then are applied by
        steps, or, if those get no answer, by the restore of the next retrain.
    * - BTEST or its answer lost
      - The partner's read stream is held by STOP. A direction whose BTEST is not decoded
-       is not tested, counts nothing, and is reported in ``BTEST`` bit 2.
+       is not tested, counts nothing, and is reported in ``BTEST`` bit 2. Our tile cannot
+       tell which of the two flits was lost, so the test must be run again.
    * - A clear and a count in the same cycle
      - A ``LANE_ERR`` or ``CRC_ERR`` clear and an error in the same cycle leave a count
        of 1. An ``EVENT`` clear and a new event in the same cycle leave the bit set.
    * - ``CRC_ERR``
      - Counts bad slots only while the link is live and the partner has been seen, and
-       not during the partner's bond test.
+       not during the partner's bond test, nor in our own bond test's window while the
+       receive direction is not under test.
    * - APB access, commit and poller on one tile port
      - The APB access goes first, then the commit, then the poller, which resumes where
        it stopped. A ``COMMIT`` to a channel whose commit is still running starts it again.

@@ -297,11 +297,13 @@ so accepts a reset of the other end at once. Each lane's detector takes the resi
 the slot in R1 and of the slot before it, which needs the later bit of the slot five
 back, one register a lane beyond the replay buffer.
 
-A live tile that has decoded no link-control or data flit for 128 slots, outside the
-window of its own bond test, raises ``EVENT`` bit 2 and retrains. The partner's stream
-holds a link-control or data flit in every slot, so only a link whose control no longer
-gets through reaches the count; two failed bonds under different record copies that no
-list holds are the case that no step can mend, since no MARK gets through.
+A live tile that has decoded no link-control or data flit for 1,024 slots, outside the
+window of its own bond test, holds STOP. A partner whose link control gets through then
+sends IDLE, which ends the hold. After 128 more slots without a decoded flit the tile
+raises ``EVENT`` bit 2 and retrains. Two failed bonds under different record copies that no
+list holds are the case that no step can mend, since no MARK gets through. One failed data
+bond under a full read stream only reaches the first stage, and its flits are lost to CRC
+until the bond is repaired, as before. The count is 11 bits.
 
 Restore sends the lists that our tile holds when it begins, and the remap controller
 walks to their target maps at the same time. A list write or a commit during restore

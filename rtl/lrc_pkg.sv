@@ -82,7 +82,8 @@ package lrc_pkg;
   localparam int STEP_RETRIES     = 3;
   localparam int IDLE_RUN         = 5;
   localparam int CHECK_SETTLE     = 32;  // idle slots before a lane's checker counts
-  localparam int LINK_QUIET_SLOTS = 128; // slots without a decoded flit before a live end retrains
+  localparam int LINK_QUIET_SLOTS = 1024; // slots without a decoded flit before a live end holds STOP
+  localparam int LINK_LOST_SLOTS  = 128;  // further slots without one before it retrains
 
   // TRAIN AND RESTORE
   localparam int TRAIN_LANES_MIN   = 128;

@@ -21,7 +21,7 @@ module lrc_tile_link
   output logic                   btest_running,
   output logic                   btest_done,
   output logic                   btest_untested,  // receive direction not tested in the last test
-  output logic                   link_lost,       // pulse: no flit decoded for 128 live slots, retrain
+  output logic                   link_lost,       // pulse: no flit decoded for 1,152 live slots, retrain
 
   // RECEIVE PATH
   input  logic                   r4_valid,
@@ -305,6 +305,7 @@ module lrc_tile_link
   logic                        tx_test_window;
   logic                        tx_hold;
   logic                        test_window;
+  logic                        watch_stop;      // watchdog holds STOP
 
   function automatic logic in_test(input logic signed [TEST_BITS-1:0] slot);
     return (slot >= 0) && (slot <= TEST_LAST);
@@ -370,8 +371,9 @@ module lrc_tile_link
   // again after 16 slots without link control, and GO after 32 in which no data flit arrived.
   // While the receive pipeline lags, the state goes again after 32 slots without link control
   // even if data arrives, so that the partner sends another IDLE run. STOP is held from the
-  // bond test's queueing to its end, so that the partner's stream stays held if a BTEST is lost.
-  assign stop_now     = (fifo_count != 5'd0) || test_window;
+  // bond test's queueing to its end, so that the partner's stream stays held if a BTEST is lost,
+  // and by the watchdog's first stage.
+  assign stop_now     = (fifo_count != 5'd0) || test_window || watch_stop;
   assign lagged       = (rx_lag != 3'd0);
   assign flow_change  = (stop_now != stop_sent);
   assign flow_repeat  = stop_now ? (flow_quiet >= 5'(FLOW_STOP_REPEAT - 1)) : (flow_quiet == 5'(FLOW_GO_REPEAT - 1));
@@ -569,20 +571,25 @@ module lrc_tile_link
 
   // LINK WATCHDOG
   // Our own bond test holds the partner's stream and its test pattern carries no flit, so the
-  // count waits for the test to end.
-  logic       watch;
-  logic       flit_seen;
-  logic [6:0] quiet_slots;
+  // count waits for the test to end. A failed data bond under a full read stream also leaves
+  // every slot bad, so the first stage only holds STOP: a partner whose link control gets
+  // through then sends IDLE, which resets the count, and only silence after that retrains.
+  localparam int QUIET_BITS = $clog2(LINK_QUIET_SLOTS + LINK_LOST_SLOTS);
 
-  assign watch     = live_seen && !test_window;
-  assign flit_seen = rx_control || rx_data_in;
-  assign link_lost = watch && !flit_seen && (quiet_slots == 7'(LINK_QUIET_SLOTS - 1));
+  logic                  watch;
+  logic                  flit_seen;
+  logic [QUIET_BITS-1:0] quiet_slots;
+
+  assign watch      = live_seen && !test_window;
+  assign flit_seen  = rx_control || rx_data_in;
+  assign watch_stop = watch && (quiet_slots >= QUIET_BITS'(LINK_QUIET_SLOTS));
+  assign link_lost  = watch && !flit_seen && (quiet_slots == QUIET_BITS'(LINK_QUIET_SLOTS + LINK_LOST_SLOTS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n || !watch || flit_seen) begin
       quiet_slots <= '0;
     end else begin
-      quiet_slots <= quiet_slots + 7'd1;
+      quiet_slots <= quiet_slots + 1'b1;
     end
   end
 
