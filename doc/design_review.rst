@@ -385,4 +385,63 @@ link-lost case of ``link_rules`` cover them.
 
 Still open: the power-on clear of the kept lists, which the RTL gives by clearing the table
 only while both resets are asserted rather than by a new tile input. The models were not run
-again after these changes, and the new rules were not read by a second review.
+again after these changes. The rules for a lost BTEST and lost link control were read
+once more (section Rules for lost link control).
+
+Rules for lost link control
+---------------------------
+
+The rules for a lost BTEST, the watchdog and the train counts were read once more against
+the requirements, the interface note and the specification, by hand, with no model or
+bench run. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 40 18
+
+   * - Failing case
+     - Severity
+     - Outcome
+     - Bench case
+   * - Link control of our write direction breaks with no step in progress. The partner
+       sees only bad slots, while our tile still decodes the partner's flits, so our
+       watchdog never counts
+     - serious
+     - The partner watches its receive direction as our tile does (partner contract) and
+       retrains, which our live tile accepts
+     - not written yet
+   * - A partner watchdog of 128 slots retrains during our bond test when the partner missed
+       our BTEST, since our pattern is 560 bad slots
+     - serious
+     - The first stage is 1,024 slots, longer than ``offset``, the test and its tail
+     - ``bond_test`` with our BTEST lost, once the partner model watches
+   * - One failed data bond under a full read stream leaves every slot bad, and a one-stage
+       watchdog retrains every 128 slots, losing write flits in flight each time
+     - moderate
+     - The first stage only holds STOP. A partner whose link control works then sends IDLE,
+       which ends the hold, and only 128 more silent slots retrain
+     - not written yet
+   * - Train during a bond test is not specified
+     - moderate
+     - Accepting train ends the test at once, and ``BTEST`` reads 0
+     - not written yet
+   * - The bypass and check of the receive direction are not tied to the decoded BTEST, the
+       lag at decode is not counted, and the offset is not given
+     - moderate
+     - The check starts from the decoded BTEST, the lag included, and the offset (8) is given.
+       The lane checkers read the bonds before the crossbar, and only the slots of the
+       decoded test are dropped, so the live map stays in use for every other flit
+     - ``bond_test`` cases with a busy read stream
+   * - A train counts only receive bonds, misses a bond that carries another lane's pattern,
+       and one bit error adds up to three counts
+     - minor
+     - Kept. Lists are drawn from the counts by a threshold, and the bond test, which compares
+       values, is still needed for bridges
+     - not written
+   * - Rows of the note disagree (``CRC_ERR`` window, STOP held by the test, bit 2 meaning)
+     - minor
+     - Rows amended
+     - none
+
+The models were not extended with these rules, and the three cases marked "not written yet"
+are open.
