@@ -98,6 +98,8 @@ package lrc_bench_pkg;
   body_t read_once_body [CHANNELS];     // body of the next read data flit, sent once
   bit    read_once      [CHANNELS];
   int    partner_lag_report [CHANNELS]; // link-control flits that report a lag of the partner's receiver
+  logic [3:0] spoil_input_kind  [CHANNELS];  // spoil the bonds of the next slot of this kind from the tile
+  logic [3:0] spoil_output_kind [CHANNELS];  // spoil the bonds of the next slot of this kind that the partner sends
 
   // PARTNER OBSERVATIONS
   int         partner_link    [CHANNELS];  // 0 train, 1 restore, 2 live
@@ -120,6 +122,8 @@ package lrc_bench_pkg;
   int         partner_results_seen [CHANNELS];  // records from the tile that report a step result
   int         partner_words_seen [CHANNELS];    // restore words counted
   int         partner_runs_seen [CHANNELS];     // whole IDLE runs from the tile
+  int         partner_btest_stops [CHANNELS];   // flits with state STOP from the tile before its last BTEST
+  int         partner_btests_seen [CHANNELS];   // BTEST slots from the tile, spoiled ones included
 
   // CRC-16 (0x1021, initial 0xFFFF, highest bit first)
   logic [15:0] crc_table [256];
@@ -235,6 +239,15 @@ package lrc_bench_pkg;
     end
     if (crc_body(f[239:0]) == f[255:240]) return 1;
     return 0;
+  endfunction
+
+  // Two positions under each record copy, on the same record bits, so that neither a copy's check
+  // nor a vote over the copies can mend the slot.
+  localparam int SPOIL_POSITIONS [6] = '{0, 1, 36, 37, 72, 73};
+
+  function automatic flit_t spoil_control(input flit_t f);
+    foreach (SPOIL_POSITIONS[i]) f[2*SPOIL_POSITIONS[i] +: 2] = ~f[2*SPOIL_POSITIONS[i] +: 2];
+    return f;
   endfunction
 
   // PRBS-7 (x^7 + x^6 + 1), state bit 0 is the newest bit

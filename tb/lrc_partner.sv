@@ -30,6 +30,7 @@ module lrc_partner (
   int      t3_type;
   body_t   t3_body;
   bit      t3_broken;
+  bit      t3_spoiled;
   fields_t t3_fields;
 
   // RECEIVE LANES
@@ -80,6 +81,9 @@ module lrc_partner (
   longint     tx_test_start;
   bit         rx_test_on;
   longint     rx_test_start;
+  int         stop_flits;          // link-control flits in a row from the tile with state STOP
+  bit         hold_on;             // the tile must hold STOP until its own test has passed
+  longint     hold_until;
 
   // READ-DIRECTION STEP, PARTNER TRANSMITS
   bit         ts_active;
@@ -148,6 +152,7 @@ module lrc_partner (
     t3_type = T3_NONE;
     t3_body = '0;
     t3_broken = 0;
+    t3_spoiled = 0;
     t3_fields = '{default: '0};
     rx_phy = '0;
     r1 = '0;
@@ -200,6 +205,9 @@ module lrc_partner (
     tx_test_start = 0;
     rx_test_on = 0;
     rx_test_start = 0;
+    stop_flits = 0;
+    hold_on = 0;
+    hold_until = 0;
     ts_active = 0;
     ts = '{default: '0};
     mark_pending = 0;
@@ -274,6 +282,7 @@ module lrc_partner (
   task automatic choose_t3();
     t3_type = T3_CONTROL;
     t3_broken = 0;
+    t3_spoiled = 0;
     t3_fields = own_fields(KIND_IDLE);
     if (link != LINK_LIVE || (tx_test_on && tslot >= tx_test_start)) begin
       t3_type = T3_NONE;
@@ -331,6 +340,11 @@ module lrc_partner (
     if (t3_type == T3_CONTROL && t3_fields.kind == drop_output_kind[ch] && drop_output_kind[ch] != 4'd0) begin
       t3_broken = 1;
       drop_output_kind[ch] = 4'd0;
+    end
+    if (t3_type == T3_CONTROL && t3_fields.kind == spoil_output_kind[ch] && spoil_output_kind[ch] != 4'd0) begin
+      t3_spoiled = 1;
+      spoil_output_kind[ch] = 4'd0;
+      trace({"spoils its ", describe(t3_fields)});
     end
   endtask
 
@@ -412,6 +426,7 @@ module lrc_partner (
         t3_type = T3_CONTROL;
         t3_fields = own_fields(KIND_GO);
         t3_broken = 0;
+        t3_spoiled = 0;
       end
       case (t3_type)
         T3_DATA: begin
@@ -430,6 +445,8 @@ module lrc_partner (
             flit[1:0] = ~flit[1:0];
             flit[81:80] = ~flit[81:80];
             flit[161:160] = ~flit[161:160];
+          end else if (t3_spoiled) begin
+            flit = spoil_control(flit);
           end else if (control_sweep[ch]) begin
             flit[2*control_sweep_position[ch] +: 2] = ~flit[2*control_sweep_position[ch] +: 2];
             control_sweep_position[ch] = (control_sweep_position[ch] + 1) % POSITIONS;
@@ -504,11 +521,16 @@ module lrc_partner (
     for (int p = 0; p < POSITIONS; p++) tx_pos[bonds[p]] = p;
     for (int j = 0; j < LANES; j++) idle_slots[j] = 0;
     publish_maps();
+    if (list_change_open[ch] && lists_match(list, list_before[ch])) begin
+      maps_target_of(ch, list);
+      return;
+    end
     for (int d = 0; d < 2; d++)
       for (int e = 0; e < 8; e++)
         if (list[d][e] != step_list[ch][d][e])
           fail($sformatf("channel %0d: restore gave the partner list %0d entry %0d = %h, committed %h",
                          ch, d, e, list[d][e], step_list[ch][d][e]));
+    list_change_open[ch] = 0;
     maps_target(ch);
   endtask
 
@@ -516,6 +538,7 @@ module lrc_partner (
     trace($sformatf("train accepted in link state %0d", link));
     read_cut_open[ch] = 0;
     partner_trains[ch]++;
+    if (!up_test_only[ch]) train_seen(ch, up_stuck0[ch] | up_stuck1[ch] | up_noise[ch]);
     train_run = 0;
     clear_live();
     maps_to_identity();
@@ -555,6 +578,7 @@ module lrc_partner (
     rslot++;
 
     if (rs_active && rslot == write_hit_slot) raw[2*rs.new_bond +: 2] = ~raw[2*rs.new_bond +: 2];
+    if (spoil_input_kind[ch] != 4'd0 && link == LINK_LIVE && !rs_active) spoil_input(raw);
 
     // Lane residues
     train_lanes = 0;
@@ -698,6 +722,46 @@ module lrc_partner (
     endcase
   endtask
 
+  // The slot is read through the receive map as it stands, and when it holds the record kind
+  // to spoil, the bonds under SPOIL_POSITIONS are inverted before anything else sees them.
+  task automatic spoil_input(inout slot_t raw);
+    flit_t   flit;
+    record_t record;
+    fields_t f;
+    for (int p = 0; p < POSITIONS; p++) flit[2*p +: 2] = raw[2*rx_bond[p] +: 2];
+    if (classify(flit, record) != 2) return;
+    f = read_record(record);
+    if (f.kind != spoil_input_kind[ch]) return;
+    spoil_input_kind[ch] = 4'd0;
+    trace({"spoiled on its bonds ", describe(f)});
+    if (f.kind == KIND_BTEST) tile_btest(f);
+    foreach (SPOIL_POSITIONS[i]) raw[2*rx_bond[SPOIL_POSITIONS[i]] +: 2] = ~raw[2*rx_bond[SPOIL_POSITIONS[i]] +: 2];
+  endtask
+
+  // A BTEST of the tile, decoded or spoiled: the tile must have sent state STOP in two flits
+  // before it and must hold STOP until its own test has passed.
+  task automatic tile_btest(input fields_t f);
+    partner_btests_seen[ch]++;
+    partner_btest_stops[ch] = stop_flits;
+    if (stop_flits < 2 || !f.state_stop)
+      fail($sformatf("channel %0d: the tile sent BTEST after %0d flits with state STOP, and state %0d in the BTEST, expected 2 and 1",
+                     ch, stop_flits, f.state_stop));
+    hold_on = 1;
+    hold_until = rslot + longint'(f.offset) + TEST_SLOTS;
+  endtask
+
+  task automatic track_stop(input fields_t f);
+    if (hold_on && rslot >= hold_until) hold_on = 0;
+    if (f.state_stop) begin
+      stop_flits++;
+    end else begin
+      if (hold_on)
+        fail($sformatf("channel %0d: the tile sent state GO %0d slots before its bond test ended", ch, hold_until - rslot));
+      hold_on = 0;
+      stop_flits = 0;
+    end
+  endtask
+
   task automatic receive_data(input body_t body);
     longint now;
     now = longint'(cycle);
@@ -753,6 +817,8 @@ module lrc_partner (
       partner_dropped_records[ch]++;
       return;
     end
+    if (f.kind == KIND_BTEST) tile_btest(f);
+    track_stop(f);
     if (!synced && (f.state_step != 4'd0 || f.state_result != RESULT_NONE))
       fail($sformatf("channel %0d: the first link-control flit after train reports step %0d result %0d, expected 0 and none",
                      ch, f.state_step, f.state_result));

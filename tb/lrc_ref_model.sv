@@ -221,6 +221,61 @@ package lrc_ref_model;
     end
   endfunction
 
+  // A commit that may reach the tile before or after its restore begins: the partner may go live
+  // on either the lists before it or the committed ones, and steps go on from there.
+  logic [7:0] list_before      [CHANNELS][2][8];
+  bit         list_change_open [CHANNELS];
+
+  function automatic void commit_any_state(input int c);
+    for (int d = 0; d < 2; d++) for (int e = 0; e < 8; e++) list_before[c][d][e] = step_list[c][d][e];
+    list_change_open[c] = 1;
+  endfunction
+
+  function automatic bit lists_match(input logic [7:0] a [2][8], input logic [7:0] b [2][8]);
+    for (int d = 0; d < 2; d++) for (int e = 0; e < 8; e++) if (a[d][e] != b[d][e]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void maps_target_of(input int c, input logic [7:0] lists [2][8]);
+    for (int d = 0; d < 2; d++) begin
+      target_bonds(lists[d], step_map[c][d]);
+      step_open[c][d] = 0;
+      last_nak_position[c][d] = -1;
+    end
+  endfunction
+
+  // LINK RULES
+  // Bonds toward the tile that were failed while a train was accepted. Each of them must count in
+  // LANE_ERR, and no other lane may.
+  lane_mask_t train_failed [CHANNELS];
+
+  function automatic void train_seen(input int c, input lane_mask_t failed);
+    train_failed[c] |= failed;
+  endfunction
+
+  // Link control toward the tile is lost when failed bonds off the list sit under two or more
+  // record copies of the live receive map. A train then follows within 128 slots.
+  function automatic bit control_lost(input int c, input lane_mask_t failed);
+    int copies;
+    copies = 0;
+    for (int copy = 0; copy < 3; copy++) begin
+      bit hit;
+      hit = 0;
+      for (int p = 36 * copy; p < 36 * copy + 36; p++) begin
+        int j;
+        j = step_map[c][1][p];
+        if (failed[j] && !on_list(step_list[c][1], j)) hit = 1;
+      end
+      if (hit) copies++;
+    end
+    return copies >= 2;
+  endfunction
+
+  // BTEST after a test: done, with bit 2 set when the partner's BTEST never arrived.
+  function automatic logic [31:0] btest_after(input bit answer_seen);
+    return answer_seen ? 32'h2 : 32'h6;
+  endfunction
+
   function automatic bit bond_used(input int c, input int d, input int j);
     for (int p = 0; p < POSITIONS; p++) if (step_map[c][d][p] == j) return 1;
     return 0;
@@ -311,6 +366,8 @@ package lrc_ref_model;
       write_cut_open[c] = 0;
       read_cut_open[c] = 0;
       restore_commit_on[c] = 0;
+      list_change_open[c] = 0;
+      train_failed[c] = '0;
       read_expect[c].delete();
       read_uncertain[c].delete();
       step_starts[c].delete();
