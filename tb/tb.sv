@@ -739,11 +739,19 @@ module tb;
         if (mask[c] && (partner_btests[c] == previous[c] || partner_rx_testing[c] || partner_tx_testing[c])) done = 0;
     end
     if (!done) fail("bond test never finished at the partner");
-    core_cycles(30);
     for (int c = 0; c < CHANNELS; c++) begin
       if (!mask[c]) continue;
+      wait_btest_done(c, data);
+      if (data != btest_after(1)) fail($sformatf("channel %0d: BTEST reads %h after the test, expected %h", c, data, btest_after(1)));
+    end
+  endtask
+
+  // The test ends once both directions' windows have passed, up to 64 slots after the partner's
+  // test has ended.
+  task automatic wait_btest_done(input int c, output logic [31:0] data);
+    for (int i = 0; i < 200; i++) begin
       tile_read(c, T_BTEST, data);
-      if (data[1:0] != 2'b10) fail($sformatf("channel %0d: BTEST reads %h after the test, expected done", c, data));
+      if (data[1]) return;
     end
   endtask
 
@@ -1396,10 +1404,11 @@ module tb;
     end
     for (int i = 0; i < 200 && (partner_rx_testing[0] || partner_tx_testing[7] || partner_rx_testing[7] || partner_tx_testing[0]); i++)
       core_cycles(10);
-    core_cycles(40);
+    wait_btest_done(0, data);
+    wait_btest_done(7, data);
     for (int c = 0; c < CHANNELS; c++) begin
       tile_read(c, T_BTEST, data);
-      if (data[1:0] != ((c == 0 || c == 7) ? 2'b10 : 2'b00)) fail($sformatf("channel %0d: BTEST %h after the test of channels 0 and 7", c, data));
+      if (data != ((c == 0 || c == 7) ? btest_after(1) : 32'h0)) fail($sformatf("channel %0d: BTEST %h after the test of channels 0 and 7", c, data));
     end
 
     // THRESHOLD, the poller and irq
@@ -1693,14 +1702,15 @@ module tb;
     rx[2][0] = 5;
     rx[1][0] = 126;
 
-    // Bond 66 stays stuck at 1 until 35 cycles after the partner goes live. The tile goes live a
-    // cycle or two later, and the residue shows the stuck bits for three slots more, so the
-    // errors end near idle slot 36 and only the last few of them count.
-    up_stuck1[0][66] = 1;
+    // Bond 66 is stuck at 1 from the partner going live until 35 cycles later, because a bond
+    // stuck through train counts in every train slot. The tile goes live a cycle or two later,
+    // and the residue shows the stuck bits for three slots more, so the errors end near idle
+    // slot 36 and only the last few of them count.
     fork
       begin
         wait (partner_link[0] != 2);
         wait (partner_link[0] == 2);
+        up_stuck1[0][66] = 1;
         core_cycles(35);
         up_stuck1[0][66] = 0;
       end
