@@ -290,6 +290,158 @@
     check_selects(c, 14);
   endtask
 
+  // BOND TEST WITH A LOST BTEST
+  // Channel ours loses our BTEST on its bonds to the partner, channel answer the partner's BTEST
+  // on its bonds to the tile, while both read streams run with fab_rd_ready toggling. Neither
+  // receive direction is tested, and the partner holds its read stream on our STOP.
+  task automatic case_btest_lost(input int ours, input int answer);
+    logic [7:0]  mask;
+    logic [31:0] data;
+    int          trains [CHANNELS];
+    int          decoded [CHANNELS];
+    int          seen [CHANNELS];
+    link_case("btest_lost");
+    mask = 8'((1 << ours) | (1 << answer));
+    channel_traffic(mask, 1);
+    foreach (trains[c]) begin
+      trains[c] = partner_trains[c];
+      decoded[c] = partner_btests[c];
+      seen[c] = partner_btests_seen[c];
+      if (!mask[c]) continue;
+      read_ready_mode[c] = 1;
+      read_ready_pct[c] = 50;
+    end
+    core_cycles(100);
+    clear_tile_events(mask);
+    spoil_input_kind[ours] = KIND_BTEST;
+    spoil_output_kind[answer] = KIND_BTEST;
+    apb_write(TOP_BTEST_START, {24'h0, mask});
+    core_cycles(40);
+    foreach (trains[c]) begin
+      if (!mask[c]) continue;
+      tile_read(c, T_STATUS, data);
+      if (!data[6] || !data[4]) fail($sformatf("channel %0d: STATUS %h during the bond test, expected the test running and the read stream stopped", c, data));
+    end
+    foreach (trains[c]) begin
+      if (!mask[c]) continue;
+      wait_btest_done(c, data);
+      if (data != btest_after(0)) fail($sformatf("channel %0d: BTEST reads %h after a test whose BTEST was lost, expected %h", c, data, btest_after(0)));
+    end
+    if (spoil_input_kind[ours] != 4'd0) fail($sformatf("channel %0d: our BTEST was never spoiled", ours));
+    if (spoil_output_kind[answer] != 4'd0) fail($sformatf("channel %0d: the partner's BTEST was never spoiled", answer));
+    if (partner_btests[ours] != decoded[ours]) fail($sformatf("channel %0d: the partner decoded the spoiled BTEST", ours));
+    if (partner_btests[answer] != decoded[answer] + 1) fail($sformatf("channel %0d: the partner did not answer our BTEST", answer));
+    foreach (trains[c]) begin
+      if (!mask[c]) continue;
+      if (partner_btests_seen[c] != seen[c] + 1) fail($sformatf("channel %0d: the partner saw %0d BTEST slots, expected 1", c, partner_btests_seen[c] - seen[c]));
+      if (partner_trains[c] != trains[c]) fail($sformatf("channel %0d: the link retrained in a bond test with a lost BTEST", c));
+      tile_expect(c, T_EVENT, 32'h0, "EVENT after a bond test with a lost BTEST");
+      tile_expect(c, T_CRC_ERR, 32'h0, "CRC_ERR after a bond test with a lost BTEST");
+      check_lane_counts(c, 0, 3, '0);
+      check_lane_counts(c, 132, 135, '0);
+      $display("[%0d] link_rules: channel %0d sent %0d flits with state STOP before its BTEST", cycle, c, partner_btest_stops[c]);
+    end
+    for (int j = 0; j < LANES; j++) if (partner_lane_err[answer][j] != 0)
+      fail($sformatf("channel %0d: the partner counted errors on bond %0d in its test of our clean transmitter", answer, j));
+
+    // The partner cannot tell our unannounced test pattern from bad slots, so it counts them.
+    partner_bad[ours] = 0;
+    for (int j = 0; j < LANES; j++) partner_lane_err[ours][j] = 0;
+    core_cycles(200);
+
+    // The next test is whole again
+    link_case("bond test after a lost BTEST");
+    bond_test_round(mask);
+    foreach (trains[c]) begin
+      if (!mask[c]) continue;
+      tile_expect(c, T_EVENT, 32'h0, "EVENT after a clean bond test");
+      read_ready_mode[c] = 0;
+    end
+    channel_traffic(mask, 0);
+    drain();
+  endtask
+
+  // LINK CONTROL LOST WITH NO STEP IN PROGRESS
+  // Bonds 10 and 46 toward the tile, under record copies 0 and 1, stick at 1 and are on no list.
+  // The tile must see that no link control gets through, retrain, name both bonds in LANE_ERR,
+  // and recover once software has committed them.
+  task automatic case_link_lost(input int c, input logic [7:0] tx [CHANNELS][8], input logic [7:0] rx [CHANNELS][8]);
+    lane_mask_t  failed;
+    logic [7:0]  mask;
+    logic [31:0] data;
+    int          trains;
+    int          received;
+    int          sent;
+    longint      start;
+    longint      retrained;
+    bit          seen;
+    link_case("link_control_lost");
+    mask = 8'(1 << c);
+    failed = '0;
+    failed[10] = 1;
+    failed[46] = 1;
+    if (!control_lost(c, failed)) fail($sformatf("channel %0d: the model expects link control to survive bonds 10 and 46", c));
+    clear_tile_events(mask);
+    for (int j = 0; j < LANES; j++) tile_write(c, j, 32'h0);
+    train_failed[c] = '0;
+    trains = partner_trains[c];
+    @(negedge core_clk);
+    start = longint'(cycle);
+    up_stuck1[c] = failed;
+
+    // Our train reaches the partner at least 128 + 32 slots after the last decoded flit
+    for (int i = 0; i < 400 && partner_trains[c] == trains; i++) core_cycles(1);
+    retrained = longint'(cycle) - start;
+    if (partner_trains[c] == trains)
+      fail($sformatf("channel %0d: the tile never retrained after its link control was lost", c));
+    else if (retrained < 150 || retrained > 240)
+      fail($sformatf("channel %0d: the partner accepted our train %0d cycles after link control was lost, expected 150 to 240", c, retrained));
+    else
+      $display("[%0d] link_rules: the partner accepted our train %0d cycles after link control was lost", cycle, retrained);
+    tile_read(c, T_EVENT, data);
+    if (!data[2]) fail($sformatf("channel %0d: EVENT %h after link control was lost, expected bit 2", c, data));
+    tile_read(c, T_STATUS, data);
+    if (data[1:0] == 2'd3) fail($sformatf("channel %0d: STATUS %h live during the retrain", c, data));
+    wait_live(mask);
+
+    // LANE_ERR names exactly the failed bonds
+    check_lane_counts(c, 0, LANES - 1, train_failed[c]);
+    if (train_failed[c] != failed) fail($sformatf("channel %0d: the model saw failed bonds %h in train", c, train_failed[c]));
+
+    // Software commits the counted bonds, whatever state the loop of retrains is in
+    rx[c][0] = 8'd10;
+    rx[c][1] = 8'd46;
+    commit_any_state(c);
+    commit_lists(mask, tx, rx);
+    seen = 0;
+    for (int i = 0; i < 4000 && !seen; i++) begin
+      core_cycles(1);
+      seen = !list_change_open[c] && partner_link[c] == 2 && partner_synced[c];
+    end
+    if (!seen) fail($sformatf("channel %0d: the link never came up on the committed lists", c));
+    wait_live(mask);
+    wait_target(mask, 2000);
+    check_selects(c, 0);
+    partner_bad[c] = 0;
+    for (int j = 0; j < LANES; j++) partner_lane_err[c][j] = 0;
+
+    // Traffic with no loss and no further retrain
+    trains = partner_trains[c];
+    clear_tile_events(mask);
+    received = reads_received[c];
+    sent = writes_received[c];
+    channel_traffic(mask, 1);
+    core_cycles(400);
+    if (reads_received[c] - received < 300 || writes_received[c] - sent < 300)
+      fail($sformatf("channel %0d: traffic did not resume after the lists were committed", c));
+    if (partner_trains[c] != trains) fail($sformatf("channel %0d: the link retrained on the committed lists", c));
+    tile_read(c, T_EVENT, data);
+    if (data[2:0] != 3'b000) fail($sformatf("channel %0d: EVENT %h on the committed lists", c, data));
+    channel_traffic(mask, 0);
+    drain();
+    up_stuck1[c] = '0;
+  endtask
+
   // MAIN
   task automatic run_link_rules();
     logic [7:0] tx [CHANNELS][8];
@@ -315,6 +467,8 @@
     case_train_forms(6, tx, rx);
     tx[7][0] = 1;
     case_commit_restore(7, tx, rx);
+    case_btest_lost(0, 1);
+    case_link_lost(1, tx, rx);
 
     drain();
     for (int c = 0; c < CHANNELS; c++) check_partner_clean(c, '0);
