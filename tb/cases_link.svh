@@ -300,10 +300,11 @@
     int          trains [CHANNELS];
     int          decoded [CHANNELS];
     int          seen [CHANNELS];
+    int          received;
     link_case("btest_lost");
     mask = 8'((1 << ours) | (1 << answer));
     channel_traffic(mask, 1);
-    foreach (trains[c]) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       trains[c] = partner_trains[c];
       decoded[c] = partner_btests[c];
       seen[c] = partner_btests_seen[c];
@@ -317,12 +318,12 @@
     spoil_output_kind[answer] = KIND_BTEST;
     apb_write(TOP_BTEST_START, {24'h0, mask});
     core_cycles(40);
-    foreach (trains[c]) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       if (!mask[c]) continue;
       tile_read(c, T_STATUS, data);
       if (!data[6] || !data[4]) fail($sformatf("channel %0d: STATUS %h during the bond test, expected the test running and the read stream stopped", c, data));
     end
-    foreach (trains[c]) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       if (!mask[c]) continue;
       wait_btest_done(c, data);
       if (data != btest_after(0)) fail($sformatf("channel %0d: BTEST reads %h after a test whose BTEST was lost, expected %h", c, data, btest_after(0)));
@@ -331,7 +332,7 @@
     if (spoil_output_kind[answer] != 4'd0) fail($sformatf("channel %0d: the partner's BTEST was never spoiled", answer));
     if (partner_btests[ours] != decoded[ours]) fail($sformatf("channel %0d: the partner decoded the spoiled BTEST", ours));
     if (partner_btests[answer] != decoded[answer] + 1) fail($sformatf("channel %0d: the partner did not answer our BTEST", answer));
-    foreach (trains[c]) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       if (!mask[c]) continue;
       if (partner_btests_seen[c] != seen[c] + 1) fail($sformatf("channel %0d: the partner saw %0d BTEST slots, expected 1", c, partner_btests_seen[c] - seen[c]));
       if (partner_trains[c] != trains[c]) fail($sformatf("channel %0d: the link retrained in a bond test with a lost BTEST", c));
@@ -347,12 +348,15 @@
     // The partner cannot tell our unannounced test pattern from bad slots, so it counts them.
     partner_bad[ours] = 0;
     for (int j = 0; j < LANES; j++) partner_lane_err[ours][j] = 0;
+    received = reads_received[ours] + reads_received[answer];
     core_cycles(200);
+    if (reads_received[ours] + reads_received[answer] - received < 100)
+      fail("the read streams did not resume after the bond test with a lost BTEST");
 
     // The next test is whole again
     link_case("bond test after a lost BTEST");
     bond_test_round(mask);
-    foreach (trains[c]) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       if (!mask[c]) continue;
       tile_expect(c, T_EVENT, 32'h0, "EVENT after a clean bond test");
       read_ready_mode[c] = 0;
@@ -403,10 +407,16 @@
     tile_read(c, T_STATUS, data);
     if (data[1:0] == 2'd3) fail($sformatf("channel %0d: STATUS %h live during the retrain", c, data));
     wait_live(mask);
+    trains = partner_trains[c];
+    start = longint'(cycle);
 
     // LANE_ERR names exactly the failed bonds
     check_lane_counts(c, 0, LANES - 1, train_failed[c]);
     if (train_failed[c] != failed) fail($sformatf("channel %0d: the model saw failed bonds %h in train", c, train_failed[c]));
+
+    // Live again on the same maps, the tile still decodes nothing and must retrain again
+    if (partner_trains[c] == trains)
+      fail($sformatf("channel %0d: live again with link control lost, the tile did not retrain in %0d cycles", c, longint'(cycle) - start));
 
     // Software commits the counted bonds, whatever state the loop of retrains is in
     rx[c][0] = 8'd10;
@@ -422,6 +432,8 @@
     wait_live(mask);
     wait_target(mask, 2000);
     check_selects(c, 0);
+
+    // The partner took our trains as bad slots and as errors on its idle bonds
     partner_bad[c] = 0;
     for (int j = 0; j < LANES; j++) partner_lane_err[c][j] = 0;
 
