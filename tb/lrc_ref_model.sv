@@ -143,6 +143,11 @@ package lrc_ref_model;
     void'(read_expect[c].pop_front());
   endfunction
 
+  function automatic bit reads_outstanding(input int c);
+    foreach (read_expect[c][i]) if (!read_expect[c][i].drop) return 1;
+    return 0;
+  endfunction
+
   // A reset of either end: the flits in flight may or may not arrive.
   function automatic void reset_cut(input int c, input bit writes_open, input bit reads_open);
     if (writes_open) write_cut_open[c] = 1;

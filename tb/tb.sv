@@ -167,9 +167,13 @@ module tb;
         if (fab_wr_ready[c]) fail($sformatf("channel %0d: fab_wr_ready high before LINK_EN", c));
         if (fab_rd_valid[c]) fail($sformatf("channel %0d: fab_rd_valid high before LINK_EN", c));
       end
+      // In the partner's bond test the receive FIFO may still hand out flits that arrived before
+      // the test, because our STOP holds the read stream with flits in flight and fab_rd_ready
+      // may be low.
       if (partner_down_cycles[c] > 80 || partner_test_cycles[c] > 16) begin
         if (fab_wr_ready[c]) fail($sformatf("channel %0d: fab_wr_ready high while the link is not live", c));
-        if (fab_rd_valid[c]) fail($sformatf("channel %0d: fab_rd_valid high while the link is not live", c));
+        if (fab_rd_valid[c] && (partner_down_cycles[c] > 80 || !reads_outstanding(c)))
+          fail($sformatf("channel %0d: fab_rd_valid high while the link is not live", c));
       end
       if (read_was_waiting[c] && !core_in_reset) begin
         if (!fab_rd_valid[c]) fail($sformatf("channel %0d: fab_rd_valid fell before the transfer", c));
