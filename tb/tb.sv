@@ -167,9 +167,13 @@ module tb;
         if (fab_wr_ready[c]) fail($sformatf("channel %0d: fab_wr_ready high before LINK_EN", c));
         if (fab_rd_valid[c]) fail($sformatf("channel %0d: fab_rd_valid high before LINK_EN", c));
       end
+      // In the partner's bond test the receive FIFO may still hand out flits that arrived before
+      // the test, because our STOP holds the read stream with flits in flight and fab_rd_ready
+      // may be low.
       if (partner_down_cycles[c] > 80 || partner_test_cycles[c] > 16) begin
         if (fab_wr_ready[c]) fail($sformatf("channel %0d: fab_wr_ready high while the link is not live", c));
-        if (fab_rd_valid[c]) fail($sformatf("channel %0d: fab_rd_valid high while the link is not live", c));
+        if (fab_rd_valid[c] && (partner_down_cycles[c] > 80 || !reads_outstanding(c)))
+          fail($sformatf("channel %0d: fab_rd_valid high while the link is not live", c));
       end
       if (read_was_waiting[c] && !core_in_reset) begin
         if (!fab_rd_valid[c]) fail($sformatf("channel %0d: fab_rd_valid fell before the transfer", c));
@@ -576,6 +580,10 @@ module tb;
       drop_output_first_idle[c] = 0;
       control_sweep[c] = 0;
       control_sweep_position[c] = 0;
+      spoil_input_kind[c] = '0;
+      spoil_output_kind[c] = '0;
+      partner_btest_stops[c] = 0;
+      partner_btests_seen[c] = 0;
       partner_link[c] = 0;
       partner_synced[c] = 0;
       partner_bad[c] = 0;
@@ -739,11 +747,19 @@ module tb;
         if (mask[c] && (partner_btests[c] == previous[c] || partner_rx_testing[c] || partner_tx_testing[c])) done = 0;
     end
     if (!done) fail("bond test never finished at the partner");
-    core_cycles(30);
     for (int c = 0; c < CHANNELS; c++) begin
       if (!mask[c]) continue;
+      wait_btest_done(c, data);
+      if (data != btest_after(1)) fail($sformatf("channel %0d: BTEST reads %h after the test, expected %h", c, data, btest_after(1)));
+    end
+  endtask
+
+  // The test ends once both directions' windows have passed, up to 64 slots after the partner's
+  // test has ended.
+  task automatic wait_btest_done(input int c, output logic [31:0] data);
+    for (int i = 0; i < 200; i++) begin
       tile_read(c, T_BTEST, data);
-      if (data[1:0] != 2'b10) fail($sformatf("channel %0d: BTEST reads %h after the test, expected done", c, data));
+      if (data[1]) return;
     end
   endtask
 
@@ -1396,10 +1412,11 @@ module tb;
     end
     for (int i = 0; i < 200 && (partner_rx_testing[0] || partner_tx_testing[7] || partner_rx_testing[7] || partner_tx_testing[0]); i++)
       core_cycles(10);
-    core_cycles(40);
+    wait_btest_done(0, data);
+    wait_btest_done(7, data);
     for (int c = 0; c < CHANNELS; c++) begin
       tile_read(c, T_BTEST, data);
-      if (data[1:0] != ((c == 0 || c == 7) ? 2'b10 : 2'b00)) fail($sformatf("channel %0d: BTEST %h after the test of channels 0 and 7", c, data));
+      if (data != ((c == 0 || c == 7) ? btest_after(1) : 32'h0)) fail($sformatf("channel %0d: BTEST %h after the test of channels 0 and 7", c, data));
     end
 
     // THRESHOLD, the poller and irq
@@ -1693,14 +1710,15 @@ module tb;
     rx[2][0] = 5;
     rx[1][0] = 126;
 
-    // Bond 66 stays stuck at 1 until 35 cycles after the partner goes live. The tile goes live a
-    // cycle or two later, and the residue shows the stuck bits for three slots more, so the
-    // errors end near idle slot 36 and only the last few of them count.
-    up_stuck1[0][66] = 1;
+    // Bond 66 is stuck at 1 from the partner going live until 35 cycles later, because a bond
+    // stuck through train counts in every train slot. The tile goes live a cycle or two later,
+    // and the residue shows the stuck bits for three slots more, so the errors end near idle
+    // slot 36 and only the last few of them count.
     fork
       begin
         wait (partner_link[0] != 2);
         wait (partner_link[0] == 2);
+        up_stuck1[0][66] = 1;
         core_cycles(35);
         up_stuck1[0][66] = 0;
       end
