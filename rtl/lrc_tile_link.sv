@@ -574,13 +574,15 @@ module lrc_tile_link
   // count waits for the test to end. A failed data bond under a full read stream also leaves
   // every slot bad, so the first stage only holds STOP: a partner whose link control gets
   // through then sends IDLE, which resets the count, and only silence after that retrains.
+  // The count runs before the partner is seen too, since a restore onto lists that still lose
+  // link control never sees it.
   localparam int QUIET_BITS = $clog2(LINK_QUIET_SLOTS + LINK_LOST_SLOTS);
 
   logic                  watch;
   logic                  flit_seen;
   logic [QUIET_BITS-1:0] quiet_slots;
 
-  assign watch      = live_seen && !test_window;
+  assign watch      = live && !test_window;
   assign flit_seen  = rx_control || rx_data_in;
   assign watch_stop = watch && (quiet_slots >= QUIET_BITS'(LINK_QUIET_SLOTS));
   assign link_lost  = watch && !flit_seen && (quiet_slots == QUIET_BITS'(LINK_QUIET_SLOTS + LINK_LOST_SLOTS - 1));
