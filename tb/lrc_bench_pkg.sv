@@ -39,6 +39,8 @@ package lrc_bench_pkg;
   localparam int WORD_REPEAT    = 4;
   localparam int TEST_SLOTS     = 560;
   localparam int FIFO_ENTRIES   = 18;
+  localparam int WATCH_HOLD     = 1024;   // slots without a decoded flit before STOP is held
+  localparam int WATCH_RETRAIN  = 128;    // further slots before the link retrains
 
   localparam logic [3:0] WORD_FILL   = 4'd0;
   localparam logic [3:0] WORD_LIST   = 4'd1;
@@ -124,6 +126,10 @@ package lrc_bench_pkg;
   int         partner_runs_seen [CHANNELS];     // whole IDLE runs from the tile
   int         partner_btest_stops [CHANNELS];   // flits with state STOP from the tile before its last BTEST
   int         partner_btests_seen [CHANNELS];   // BTEST slots from the tile, spoiled ones included
+  int         partner_watch_holds [CHANNELS];   // first stages of the partner's watchdog
+  int         partner_watch_trains [CHANNELS];  // retrains of the partner's watchdog
+  bit         partner_watch_allowed [CHANNELS]; // a retrain of the partner's watchdog is expected
+  longint     tile_down_cycle [CHANNELS];       // last cycle with the tile in core reset or LINK_EN clear
 
   // CRC-16 (0x1021, initial 0xFFFF, highest bit first)
   logic [15:0] crc_table [256];

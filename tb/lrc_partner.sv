@@ -84,6 +84,8 @@ module lrc_partner (
   int         stop_flits;          // link-control flits in a row from the tile with state STOP
   bit         hold_on;             // the tile must hold STOP until its own test has passed
   longint     hold_until;
+  int         watch_slots;         // slots since the last decoded flit from the tile
+  bit         watch_hold;          // first stage of the watchdog: STOP is held
 
   // READ-DIRECTION STEP, PARTNER TRANSMITS
   bit         ts_active;
@@ -208,6 +210,8 @@ module lrc_partner (
     stop_flits = 0;
     hold_on = 0;
     hold_until = 0;
+    watch_slots = 0;
+    watch_hold = 0;
     ts_active = 0;
     ts = '{default: '0};
     mark_pending = 0;
@@ -553,6 +557,27 @@ module lrc_partner (
     accept_slot = tslot;
   endtask
 
+  // The watchdog's second stage: the link retrains from the first train form, as after a reset,
+  // and the flits in flight in either direction may be lost.
+  task automatic watch_retrain();
+    trace($sformatf("watchdog retrains after %0d slots without a decoded flit", watch_slots));
+    partner_watch_trains[ch]++;
+    // A tile held in reset or down in this window sends nothing, so the retrain is expected.
+    if (!partner_watch_allowed[ch] && longint'(cycle) - tile_down_cycle[ch] > longint'(watch_slots) + 8)
+      fail($sformatf("channel %0d: the partner's watchdog retrained after %0d slots without a decoded flit from the tile", ch, watch_slots));
+    reset_cut(ch, 1, 1);
+    clear_live();
+    maps_to_identity();
+    maps_identity(ch);
+    for (int j = 0; j < LANES; j++) idle_slots[j] = 0;
+    link = LINK_TRAIN;
+    train_k = 0;
+    train_sent = 0;
+    train_run = 0;
+    train_gap = 0;
+    train_accepted = 0;
+  endtask
+
   // RECEIVE SIDE
   task automatic receive();
     r4 = r3;
@@ -677,6 +702,25 @@ module lrc_partner (
       return;
     end
     if (link != LINK_LIVE) return;
+
+    // Watchdog, outside our own bond test
+    if (quiet || tx_test_on || btest_pending) begin
+      watch_slots = 0;
+    end else if (kind != 0) begin
+      watch_slots = 0;
+      watch_hold = 0;
+    end else begin
+      watch_slots++;
+      if (watch_slots == WATCH_HOLD) begin
+        watch_hold = 1;
+        partner_watch_holds[ch]++;
+        trace("watchdog holds STOP");
+      end
+      if (watch_slots >= WATCH_HOLD + WATCH_RETRAIN) begin
+        watch_retrain();
+        return;
+      end
+    end
 
     // Idle lanes in mission mode
     used = '0;
@@ -950,7 +994,7 @@ module lrc_partner (
       stopgo_pending = 2;
     end
     stop_delay2 = stop_delay1;
-    stop_delay1 = fifo_count > 0;
+    stop_delay1 = fifo_count > 0 || watch_hold;
   endtask
 
   // CYCLE

@@ -182,6 +182,7 @@ module tb;
       read_was_waiting[c] = fab_rd_valid[c] && !fab_rd_ready[c] && !core_in_reset;
       read_was_body[c] = read_body;
       partner_down_cycles[c] = (partner_link[c] == 2) ? 0 : partner_down_cycles[c] + 1;
+      if (core_in_reset || !link_enabled[c]) tile_down_cycle[c] = longint'(cycle);
       partner_test_cycles[c] = partner_tx_testing[c] ? partner_test_cycles[c] + 1 : 0;
 
       // Scoreboard
@@ -584,6 +585,10 @@ module tb;
       spoil_output_kind[c] = '0;
       partner_btest_stops[c] = 0;
       partner_btests_seen[c] = 0;
+      partner_watch_holds[c] = 0;
+      partner_watch_trains[c] = 0;
+      partner_watch_allowed[c] = 0;
+      tile_down_cycle[c] = 0;
       partner_link[c] = 0;
       partner_synced[c] = 0;
       partner_bad[c] = 0;
