@@ -393,13 +393,13 @@
     start = longint'(cycle);
     up_stuck1[c] = failed;
 
-    // Our train reaches the partner at least 128 + 32 slots after the last decoded flit
-    for (int i = 0; i < 400 && partner_trains[c] == trains; i++) core_cycles(1);
+    // Our train reaches the partner at least 1,024 + 128 + 32 slots after the last decoded flit
+    for (int i = 0; i < 1500 && partner_trains[c] == trains; i++) core_cycles(1);
     retrained = longint'(cycle) - start;
     if (partner_trains[c] == trains)
       fail($sformatf("channel %0d: the tile never retrained after its link control was lost", c));
-    else if (retrained < 150 || retrained > 240)
-      fail($sformatf("channel %0d: the partner accepted our train %0d cycles after link control was lost, expected 150 to 240", c, retrained));
+    else if (retrained < 1174 || retrained > 1264)
+      fail($sformatf("channel %0d: the partner accepted our train %0d cycles after link control was lost, expected 1174 to 1264", c, retrained));
     else
       $display("[%0d] link_rules: the partner accepted our train %0d cycles after link control was lost", cycle, retrained);
     tile_read(c, T_EVENT, data);
@@ -415,6 +415,7 @@
     if (train_failed[c] != failed) fail($sformatf("channel %0d: the model saw failed bonds %h in train", c, train_failed[c]));
 
     // Live again on the same maps, the tile still decodes nothing and must retrain again
+    for (int i = 0; i < 1500 && partner_trains[c] == trains; i++) core_cycles(1);
     if (partner_trains[c] == trains)
       fail($sformatf("channel %0d: live again with link control lost, the tile did not retrain in %0d cycles", c, longint'(cycle) - start));
 
