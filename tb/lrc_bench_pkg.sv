@@ -91,6 +91,7 @@ package lrc_bench_pkg;
   logic [3:0] drop_input_kind  [CHANNELS];  // ignore the next record of this kind from the tile
   logic [3:0] drop_output_kind [CHANNELS];  // break the next record of this kind that the partner sends
   bit    drop_output_first_idle [CHANNELS]; // break the first IDLE of the next run after a NAK
+  int    drop_output_idles [CHANNELS];  // break this many of the next IDLE flits that the partner sends
   bit    control_sweep [CHANNELS];      // invert one position of each link-control flit, the next each time
   int    control_sweep_position [CHANNELS];
   logic [3:0] drop_input_word  [CHANNELS];  // spoil the restore slots of this word kind from the tile

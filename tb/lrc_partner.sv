@@ -345,6 +345,10 @@ module lrc_partner (
       t3_broken = 1;
       drop_output_kind[ch] = 4'd0;
     end
+    if (t3_type == T3_CONTROL && t3_fields.kind == KIND_IDLE && drop_output_idles[ch] > 0) begin
+      t3_broken = 1;
+      drop_output_idles[ch]--;
+    end
     if (t3_type == T3_CONTROL && t3_fields.kind == spoil_output_kind[ch] && spoil_output_kind[ch] != 4'd0) begin
       t3_spoiled = 1;
       spoil_output_kind[ch] = 4'd0;

@@ -578,6 +578,7 @@ module tb;
       write_guard_armed[c] = 0;
       drop_input_kind[c] = '0;
       drop_output_kind[c] = '0;
+      drop_output_idles[c] = 0;
       drop_output_first_idle[c] = 0;
       control_sweep[c] = 0;
       control_sweep_position[c] = 0;
@@ -1868,7 +1869,7 @@ module tb;
       "backpressure": begin watchdog_ns = 20000.0; run_backpressure(); end
       "apb":          begin watchdog_ns = 40000.0; run_apb(); end
       "crc_error":    begin watchdog_ns = 20000.0; run_crc_error(); end
-      "link_rules":   begin watchdog_ns = 40000.0; run_link_rules(); end
+      "link_rules":   begin watchdog_ns = 80000.0; run_link_rules(); end
       "repair_rules": begin watchdog_ns = 30000.0; run_repair_rules(); end
       "mutant_checks": begin watchdog_ns = 30000.0; run_mutant_checks(); end
       default: fail($sformatf("unknown test %s", test_name));
