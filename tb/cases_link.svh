@@ -300,6 +300,7 @@
     int          trains [CHANNELS];
     int          decoded [CHANNELS];
     int          seen [CHANNELS];
+    int          holds [CHANNELS];
     int          received;
     link_case("btest_lost");
     mask = 8'((1 << ours) | (1 << answer));
@@ -308,6 +309,7 @@
       trains[c] = partner_trains[c];
       decoded[c] = partner_btests[c];
       seen[c] = partner_btests_seen[c];
+      holds[c] = partner_watch_holds[c];
       if (!mask[c]) continue;
       read_ready_mode[c] = 1;
       read_ready_pct[c] = 50;
@@ -336,6 +338,8 @@
       if (!mask[c]) continue;
       if (partner_btests_seen[c] != seen[c] + 1) fail($sformatf("channel %0d: the partner saw %0d BTEST slots, expected 1", c, partner_btests_seen[c] - seen[c]));
       if (partner_trains[c] != trains[c]) fail($sformatf("channel %0d: the link retrained in a bond test with a lost BTEST", c));
+      if (partner_watch_holds[c] != holds[c])
+        fail($sformatf("channel %0d: the partner's watchdog held STOP in a bond test with a lost BTEST", c));
       tile_expect(c, T_EVENT, 32'h0, "EVENT after a bond test with a lost BTEST");
       tile_expect(c, T_CRC_ERR, 32'h0, "CRC_ERR after a bond test with a lost BTEST");
       check_lane_counts(c, 0, 3, '0);
@@ -455,6 +459,279 @@
     up_stuck1[c] = '0;
   endtask
 
+  // WRITE-DIRECTION LINK CONTROL LOST
+  // Bonds toward the partner under record copies 0 and 1 stick at 1 and are on no list, with no
+  // step in progress. Our tile still decodes the partner, so only the partner's watchdog can see
+  // the fault: it must retrain, our live tile must take its train, and once software has listed
+  // the bonds, steps without answer and the retrain that follows must bring both ends to the
+  // target maps. The bench lists the stuck bonds itself, because the partner's train counts have
+  // no path to software here.
+  task automatic case_write_control_lost(input int c, input logic [7:0] tx [CHANNELS][8], input logic [7:0] rx [CHANNELS][8]);
+    lane_mask_t  failed;
+    logic [7:0]  mask;
+    logic [31:0] data;
+    int          first;
+    int          second;
+    int          watched;
+    int          trains;
+    int          received;
+    longint      start;
+    longint      retrained;
+    bit          seen;
+    link_case("write_control_lost");
+    mask = 8'(1 << c);
+    first = step_map[c][0][10];
+    second = step_map[c][0][46];
+    failed = '0;
+    failed[first] = 1;
+    failed[second] = 1;
+    clear_tile_events(mask);
+    watched = partner_watch_trains[c];
+    trains = partner_trains[c];
+    partner_watch_allowed[c] = 1;
+    @(negedge core_clk);
+    start = longint'(cycle);
+    down_stuck1[c] = failed;
+
+    // The partner retrains 1,024 + 128 slots after the last flit that it decoded
+    for (int i = 0; i < 1500 && partner_watch_trains[c] == watched; i++) core_cycles(1);
+    retrained = longint'(cycle) - start;
+    if (partner_watch_trains[c] == watched)
+      fail($sformatf("channel %0d: the partner never retrained with link control toward it lost", c));
+    else if (retrained < 1152 || retrained > 1172)
+      fail($sformatf("channel %0d: the partner's watchdog retrained %0d cycles after link control was lost, expected 1152 to 1172", c, retrained));
+    else
+      $display("[%0d] link_rules: the partner's watchdog retrained %0d cycles after link control toward it was lost", cycle, retrained);
+    if (partner_watch_holds[c] == 0) fail($sformatf("channel %0d: the partner's watchdog retrained without holding STOP first", c));
+
+    // Our live tile takes the partner's train and is live again
+    for (int i = 0; i < 300 && partner_trains[c] == trains; i++) core_cycles(1);
+    if (partner_trains[c] == trains) fail($sformatf("channel %0d: the tile never answered the partner's train", c));
+    wait_partner_live(c, 1500);
+    wait_live(mask);
+    $display("[%0d] link_rules: the tile is live again after the partner's train", cycle);
+
+    // Software lists both bonds; steps get no answer, and a retrain applies the lists
+    tx[c][0] = 8'(first);
+    tx[c][1] = 8'(second);
+    commit_any_state(c);
+    commit_lists(mask, tx, rx);
+    seen = 0;
+    for (int i = 0; i < 5000 && !seen; i++) begin
+      core_cycles(1);
+      seen = !list_change_open[c] && partner_link[c] == 2 && partner_synced[c];
+    end
+    if (!seen) fail($sformatf("channel %0d: the link never came up on the committed transmit list", c));
+    $display("[%0d] link_rules: live on the committed transmit list after %0d trains since the fault, %0d of them from the partner's watchdog",
+             cycle, partner_trains[c] - trains, partner_watch_trains[c] - watched);
+    wait_live(mask);
+    wait_target(mask, 2000);
+    check_selects(c, 0);
+    partner_watch_allowed[c] = 0;
+    partner_bad[c] = 0;
+    for (int j = 0; j < LANES; j++) partner_lane_err[c][j] = 0;
+
+    // Write traffic with no loss and no further retrain
+    trains = partner_trains[c];
+    watched = partner_watch_trains[c];
+    clear_tile_events(mask);
+    received = writes_received[c];
+    channel_traffic(mask, 1);
+    core_cycles(400);
+    if (writes_received[c] - received < 300)
+      fail($sformatf("channel %0d: write traffic did not resume on the committed transmit list", c));
+    if (partner_trains[c] != trains || partner_watch_trains[c] != watched)
+      fail($sformatf("channel %0d: the link retrained on the committed transmit list", c));
+    tile_read(c, T_EVENT, data);
+    if (data[2:0] != 3'b000) fail($sformatf("channel %0d: EVENT %h on the committed transmit list", c, data));
+    channel_traffic(mask, 0);
+    drain();
+
+    // Only the listed bonds, idle and still stuck, count at the partner
+    for (int j = 0; j < LANES; j++)
+      if (failed[j] != (partner_lane_err[c][j] != 0))
+        fail($sformatf("channel %0d: the partner counted %0d errors on bond %0d, %s", c, partner_lane_err[c][j], j,
+                       failed[j] ? "which is stuck" : "which is good"));
+    down_stuck1[c] = '0;
+    core_cycles(40);
+    for (int j = 0; j < LANES; j++) partner_lane_err[c][j] = 0;
+  endtask
+
+  // ONE FAILED READ DATA BOND
+  // The bond under position 80 sticks at 0 while every read body carries 1 in both bits there, so
+  // every read data flit is bad and link control is untouched. The tile must hold STOP after
+  // 1,024 slots, the partner's IDLE must end the hold, and the link must never retrain. In the
+  // second hold the partner's first 60 IDLE flits are broken, which keeps STOP long enough for
+  // STATUS to show it and still ends the hold within the 128 slots of the second stage.
+  localparam int HOLD_IDLES_BROKEN = 60;
+
+  task automatic case_data_bond_failed(input int c);
+    logic [7:0]  mask;
+    logic [31:0] data;
+    logic [31:0] lanes_before [$];
+    int          sample [$];
+    int          bond;
+    int          trains;
+    int          stops;
+    int          sent;
+    int          received;
+    int          dropped;
+    int          polls;
+    longint      start;
+    longint      first_stop;
+    bit          held;
+    link_case("read_data_bond_failed");
+    mask = 8'(1 << c);
+    bond = step_map[c][1][80];
+    sample = '{0, 1, 2, 3, bond - 2, bond - 1, bond, bond + 1, bond + 2, 132, 133, 134, 135};
+    foreach (sample[i]) begin
+      tile_read(c, sample[i], data);
+      lanes_before.push_back(data);
+    end
+    read_force_mask[c][161:160] = 2'b11;
+    read_force_value[c][161:160] = 2'b11;
+    channel_traffic(mask, 1);
+    core_cycles(100);
+    read_source_on[c] = 0;
+    core_cycles(40);
+    clear_tile_events(mask);
+    trains = partner_trains[c];
+    stops = partner_stop_seen[c];
+    sent = reads_sent[c];
+    received = reads_received[c];
+    @(negedge core_clk);
+    up_stuck0[c][bond] = 1;
+    read_source_on[c] = 1;
+    start = longint'(cycle);
+
+    // First stage near 1,024 slots, seen on the bonds by the partner
+    for (int i = 0; i < 1400 && partner_stop_seen[c] == stops; i++) core_cycles(1);
+    first_stop = longint'(cycle) - start;
+    if (partner_stop_seen[c] == stops)
+      fail($sformatf("channel %0d: the tile never sent STOP under a read stream of bad slots", c));
+    else if (first_stop < 1024 || first_stop > 1064)
+      fail($sformatf("channel %0d: the tile's first STOP reached the partner %0d cycles after the bond failed, expected 1024 to 1064", c, first_stop));
+    else
+      $display("[%0d] link_rules: the tile held STOP %0d cycles after the read data bond failed", cycle, first_stop);
+
+    // Second hold, lengthened by the broken IDLE flits, seen in STATUS bit 4
+    core_cycles(100);
+    drop_output_idles[c] = HOLD_IDLES_BROKEN;
+    held = 0;
+    polls = 0;
+    for (int i = 0; i < 1400 && !held; i++) begin
+      tile_read(c, T_STATUS, data);
+      polls++;
+      held = data[4];
+      if (data[1:0] != 2'd3) fail($sformatf("channel %0d: STATUS %h, the link left live under one failed read data bond", c, data));
+    end
+    if (!held) fail($sformatf("channel %0d: STATUS bit 4 never read 1 in the watchdog's first stage (%0d reads)", c, polls));
+
+    // No retrain over more than 3,000 slots
+    while (longint'(cycle) - start < 3300) begin
+      tile_read(c, T_STATUS, data);
+      if (data[1:0] != 2'd3) fail($sformatf("channel %0d: STATUS %h, the link left live under one failed read data bond", c, data));
+      core_cycles(40);
+    end
+    if (drop_output_idles[c] != 0) fail($sformatf("channel %0d: %0d IDLE flits of the partner were never broken", c, drop_output_idles[c]));
+    if (partner_trains[c] != trains) fail($sformatf("channel %0d: the link retrained under one failed read data bond", c));
+    if (partner_stop_seen[c] - stops < 2)
+      fail($sformatf("channel %0d: %0d watchdog holds in 3,300 slots of bad read slots, expected at least 2", c, partner_stop_seen[c] - stops));
+    tile_read(c, T_EVENT, data);
+    if (data[2]) fail($sformatf("channel %0d: EVENT %h under one failed read data bond, expected bit 2 clear", c, data));
+
+    // Every read flit of the window is dropped and counted once in CRC_ERR, with the broken IDLEs
+    read_source_on[c] = 0;
+    core_cycles(40);
+    dropped = reads_sent[c] - sent;
+    foreach (read_expect[c][k]) read_expect[c][k].drop = 1;
+    if (reads_received[c] != received)
+      fail($sformatf("channel %0d: %0d read flits left fab_rd through the failed bond", c, reads_received[c] - received));
+    tile_expect(c, T_CRC_ERR, 32'(dropped + HOLD_IDLES_BROKEN), "CRC_ERR after the read flits through the failed bond");
+    $display("[%0d] link_rules: %0d read flits dropped, %0d STOP holds, STOP read in STATUS after %0d reads",
+             cycle, dropped, partner_stop_seen[c] - stops, polls);
+    foreach (sample[i]) begin
+      tile_read(c, sample[i], data);
+      if (data != lanes_before[i])
+        fail($sformatf("channel %0d: LANE_ERR[%0d] went from %0d to %0d under one failed read data bond", c, sample[i], lanes_before[i], data));
+    end
+
+    up_stuck0[c][bond] = 0;
+    read_force_mask[c] = '0;
+    read_force_value[c] = '0;
+    received = reads_received[c];
+    read_source_on[c] = 1;
+    core_cycles(200);
+    if (reads_received[c] - received < 100) fail($sformatf("channel %0d: the read stream did not resume after the bond was mended", c));
+    channel_traffic(mask, 0);
+    drain();
+  endtask
+
+  // TRAIN DURING A BOND TEST
+  // The partner is reset in the middle of our bond test. Accepting its train ends our test, so
+  // BTEST must read 0 and the link must come up. The test compares lanes until the tile accepts
+  // the train, so the slots of the partner's reset and first train form count as mismatches of
+  // the test; no lane may count more than the slots from the reset to the partner's acceptance of
+  // our train, which comes after ours, and the train itself adds nothing on good bonds.
+  task automatic case_train_in_btest(input int c);
+    logic [7:0]  mask;
+    logic [31:0] data;
+    int          trains;
+    int          sent;
+    int          received;
+    int          least;
+    int          most;
+    longint      reset_cycle;
+    longint      accepted;
+    link_case("train_during_bond_test");
+    mask = 8'(1 << c);
+    channel_traffic(mask, 1);
+    core_cycles(100);
+    clear_tile_events(mask);
+    for (int j = 0; j < LANES; j += (j % 8 == 7) ? 57 : 1) tile_write(c, j, 32'h0);
+    trains = partner_trains[c];
+    apb_write(TOP_BTEST_START, {24'h0, mask});
+    for (int i = 0; i < 200 && !partner_rx_testing[c]; i++) core_cycles(1);
+    if (!partner_rx_testing[c]) fail($sformatf("channel %0d: the partner never started its bond test", c));
+    core_cycles(200);
+    tile_read(c, T_BTEST, data);
+    if (!data[0]) fail($sformatf("channel %0d: BTEST %h before the partner's reset, expected the test running", c, data));
+    reset_cycle = longint'(cycle);
+    partner_reset_pulse(c, 12);
+    for (int i = 0; i < 300 && partner_trains[c] == trains; i++) core_cycles(1);
+    accepted = longint'(cycle) - reset_cycle;
+    if (partner_trains[c] == trains) fail($sformatf("channel %0d: the link never retrained after the partner's reset", c));
+    wait_partner_live(c, 1500);
+    wait_live(mask);
+    tile_expect(c, T_BTEST, 32'h0, "BTEST after a train in the bond test");
+    tile_read(c, T_STATUS, data);
+    if (data[7:6] != 2'b00) fail($sformatf("channel %0d: STATUS %h after a train in the bond test, expected bits 6 and 7 clear", c, data));
+
+    // Lane counts of the ended test only, on bonds 0 to 7, 64 to 71 and 128 to 135
+    least = 255;
+    most = 0;
+    for (int j = 0; j < LANES; j += (j % 8 == 7) ? 57 : 1) begin
+      tile_read(c, j, data);
+      if (int'(data) < least) least = int'(data);
+      if (int'(data) > most) most = int'(data);
+      if (int'(data) > accepted)
+        fail($sformatf("channel %0d: LANE_ERR[%0d] reads %0d after a train in the bond test, more than the %0d slots before the train was accepted",
+                       c, j, data, accepted));
+    end
+    $display("[%0d] link_rules: the partner accepted our train %0d cycles after its reset in our bond test, lane counts %0d to %0d",
+             cycle, accepted, least, most);
+    partner_bad[c] = 0;
+    for (int j = 0; j < LANES; j++) partner_lane_err[c][j] = 0;
+
+    received = reads_received[c];
+    sent = writes_received[c];
+    core_cycles(200);
+    if (reads_received[c] - received < 100 || writes_received[c] - sent < 100)
+      fail($sformatf("channel %0d: traffic did not resume after a train in the bond test", c));
+    channel_traffic(mask, 0);
+    drain();
+  endtask
+
   // MAIN
   task automatic run_link_rules();
     logic [7:0] tx [CHANNELS][8];
@@ -482,6 +759,9 @@
     case_commit_restore(7, tx, rx);
     case_btest_lost(0, 1);
     case_link_lost(1, tx, rx);
+    case_data_bond_failed(5);
+    case_train_in_btest(6);
+    case_write_control_lost(3, tx, rx);
 
     drain();
     for (int c = 0; c < CHANNELS; c++) check_partner_clean(c, '0);
