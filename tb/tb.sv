@@ -182,6 +182,7 @@ module tb;
       read_was_waiting[c] = fab_rd_valid[c] && !fab_rd_ready[c] && !core_in_reset;
       read_was_body[c] = read_body;
       partner_down_cycles[c] = (partner_link[c] == 2) ? 0 : partner_down_cycles[c] + 1;
+      if (core_in_reset || !link_enabled[c]) tile_down_cycle[c] = longint'(cycle);
       partner_test_cycles[c] = partner_tx_testing[c] ? partner_test_cycles[c] + 1 : 0;
 
       // Scoreboard
@@ -577,6 +578,7 @@ module tb;
       write_guard_armed[c] = 0;
       drop_input_kind[c] = '0;
       drop_output_kind[c] = '0;
+      drop_output_idles[c] = 0;
       drop_output_first_idle[c] = 0;
       control_sweep[c] = 0;
       control_sweep_position[c] = 0;
@@ -584,6 +586,10 @@ module tb;
       spoil_output_kind[c] = '0;
       partner_btest_stops[c] = 0;
       partner_btests_seen[c] = 0;
+      partner_watch_holds[c] = 0;
+      partner_watch_trains[c] = 0;
+      partner_watch_allowed[c] = 0;
+      tile_down_cycle[c] = 0;
       partner_link[c] = 0;
       partner_synced[c] = 0;
       partner_bad[c] = 0;
@@ -1863,7 +1869,7 @@ module tb;
       "backpressure": begin watchdog_ns = 20000.0; run_backpressure(); end
       "apb":          begin watchdog_ns = 40000.0; run_apb(); end
       "crc_error":    begin watchdog_ns = 20000.0; run_crc_error(); end
-      "link_rules":   begin watchdog_ns = 40000.0; run_link_rules(); end
+      "link_rules":   begin watchdog_ns = 80000.0; run_link_rules(); end
       "repair_rules": begin watchdog_ns = 30000.0; run_repair_rules(); end
       "mutant_checks": begin watchdog_ns = 30000.0; run_mutant_checks(); end
       default: fail($sformatf("unknown test %s", test_name));
