@@ -642,7 +642,8 @@ still taken in that window. The test ends, and ``BTEST`` bit 1 sets, once both
 directions' windows have passed.
 
 Our tile's BTEST carries ``offset`` 8. Accepting train ends a test at once, and the
-``BTEST`` register then reads 0.
+``BTEST`` register then reads 0. Counts that the test made before the train stand, so
+``LANE_ERR`` must be cleared before the test is run again.
 
 Each end watches its receive direction while live, outside the window of its own bond
 test. After 1,024 consecutive slots in which it decodes no link-control or data flit, it
