@@ -130,13 +130,17 @@ ECO stage reads them. Those scripts were not kept.
      - 43.1 / 40.8 ps, one over at SS (``u_cfg_pipe2.g_hop[1].wdata_q[15]``)
    * - Worst port register from the mean at SS / TT / FF (sign-off)
      - 37.0 / 36.9 / 41.55 ps
-     - not finished by the time of writing
+     - 31.8 / 28.6 / 33.1 ps, none over (limit 41.65)
 
 Lines from the sign-off run::
 
     fail setup/func/SS: -0.005081 ns (at least 0), fab_wr_data[1701] to u_skid_wr7.main_data_n[133]$_DFF_P_/D; 148 of 28369 endpoints miss
     fail hold/func/FF: -0.001466 ns (at least 0), fab_wr_data[292] to u_skid_wr1.main_data_n[68]$_DFF_P_/D; 3 of 28125 endpoints miss
     fail hold/shift/FF: -0.003753 ns (at least 0), u_apb_bridge.addr_hold[0]$_DFF_P_/QN to u_apb_bridge.request_addr[0]$_DFF_P_/D; 4 of 28371 endpoints miss
+    port_skew/func/FF/core_clk pass 0.033064 ns (at most 0.04165), u_skid_rd4.main_data_n[62]$_DFF_P_/CLK at 0.3997, mean 0.4327; 0 of 5808 port registers over
+
+The run took 42 minutes. Its other items (parasitics, electrical, corners, exceptions, clocks,
+sdc, constrained) passed, and lock had no reference to compare against.
 
 What is left
 ------------
