@@ -6,3 +6,10 @@ set_signoff_parts -noise_cures 0
 
 # Estimates read the extraction rules, so that the tree and the repairs see what extraction will
 set_extraction_rules_file $::extraction_rules
+
+# Placement: area is cheap at the top, whose strips are mostly empty, so repair may buy time
+# with it
+if {[info exists ::tool_stage] && $::tool_stage eq "place"} {
+  set_effort $::place_effort
+  set_opt_config -area_per_period $::place_area_per_period -close_reachable 1
+}

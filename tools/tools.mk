@@ -7,6 +7,7 @@ PNR_EXE := $(shell command -v $(PNR))
 PNR_FLAGS := -exit
 PNR_TOP_SETUP := tools/pnr_top.tcl
 PNR_EXTRACT_SETUP := tools/pnr_extract.tcl
+PNR_OPTIONS := tools/pnr_options.tcl
 SIM := poppy
 SIM_FLAGS := sim
 EQUIV := eqcheck
