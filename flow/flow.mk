@@ -8,8 +8,8 @@ IMAGE_CONVERT ?= convert
 TILE_PD := $(BUILD)/lrc_tile
 TILE_PD_NETLIST ?= $(BUILD)/lrc_tile/synth/lrc_tile.v
 TILE_FLOW_SDC ?= sdc/lrc_tile_flow.sdc
-TILE_FLOW_COMMON := flow/tile/config.tcl $(sort $(wildcard flow/common/*.tcl))
-TILE_PD_ENV := TILE_BUILD=$(TILE_PD) TILE_NETLIST=$(TILE_PD_NETLIST) TILE_SDC=$(TILE_FLOW_SDC)
+TILE_FLOW_COMMON := flow/tile/config.tcl $(sort $(wildcard flow/common/*.tcl)) $(PNR_OPTIONS)
+TILE_PD_ENV := TILE_BUILD=$(TILE_PD) TILE_NETLIST=$(TILE_PD_NETLIST) TILE_SDC=$(TILE_FLOW_SDC) TOOL_OPTIONS=$(PNR_OPTIONS)
 
 # A stage runs again only when the content of one of its inputs changes: each stage keeps the
 # hashes of its inputs, and the file is rewritten only when they differ.

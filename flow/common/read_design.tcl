@@ -1,5 +1,15 @@
 source flow/common/checks.tcl
 
+# Options of a command that only the layout tool in use knows, from the file that TOOL_OPTIONS
+# names
+proc tool_options {command} {
+  set ::tool_options {}
+  if {[info exists ::env(TOOL_OPTIONS)] && $::env(TOOL_OPTIONS) ne ""} {
+    source $::env(TOOL_OPTIONS)
+  }
+  return [expr {[dict exists $::tool_options $command] ? [dict get $::tool_options $command] : {}}]
+}
+
 proc read_libraries {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {

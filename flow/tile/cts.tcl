@@ -12,7 +12,8 @@ set_wire_rc -clock -layer M5
 # CLOCK TREES
 # One build serves core_clk and both scan clocks: they meet in the two group muxes, and the
 # trees below the muxes are shared.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  {*}[tool_options clock_tree_synthesis]
 set ::clock_tree_built 1
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again

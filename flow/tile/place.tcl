@@ -8,20 +8,20 @@ read_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST GLOBAL PLACEMENT
-global_placement -density $place_density -random_seed $place_seed
+global_placement -density $place_density {*}[tool_options global_placement]
 
 # SCAN CHAINS
 stitch_scan_chains $scan_chains_per_group
 
 # FINAL GLOBAL PLACEMENT
-global_placement -skip_initial_place -timing_driven -density $place_density -random_seed $place_seed
+global_placement -skip_initial_place -timing_driven -density $place_density {*}[tool_options global_placement]
 estimate_parasitics -placement
 
 # PORT BUFFERS
 # Each switching port meets one buffer, which sign-off asks for and which holds the PHY's
 # and the spine's wires apart from the logic.
 buffer_ports
-repair_design -case_ports
+repair_design {*}[tool_options repair_design]
 
 # DETAILED PLACEMENT AND SETUP REPAIR
 detailed_placement

@@ -22,11 +22,11 @@ set_wire_rc -clock -layer M5
 apply_tool_setup
 
 set detached [detach_phy_clocks [get_full_name [get_nets -of_objects [get_ports core_clk]]]]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \
-  -max_skew $clock_max_skew -no_gate_clones
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  {*}[tool_options clock_tree_synthesis]
 set tile_nets [attach_phy_clocks $detached clk]
 clock_tree_synthesis -clk_nets [get_nets $tile_nets] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_gate_clones
+  {*}[tool_options clock_tree_synthesis]
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew

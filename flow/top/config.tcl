@@ -297,6 +297,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 60
 set clock_max_skew 30
+# Clock gates and multiplexers are not copied (flow/top/clock.tcl)
+set clock_gate_copies 0
 set hold_margin 10
 
 # ROUTE AND FILL

@@ -32,10 +32,10 @@ foreach pin {u_phase_gen.u_ph0_buf.u_cell/Y u_phase_gen.u_ph1_buf.u_cell/Y
   }
 }
 clock_tree_synthesis -clk_nets $test_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_gate_clones
+  {*}[tool_options clock_tree_synthesis]
 set tile_nets [attach_phy_clocks $detached scan_clk_a]
 clock_tree_synthesis -clk_nets [get_nets $tile_nets] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -no_gate_clones
+  {*}[tool_options clock_tree_synthesis]
 set ::clock_tree_built 1
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again

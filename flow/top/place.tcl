@@ -10,12 +10,9 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # The tool's settings come last, since wire settings given after them replace the extraction
-# rules that its estimates read
+# rules that its estimates read. Those of placement take place_effort and place_area_per_period.
+set tool_stage place
 apply_tool_setup
-
-# Area is cheap at the top, whose strips are mostly empty, so repair may buy time with it.
-set_effort $place_effort
-set_opt_config -area_per_period $place_area_per_period -close_reachable 1
 
 # CONFIGURATION PIPES
 # The way from the control column to tile t runs from the middle of the column down or up to its
@@ -144,7 +141,7 @@ for {set column 0} {$column < $tile_columns} {incr column} {
 }
 
 # FIRST GLOBAL PLACEMENT
-global_placement -density $place_density -random_seed $place_seed
+global_placement -density $place_density {*}[tool_options global_placement]
 
 # SCAN CHAINS
 # Every scan flop joins the group of the clock mux that its clock comes from, and each group is
@@ -152,7 +149,7 @@ global_placement -density $place_density -random_seed $place_seed
 stitch_scan_chains $scan_chains_per_group $scan_groups $scan_first_chain
 
 # FINAL GLOBAL PLACEMENT
-global_placement -skip_initial_place -timing_driven -density $place_density -random_seed $place_seed
+global_placement -skip_initial_place -timing_driven -density $place_density {*}[tool_options global_placement]
 estimate_parasitics -placement
 report_wns -digits 1
 report_tns -digits 1
@@ -160,7 +157,7 @@ report_tns -digits 1
 # PORT BUFFERS
 # Sign-off asks for a buffer at every switching port.
 buffer_ports
-repair_design -case_ports
+repair_design {*}[tool_options repair_design]
 
 # DETAILED PLACEMENT AND SETUP REPAIR
 detailed_placement

@@ -6,9 +6,10 @@ TOP_FLOW_SDC ?= sdc/sanidine_lrc_flow.sdc
 TOP_TILE_LEF ?= $(firstword $(wildcard $(BUILD)/lrc_tile/views/lrc_tile.lef) $(BUILD)/top_pd/lrc_tile.lef)
 TOP_TILE_LIB ?= $(firstword $(wildcard $(BUILD)/lrc_tile/views/lrc_tile_ss.lib $(BUILD)/top_pd/lrc_tile_ss.lib))
 TOP_FLOW_COMMON := flow/top/config.tcl $(sort $(wildcard flow/common/*.tcl)) $(TOP_TILE_LEF) $(TOP_TILE_LIB) \
-  views/bond_phy/bond_phy.lef views/bond_phy/bond_phy_ss.lib flow/top/checks.tcl $(PNR_TOP_SETUP)
+  views/bond_phy/bond_phy.lef views/bond_phy/bond_phy_ss.lib flow/top/checks.tcl $(PNR_TOP_SETUP) $(PNR_OPTIONS)
 TOP_PD_ENV := TOP_BUILD=$(TOP_PD) TOP_NETLIST=$(TOP_PD_NETLIST) TOP_SDC=$(TOP_FLOW_SDC) \
-  TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) TOP_TOOL_SETUP=$(PNR_TOP_SETUP) TOP_EXTRACT_SETUP=$(PNR_EXTRACT_SETUP)
+  TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) TOP_TOOL_SETUP=$(PNR_TOP_SETUP) TOP_EXTRACT_SETUP=$(PNR_EXTRACT_SETUP) \
+  TOOL_OPTIONS=$(PNR_OPTIONS)
 
 # As for the tile, a stage runs again only when the content of one of its inputs changes.
 # $(call top_stage,STAGE,INPUTS)
