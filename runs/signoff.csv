@@ -1,23 +1,23 @@
 name,figure,value
-lrc_tile,bench_cycles,25531
+lrc_tile,bench_cycles,25537
 lrc_tile,bench_freeze_cycles,2
 lrc_tile,bench_rd_gbps,268.91
 lrc_tile,bench_rd_latency_cycles,6
 lrc_tile,bench_remap_cycles,7
 lrc_tile,bench_replay_depth,4
 lrc_tile,bench_wr_gbps,268.91
-lrc_tile,cell_area_um2,11000.4
+lrc_tile,cell_area_um2,11145.8
 lrc_tile,core_area_um2,25224.1
 lrc_tile,die_area_um2,25924.9
 lrc_tile,excepted_endpoints,0
 lrc_tile,exceptions,8
-lrc_tile,hold_slack_ns,0.007242
+lrc_tile,hold_slack_ns,0.007428
 lrc_tile,period_ns,0.833
-lrc_tile,power_mw,34.1082
-lrc_tile,setup_slack_ns,0.033093
-lrc_tile,synth_cells,60141
-lrc_tile,timed_endpoints,89616
-lrc_tile,wire_length_um,501009
+lrc_tile,power_mw,34.9263
+lrc_tile,setup_slack_ns,0.026257
+lrc_tile,synth_cells,61219
+lrc_tile,timed_endpoints,92136
+lrc_tile,wire_length_um,507029
 sanidine_lrc,bench_cycles,25531
 sanidine_lrc,bench_freeze_cycles,2
 sanidine_lrc,bench_rd_gbps,268.91
