@@ -160,3 +160,21 @@ hold at FF to -73.2 ps on about 800 ends, and the stage took 23 minutes. That ch
 kept.
 
 The shift-clock skew within scan_ph0 (112.9 ps at SS) was not looked at.
+
+With the tile of ``b40e6ba``
+----------------------------
+
+The tile with the rules for lost link control places its fabric pins anew, and the top built
+on it with this ECO stage (flow of ``9ba7d0a``) gives, in the flow's own timing of the final
+stage: func setup -30.9 ps at SS on 586 ends, 180 of them in ``u_skid_wr0``'s main entry, hold
++4.7 ps at FF in func and -1.4 ps (3 ends) in shift and capture, met at SS. The worst setup path
+shows the cause named above: ``fab_wr_data[212]`` carries seven hold buffers from the tree and
+route stages (205 ps at SS) on the wire that it shares with the main entry.
+
+A third attempt left the fabric inputs out of hold repair at the tree and route stages, so that
+only the ECO stage, mode by mode on extracted wires, would pad them. Its skid branches then took
+six rounds of padding, and hold repair behind the multiplexers did not close the main entries:
+func setup -1.3 ps at SS (2 ends), but hold -37.9 ps at SS and -54.7 ps at FF in func, and -74.8
+ps at SS and -58.6 ps at FF in shift (755 to 1,040 ends). It was not kept. Closing these inputs
+needs the main entry padded on its own branch as the skid entry is, or a fabric budget whose
+hold and setup windows both fit the spread of the scan phases at SS.
