@@ -16,20 +16,18 @@ Candidate
      - Commit and run
      - Verdict
    * - ``lrc_tile``
-     - Whole sign-off run started at ``8a5d676`` (layout of ``372a37d``, unchanged since)
+     - Whole sign-off run started at ``3a15fe3`` (RTL of ``b40e6ba``, with the rules for lost
+       link control)
      - SIGNOFF PASS: 27 checks passed, the rest not applicable
    * - ``sanidine_lrc``
-     - Whole sign-off run at ``41c1402``
-     - SIGNOFF FAIL: 26 checks passed; failed mutants and clocks, open slack and macros
+     - Function checks at ``3a15fe3``; timing of the layout on that tile (see the README);
+       last whole run at ``41c1402``, on the earlier tile
+     - Not signed off: mutants 24 of 30, func setup and hold at the fabric inputs open, and
+       the macros item ('tool:')
 
-The top's two failures are rows of the pending list that were wrong for that run: the clocks
-check passed every item under a row that had not been removed, and the mutants row had been
-removed although 25 of 30 mutants were caught, one short. Both rows are corrected in the
-candidate, and the open items below are those of the run. The project's own checks of the same
-layouts are in the README's table of targets. No
-``make signoff`` from a clean checkout was run on the candidate: the layouts of both levels
-were built by the flow in the working folder from the committed files of the commits named,
-and the whole runs judged those.
+No ``make signoff`` from a clean checkout was run on the candidate. The layouts of both levels
+were built by the flow in the working folder from the committed files, and the runs named
+judged those.
 
 Views delivered
 ---------------
@@ -51,35 +49,22 @@ Open items
    * - Item
      - Figure
      - Limit
-   * - Top hold (fabric inputs into the skids' data registers)
-     - Func -8.3 ps at TT (12 ends) and -26.7 ps at FF (353); shift and capture -11.4 ps at TT
-       (72) and -25.4 ps at FF (509); met at SS
-     - 0
-   * - Top func setup at SS (fabric inputs into the skids)
-     - -3.4 ps on 19 ends
+   * - Top func setup at SS and hold at the fabric inputs (skids' main and skid entries)
+     - See the README's table, run named there
      - 0
    * - Top mutants
-     - 25 of 30, 18 of 20 control; survivors argued equivalent in the pending list
+     - 24 of 30, 18 of 20 control; survivors 5 and 101 need checks, the others are argued
+       equivalent in the pending list
      - 26 of 30, 14 of 20 control
    * - Macro overlap ('tool:')
      - 8 reports, each PHY in its own tile's notch, which the command takes for an overlap
      - 0
-   * - Flat timing, func
-     - Setup -61.9 ps at SS; hold -53.9 ps at SS and -21.0 ps at FF
-     - 0
-   * - Flat timing, shift and capture
-     - Hold -32.6 ps at SS and -83.4 ps at FF
-     - 0
    * - Skew within ``scan_ph0``
-     - 112.9 ps at SS
+     - See the README's table
      - Under 100 ps
-   * - Top Liberty views against the layout
-     - 388 of 16,912 port checks over 10 ps at SS, worst 26.6 ps, on the scan ports
-     - 10 ps
-   * - Review of the amended link rules
-     - A lost BTEST starts the test at one end only; a link whose control breaks while no
-       step runs is never retrained
-     - Closed
+   * - Protocol models
+     - Not extended with the rules for a lost BTEST and lost link control
+     - Models pass
    * - PHY views
      - Stand-ins drawn to fit the notch; no PHY GDS
      - The PHY's own views
