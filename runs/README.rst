@@ -318,3 +318,33 @@ lines, the diagnosis and the fix.
      - 
      - 
      - 35 minutes; mutants tile 27 of 30 (pass), top 25 of 30 (open)
+   * - Tile, whole sign-off with the rules for lost link control
+     - ``3a15fe3`` (RTL of ``b40e6ba``)
+     - sign-off
+     - +26.3 (sign-off)
+     - 0
+     - +7.4
+     - 0
+     - 0 (deck, LVS, router)
+     - 11,146
+     - ``signoff_tile_link.rst``
+   * - Top on that tile, ECO stage with clock-group delays and skid padding
+     - ``9ba7d0a``
+     - final, sign-off timing subset
+     - -32.0 (sign-off)
+     - -5,072
+     - -10.3
+     - 0
+     - not run
+     - 
+     - ``top_skid_clock.rst``
+   * - Top on that tile, fabric-input hold left to the ECO stage alone (not kept)
+     - experiment on ``9ba7d0a``
+     - final
+     - -1.3 (flow, by mode)
+     - -2.2
+     - -58.6 (flow)
+     - 
+     - 
+     - 
+     - ``top_skid_clock.rst``
