@@ -68,7 +68,7 @@ sign-off timing figures below name that run.
 | SLVT share of cells, routed | at most 28% | tile 8.5%, top 4.2% | `b40e6ba` tile and `9ba7d0a` top layout (tile of `b40e6ba`), vt_share |
 | Tile static IR drop, func, bond test | 0.7% | 0.37% (VDD), 0.38% (VSS) at 34.93 mW | `3a15fe3`, tile whole run |
 | Top static IR drop, func, with the tiles' power | 1.7% | 0.90% (VDD), 0.90% (VSS) on the earlier tile | `41c1402`, top whole run |
-| Static IR drop in shift, tile and top summed | 3% | 0.59% (VDD), 0.71% (VSS) | `416440c` top, `372a37d` tile layouts, shift-ir |
+| Static IR drop in shift, tile and top summed | 3% | 0.63% (VDD), 0.73% (VSS) | `9ba7d0a` top layout (tile of `b40e6ba`), shift-ir |
 | Shift-clock skew within a phase | under 100 ps | 104.1, 84.3, 61.6 and 70.0 ps at SS (86.1 ps at most at FF): scan_ph0 open | `9ba7d0a` top layout (tile of `b40e6ba`), shift-clocks |
 | Phase offsets | within 10% of 1.25 ns | scan_ph3 to scan_ph0 143.8 ps over at SS: open; the others within 74.4 ps, all pass at FF | `9ba7d0a` top layout (tile of `b40e6ba`), shift-clocks |
 | Scan shift of every chain, four-state reset check | pass | pass (16 tile chains on `b40e6ba`, the top's 8 on `416440c`, and the four-state run) | routed netlists, scan-shift, four-state |
