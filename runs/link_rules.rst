@@ -170,7 +170,7 @@ rough. Run alone, one run took 0.96 s (``workload``) and 5.91 s (``resets``) on 
 same runs took 1.08 s and 6.38 s.
 
 Synthesis of the tile (``make BUILD=build build/lrc_tile/synth/lrc_tile.v THREADS=3
-SYNTH_THREADS=3``, estimate of FLOW-040):
+SYNTH_THREADS=3``, with synthesis' own estimate of the layout):
 
 .. list-table::
    :header-rows: 1
