@@ -287,6 +287,122 @@
     check_partner_clean(0, skip);
   endtask
 
+  // WATCHDOG SECOND STAGE
+  // The read data bond under position 80 of channel 3 sticks at 0 under a full read stream, so
+  // only link control decodes and the tile holds STOP after 1,024 quiet slots. The partner's IDLE
+  // answer then reaches the bonds a fixed number of slots later, and every IDLE that the partner
+  // breaks adds one slot to the quiet run. The first hold measures that lead, and the next three
+  // end their runs after 1,149, 1,150 and 1,151 quiet slots. Only 1,152 quiet slots allow a
+  // retrain, so none of the four holds may end in one.
+  localparam int LEAD_IDLES     = 96;
+  localparam int BOUNDARY_HOLDS = 4;
+
+  function automatic bit slot_decodes(input int c, input slot_t s);
+    flit_t   flit;
+    record_t found;
+    for (int p = 0; p < POSITIONS; p++) flit[2*p +: 2] = s[2*partner_tx_bond[c][p] +: 2];
+    return classify(flit, found) != 0;
+  endfunction
+
+  task automatic watchdog_second_stage();
+    logic [7:0]  mask;
+    logic [31:0] data;
+    int          c;
+    int          bond;
+    int          trains;
+    int          hold;
+    int          idles;
+    int          run;
+    int          gap;
+    int          settle;
+    bit          boundary;
+    bit          lost;
+    bit          retrained;
+
+    c = 3;
+    mask = 8'(1 << c);
+    $display("[%0d] mutant_checks: First decoded flit at the end of the watchdog's second stage", cycle);
+    bond = step_map[c][1][80];
+    read_force_mask[c][161:160] = 2'b11;
+    read_force_value[c][161:160] = 2'b11;
+    channel_traffic(mask, 1);
+    core_cycles(100);
+    read_source_on[c] = 0;
+    core_cycles(40);
+    clear_tile_events(mask);
+    trains = partner_trains[c];
+    @(negedge core_clk);
+    up_stuck0[c][bond] = 1;
+    read_source_on[c] = 1;
+
+    // Quiet runs on the receive bonds
+    // Each hold is judged 100 slots after its first decoded flit, by when a retrain of the tile
+    // has been accepted by the partner.
+    hold = 0;
+    idles = LEAD_IDLES;
+    run = 0;
+    gap = 0;
+    settle = 0;
+    boundary = 0;
+    lost = 0;
+    retrained = 0;
+    drop_output_idles[c] = idles;
+    for (int i = 0; i < 8000 && hold < BOUNDARY_HOLDS && !retrained; i++) begin
+      @(negedge core_clk);
+      if (!slot_decodes(c, apply_up_faults(c, toward_tile[c], tile_faults_on[c]))) begin
+        run++;
+      end else begin
+        if (run >= WATCH_HOLD && settle == 0) begin
+          gap = run;
+          settle = 100;
+          if (drop_output_idles[c] != 0)
+            fail($sformatf("channel %0d: %0d IDLE flits of the partner were never broken", c, drop_output_idles[c]));
+          $display("[%0d] mutant_checks: %0d broken IDLE flits, the first decoded flit ended %0d quiet slots",
+                   cycle, idles, gap);
+        end
+        run = 0;
+      end
+      if (settle > 0) begin
+        settle--;
+        if (settle == 0) begin
+          retrained = partner_trains[c] != trains;
+          if (gap >= WATCH_HOLD + WATCH_RETRAIN) lost = 1;
+          if (gap == WATCH_HOLD + WATCH_RETRAIN - 1) boundary = 1;
+          if (gap >= WATCH_HOLD + WATCH_RETRAIN && !retrained)
+            fail($sformatf("channel %0d: no retrain after %0d slots without a decoded flit", c, gap));
+          if (gap < WATCH_HOLD + WATCH_RETRAIN && retrained)
+            fail($sformatf("channel %0d: the link retrained after %0d slots without a decoded flit, %0d needed",
+                           c, gap, WATCH_HOLD + WATCH_RETRAIN));
+          hold++;
+          if (hold < BOUNDARY_HOLDS) begin
+            idles = WATCH_HOLD + WATCH_RETRAIN - BOUNDARY_HOLDS + hold - (gap - idles);
+            drop_output_idles[c] = idles;
+          end
+        end
+      end
+    end
+    if (hold < BOUNDARY_HOLDS && !retrained)
+      fail($sformatf("channel %0d: only %0d of %0d watchdog holds ended with a decoded flit", c, hold, BOUNDARY_HOLDS));
+    if (!boundary)
+      fail($sformatf("channel %0d: no hold ended with the first decoded flit in slot %0d of the quiet run",
+                     c, WATCH_HOLD + WATCH_RETRAIN));
+    tile_read(c, T_EVENT, data);
+    if (data[2] != lost)
+      fail($sformatf("channel %0d: EVENT %h after the watchdog holds, expected bit 2 %0d", c, data, lost));
+
+    drop_output_idles[c] = 0;
+    read_source_on[c] = 0;
+    core_cycles(40);
+    foreach (read_expect[c][k]) read_expect[c][k].drop = 1;
+    up_stuck0[c][bond] = 0;
+    read_force_mask[c] = '0;
+    read_force_value[c] = '0;
+    wait_partner_live(c, 3000);
+    wait_live(mask);
+    channel_traffic(mask, 0);
+    drain();
+  endtask
+
   task automatic run_mutant_checks();
     reset_start();
     bring_up(8'hFF);
@@ -305,4 +421,5 @@
     for (int c = 0; c < CHANNELS; c++)
       if (writes_received[c] == 0 || reads_received[c] == 0) fail($sformatf("channel %0d: no traffic after the test mode", c));
     low_bond_steps();
+    watchdog_second_stage();
   endtask
