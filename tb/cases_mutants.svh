@@ -403,6 +403,101 @@
     drain();
   endtask
 
+  // RESTORE WORD CHANGED IN ITS FOURTH SLOT
+  // After a partner reset on channel 3 the partner misses the tile's first 40 JUMP slots, so it
+  // still sends its own words while the tile sends JUMP. The fourth slot of each of its next four
+  // words then carries JUMPED on every bond. Three equal slots and a fourth that differs count no
+  // word, so the tile must go on sending JUMP until the partner's own JUMPED, and restore must end
+  // with no retrain.
+  localparam int JUMP_SLOTS_MISSED = 40;
+  localparam int WORDS_SPOILED     = 4;
+
+  function automatic logic [15:0] slot_word(input slot_t s);
+    logic [15:0] word;
+    for (int i = 0; i < 8; i++) begin
+      int low;
+      int high;
+      low = 0;
+      high = 0;
+      for (int j = i; j < LANES; j += 8) begin
+        low += int'(s[2*j]);
+        high += int'(s[2*j + 1]);
+      end
+      word[i] = low >= 9;
+      word[8 + i] = high >= 9;
+    end
+    return word;
+  endfunction
+
+  task automatic restore_fourth_slot();
+    logic [7:0]  mask;
+    logic [31:0] data;
+    int          c;
+    int          trains;
+    int          jump_slots;
+    int          jumped_slots;
+    longint      armed;
+    longint      partner_jumped;
+    longint      tile_left;
+
+    c = 3;
+    mask = 8'(1 << c);
+    $display("[%0d] mutant_checks: Partner words with JUMPED in their fourth slot", cycle);
+    clear_tile_events(mask);
+    drop_input_word[c] = WORD_JUMP;
+    drop_input_word_slots[c] = JUMP_SLOTS_MISSED;
+    partner_reset_pulse(c, 12);
+
+    // Eight JUMP slots of the tile with the partner in restore
+    jump_slots = 0;
+    for (int i = 0; i < 3000 && jump_slots < 8; i++) begin
+      @(negedge core_clk);
+      if (partner_link[c] == 1 && slot_word(toward_partner[c]) == {WORD_JUMP, 12'h000}) jump_slots++;
+      else jump_slots = 0;
+    end
+    if (jump_slots < 8) fail($sformatf("channel %0d: the tile never sent JUMP after the partner's reset", c));
+    trains = partner_trains[c];
+    spoil_fourth_word[c] = {WORD_JUMPED, 12'h000};
+    spoil_output_fourth[c] = WORDS_SPOILED;
+    armed = longint'(cycle);
+
+    // The partner's own JUMPED fills more than one slot
+    partner_jumped = -1;
+    tile_left = -1;
+    jumped_slots = 0;
+    for (int i = 0; i < 400 && tile_left < 0; i++) begin
+      @(negedge core_clk);
+      if (slot_word(toward_tile[c]) == {WORD_JUMPED, 12'h000}) jumped_slots++;
+      else jumped_slots = 0;
+      if (jumped_slots == 2 && partner_jumped < 0) partner_jumped = longint'(cycle);
+      if (slot_word(toward_partner[c]) != {WORD_JUMP, 12'h000}) tile_left = longint'(cycle);
+    end
+    if (tile_left < 0) begin
+      fail($sformatf("channel %0d: the tile still sent JUMP 400 cycles after the words with JUMPED in their fourth slot", c));
+    end else if (partner_jumped < 0 || tile_left < partner_jumped) begin
+      fail($sformatf("channel %0d: the tile stopped sending JUMP %0d cycles after the first word with JUMPED in its fourth slot, before the partner sent JUMPED",
+                     c, tile_left - armed));
+    end else begin
+      if (spoil_output_fourth[c] != 0)
+        fail($sformatf("channel %0d: only %0d of %0d partner words carried JUMPED in their fourth slot",
+                       c, WORDS_SPOILED - spoil_output_fourth[c], WORDS_SPOILED));
+      $display("[%0d] mutant_checks: the partner sent JUMPED %0d cycles after the words were changed, the tile left JUMP %0d cycles later",
+               cycle, partner_jumped - armed, tile_left - partner_jumped);
+    end
+    spoil_output_fourth[c] = 0;
+
+    wait_partner_live(c, 3000);
+    wait_live(mask);
+    if (drop_input_word_slots[c] != 0)
+      fail($sformatf("channel %0d: the partner missed only %0d of the tile's JUMP slots", c, JUMP_SLOTS_MISSED - drop_input_word_slots[c]));
+    core_cycles(100);
+    if (partner_trains[c] != trains)
+      fail($sformatf("channel %0d: the link retrained %0d times after words with JUMPED in their fourth slot", c, partner_trains[c] - trains));
+    tile_read(c, T_EVENT, data);
+    if (data[2]) fail($sformatf("channel %0d: EVENT %h after words with JUMPED in their fourth slot, expected bit 2 clear", c, data));
+    drop_input_word_slots[c] = 0;
+  endtask
+
   task automatic run_mutant_checks();
     reset_start();
     bring_up(8'hFF);
@@ -422,4 +517,5 @@
       if (writes_received[c] == 0 || reads_received[c] == 0) fail($sformatf("channel %0d: no traffic after the test mode", c));
     low_bond_steps();
     watchdog_second_stage();
+    restore_fourth_slot();
   endtask

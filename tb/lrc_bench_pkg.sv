@@ -98,6 +98,8 @@ package lrc_bench_pkg;
   int    drop_input_word_slots  [CHANNELS];
   logic [3:0] drop_output_word [CHANNELS];  // spoil the restore slots of this word kind that the partner sends
   int    drop_output_word_slots [CHANNELS];
+  int    spoil_output_fourth [CHANNELS];  // the fourth slot of this many restore words of the partner carries spoil_fourth_word
+  logic [15:0] spoil_fourth_word [CHANNELS];
   body_t read_once_body [CHANNELS];     // body of the next read data flit, sent once
   bit    read_once      [CHANNELS];
   int    partner_lag_report [CHANNELS]; // link-control flits that report a lag of the partner's receiver

@@ -404,6 +404,14 @@ module lrc_partner (
           t4 = ~t4;
           drop_output_word_slots[ch]--;
         end
+        if (word_left == 1 && spoil_output_fourth[ch] > 0) begin
+          trace($sformatf("sends %h in the fourth slot of word %h", spoil_fourth_word[ch], word_now));
+          for (int j = 0; j < LANES; j++) begin
+            t4[2*j]     = spoil_fourth_word[ch][j % 8];
+            t4[2*j + 1] = spoil_fourth_word[ch][8 + j % 8];
+          end
+          spoil_output_fourth[ch]--;
+        end
         word_left--;
         return;
       end

@@ -584,6 +584,8 @@ module tb;
       control_sweep_position[c] = 0;
       spoil_input_kind[c] = '0;
       spoil_output_kind[c] = '0;
+      spoil_output_fourth[c] = 0;
+      spoil_fourth_word[c] = '0;
       partner_btest_stops[c] = 0;
       partner_btests_seen[c] = 0;
       partner_watch_holds[c] = 0;
