@@ -498,6 +498,48 @@
     drop_input_word_slots[c] = 0;
   endtask
 
+  // LAG REPORTED IN OUR BOND TEST
+  // Channel 1 runs a bond test whose BTEST is lost on the bonds to the partner, so the partner
+  // goes on sending link control and reports a lag about 100 slots into our test. Nothing can
+  // leave the tile in its test window, so the IDLE run for that report must follow the test, whole.
+  task automatic lag_in_bond_test();
+    logic [7:0]  mask;
+    logic [31:0] data;
+    int          c;
+    int          runs;
+    int          seen;
+
+    c = 1;
+    mask = 8'(1 << c);
+    $display("[%0d] mutant_checks: A lag reported in our bond test", cycle);
+    clear_tile_events(mask);
+    runs = partner_runs_seen[c];
+    seen = partner_btests_seen[c];
+    spoil_input_kind[c] = KIND_BTEST;
+    apb_write(TOP_BTEST_START, {24'h0, mask});
+    for (int i = 0; i < 400 && partner_btests_seen[c] == seen; i++) core_cycles(1);
+    if (partner_btests_seen[c] == seen) fail($sformatf("channel %0d: the partner never saw our spoiled BTEST", c));
+    core_cycles(100);
+    partner_lag_report[c] = 1;
+    core_cycles(40);
+    if (partner_lag_report[c] != 0) fail($sformatf("channel %0d: the partner never sent its lag report", c));
+
+    wait_btest_done(c, data);
+    if (data != btest_after(0)) fail($sformatf("channel %0d: BTEST reads %h after a test whose BTEST was lost, expected %h", c, data, btest_after(0)));
+    core_cycles(40);
+    if (partner_runs_seen[c] != runs + 1)
+      fail($sformatf("channel %0d: %0d IDLE runs of the tile after a lag reported in its bond test, expected 1",
+                     c, partner_runs_seen[c] - runs));
+    else
+      $display("[%0d] mutant_checks: the IDLE run for the lag followed the bond test", cycle);
+    tile_read(c, T_EVENT, data);
+    if (data[2]) fail($sformatf("channel %0d: EVENT %h after a lag reported in the bond test, expected bit 2 clear", c, data));
+
+    // The partner cannot tell our unannounced test pattern from bad slots
+    partner_bad[c] = 0;
+    for (int j = 0; j < LANES; j++) partner_lane_err[c][j] = 0;
+  endtask
+
   task automatic run_mutant_checks();
     reset_start();
     bring_up(8'hFF);
@@ -518,4 +560,5 @@
     low_bond_steps();
     watchdog_second_stage();
     restore_fourth_slot();
+    lag_in_bond_test();
   endtask
