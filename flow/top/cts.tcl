@@ -3,6 +3,7 @@ source flow/common/read_design.tcl
 source flow/common/reports.tcl
 source flow/top/checks.tcl
 source flow/top/phy_clock.tcl
+source flow/top/fabric.tcl
 set_thread_count $thread_count
 
 # Setup is repaired at the slow corner and hold at both
@@ -49,7 +50,10 @@ report_corner_slack
 # REPAIR
 repair_design
 repair_timing -setup
+set input_nets [input_cone_nets]
+set_dont_touch $input_nets
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $input_nets
 detailed_placement
 check_top_placement $build_dir/cts
 global_connect

@@ -2,6 +2,7 @@ source flow/top/config.tcl
 source flow/common/read_design.tcl
 source flow/common/reports.tcl
 source flow/top/checks.tcl
+source flow/top/fabric.tcl
 set_thread_count $thread_count
 file mkdir $build_dir/eco
 
@@ -35,6 +36,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Only new and resized cells move. The rest stay locked while the placer runs.
+proc legalize_new_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # EARLY PORT REGISTERS
 # A port register whose clock arrives more than port_skew_target before the mean of the
@@ -169,6 +187,23 @@ for {set round 1} {$round <= $port_delay_rounds} {incr round} {
   }
 }
 
+# SCAN PHASE BALANCE
+# The four phase trees are built apart and come out of routing unequal. On the routed top of
+# 9ba7d0a the shift-clocks check found scan_ph0 143.8 ps off its nominal offset after scan_ph3 at
+# SS (limit 125 ps), with scan_ph3 the earliest phase. The root of scan_ph3 therefore gets two
+# clock buffers. A third on group 0's test input, tried for the skew within scan_ph0, made that
+# skew worse at FF (107.9 ps), so it is not used.
+set phase_buffer [lindex $clock_buffers 0]
+foreach {pin count} {u_phase_gen.u_ph3_inv.u_cell/Y 2} {
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    set loads [get_pins $pin]
+    if {[get_property $loads direction] eq "output"} {
+      set loads [get_pins -of_objects [get_nets -of_objects $loads] -filter "direction == input"]
+    }
+    insert_buffer -buffer_cell $phase_buffer -load_pins $loads -buffer_name phase_delay -net_name phase_delay
+  }
+}
+
 # MODES
 # Each mode is timed by its own constraints at both corners. With the modes merged, hold
 # repair padded the fabric inputs against the scan phases and took their functional setup room.
@@ -184,108 +219,87 @@ foreach mode {shift capture} {
 set_mode func
 report_corner_slack
 
-# SKID ENTRY BRANCHES
-set eco_hold_margin 5
-# A fabric bit loads the skid entry's flop directly and the main entry's flop through its
-# multiplexer. Hold padding on the wire that they share costs the multiplexer's path its setup
-# at SS, while the skid entry alone has some 100 ps in hand there. Each skid entry flop on a
-# shared net gets a buffer of its own, and the shared nets back to the port are kept out of
-# hold repair, so the skid entry is padded on its own branch and the main entry after its
-# multiplexer.
-proc input_loads {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
-# The net at the input of a buffer that drives the given net, or NULL
-proc buffer_input {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return NULL
-    }
-    return [[$inst findITerm A] getNet]
-  }
-  return NULL
-}
-
-set branch_buffer BUFx2_ASAP7_75t_R
+# FABRIC ENTRY BRANCHES
+# Each skid entry flop on a net that it shares with the main entry's multiplexer gets a buffer of
+# its own, so that the two entries can be padded apart. Hold repair pads a path from its start,
+# which is the shared net, so the entry flops are padded here instead, on their own branches, and
+# their nets are kept out of hold repair.
 set branches 0
-set shared_nets {}
-foreach inst [$block getInsts] {
-  if {![string match {u_skid_wr*.skid_data*} [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm D] getNet]
-  while {$net ne "NULL" && [llength [input_loads $net]] == 1} {
-    set net [buffer_input $net]
-  }
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {$net eq [[$inst findITerm D] getNet]} {
-    insert_buffer -buffer_cell $branch_buffer -load_pins [sta::find_pin [string map {\\ ""} [$inst getName]]/D] \
-      -buffer_name skid_branch -net_name skid_branch
+foreach inst [skid_entry_flops] {
+  if {[llength [input_loads [[$inst findITerm D] getNet]]] > 1} {
+    pad_data_pin $inst [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] 1 skid_branch
     incr branches
   }
-  while {$net ne "NULL"} {
-    dict set shared_nets [string map {\\ ""} [$net getName]] 1
-    set net [buffer_input $net]
+}
+puts "skid branches: $branches new"
+
+# A round gives each flop as many pads as its hold miss needs at the slow corner's delay of one,
+# and no more than its setup room at SS allows, and the placer then finds them room, so that the
+# next round times their real wires. The fast corner's smaller delay can leave a miss short, which
+# the next round makes up. Most of the delay comes from hold buffers (HB4xp67), which the flow
+# keeps out of repair with the other weak cells. They take about a third as many cells as plain
+# buffers, which leaves the channels beside the skids room to legalize. Their weak output makes
+# their delay follow their wire, about 67 ps at SS unloaded and up to 125 ps once placed.
+set fabric_hold_margin 8
+set entry_pads {
+  HB4xp67_ASAP7_75t_R 67.0 130.0 floor 1
+  BUFx2_ASAP7_75t_R   28.0  40.0 ceil  3
+}
+set entry_flops [concat [skid_entry_flops] [main_entry_flops]]
+foreach {cell step cost rounding rounds} $entry_pads {
+  set master [[ord::get_db] findMaster $cell]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set counts {}
+    foreach inst $entry_flops {
+      set pin [data_pin $inst]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      set need [expr {($fabric_hold_margin - $hold) / $step}]
+      set count [expr {min(int($rounding eq "ceil" ? ceil($need) : floor($need)), int(floor($setup / $cost)))}]
+      if {$hold < $fabric_hold_margin && $count > 0} {
+        lappend counts $inst $count
+      }
+    }
+    puts "entry padding with $cell, round $round: [tcl::mathop::+ 0 {*}[dict values $counts]] cells on [dict size $counts] flops"
+    if {[dict size $counts] == 0} {
+      break
+    }
+    foreach {inst count} $counts {
+      pad_data_pin $inst $master $count entry_pad
+    }
+    legalize_new_cells $before
   }
 }
-set shared_nets [lmap name [dict keys $shared_nets] {sta::find_net $name}]
-puts "skid branches: $branches new, [llength $shared_nets] shared nets kept out of hold repair"
-set_dont_touch $shared_nets
 
-# Hold repair pads a path from its start, which here is the shared net, and leaves the branch
-# alone. The skid entry flops are therefore padded by hand, a buffer a round on their own branch,
-# while they miss hold in some scene and keep the setup that the buffer takes at SS.
-set skid_pad_buffer BUFx2_ASAP7_75t_R
-set skid_pad_setup_cost 35.0
-set skid_pad_rounds 6
-set skid_pins [lmap inst [$block getInsts] {
-  expr {[string match {u_skid_wr*.skid_data*} [$inst getName]]
-        ? [sta::find_pin [string map {\\ ""} [$inst getName]]/D] : [continue]}
-}]
-for {set round 1} {$round <= $skid_pad_rounds} {incr round} {
-  set padded {}
-  foreach pin $skid_pins {
-    if {[get_property $pin slack_min] < $eco_hold_margin && [get_property $pin slack_max] > $skid_pad_setup_cost} {
-      lappend padded $pin
+# A pad whose placed wire took more setup than its round allowed for comes out again, the one
+# next to the flop first.
+for {set round 1} {$round <= 3} {incr round} {
+  set removed 0
+  foreach inst $entry_flops {
+    if {[get_property [data_pin $inst] slack_max] < 0 && [unpad_data_pin $inst entry_pad]} {
+      incr removed
     }
   }
-  puts "skid entry padding round $round: [llength $padded] flops"
-  if {[llength $padded] == 0} {
+  puts "entry pads taken out, round $round: $removed"
+  if {$removed == 0} {
     break
   }
-  foreach pin $padded {
-    insert_buffer -buffer_cell $skid_pad_buffer -load_pins $pin -buffer_name skid_pad -net_name skid_pad
-  }
 }
+report_corner_slack
 
 # HOLD REPAIR
+# The margin covers the gap between these wires and the sign-off extraction, which read a scan
+# hop between map-table registers about 12 ps apart at FF.
+set eco_hold_margin 12
+set entry_nets [fabric_entry_nets]
+set_dont_touch $entry_nets
 repair_timing -hold -hold_margin $eco_hold_margin
-unset_dont_touch $shared_nets
 repair_timing -setup
+unset_dont_touch $entry_nets
 report_corner_slack
 
 # LEGALISATION
-# Only new and resized cells move. The rest stay locked while the placer runs.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new_cells $before
 check_top_placement $build_dir/eco
 
 # REROUTE OF THE CHANGED NETS

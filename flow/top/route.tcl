@@ -2,6 +2,7 @@ source flow/top/config.tcl
 source flow/common/read_design.tcl
 source flow/common/reports.tcl
 source flow/top/checks.tcl
+source flow/top/fabric.tcl
 set_thread_count $thread_count
 
 set timing_corners {slow SS fast FF}
@@ -26,7 +27,10 @@ report_corner_slack
 # REPAIR ON GLOBAL ROUTES
 repair_design
 repair_timing -setup
+set input_nets [input_cone_nets]
+set_dont_touch $input_nets
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $input_nets
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -33,11 +33,11 @@ $(eval $(call top_stage,pins,$(TOP_PD)/floorplan/sanidine_lrc.odb $(TOP_FLOW_SDC
 $(eval $(call top_stage,pdn,$(TOP_PD)/pins/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/pdn.tcl))
 $(eval $(call top_stage,place,$(TOP_PD)/pdn/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/place.tcl))
 $(eval $(call top_stage,clock,$(TOP_PD)/place/sanidine_lrc.odb sdc/sanidine_lrc_func.sdc sdc/sanidine_lrc_common.sdc $(TOP_FLOW_COMMON) flow/top/clock.tcl))
-$(eval $(call top_stage,cts,$(TOP_PD)/clock/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/cts.tcl))
-$(eval $(call top_stage,route,$(TOP_PD)/cts/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/route.tcl))
+$(eval $(call top_stage,cts,$(TOP_PD)/clock/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/fabric.tcl flow/top/cts.tcl))
+$(eval $(call top_stage,route,$(TOP_PD)/cts/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/fabric.tcl flow/top/route.tcl))
 $(eval $(call top_stage,reroute,$(TOP_PD)/route/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/reroute.tcl))
 $(eval $(call top_stage,eco,$(TOP_PD)/reroute/sanidine_lrc.odb sdc/sanidine_lrc_func.sdc sdc/sanidine_lrc_shift.sdc \
-  sdc/sanidine_lrc_capture.sdc sdc/sanidine_lrc_common.sdc $(TOP_FLOW_COMMON) flow/top/eco.tcl $(PNR_EXTRACT_SETUP)))
+  sdc/sanidine_lrc_capture.sdc sdc/sanidine_lrc_common.sdc $(TOP_FLOW_COMMON) flow/top/fabric.tcl flow/top/eco.tcl $(PNR_EXTRACT_SETUP)))
 $(eval $(call top_stage,final,$(TOP_PD)/eco/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/final.tcl $(PNR_EXTRACT_SETUP)))
 
 # Files that a stage writes beside its database. The empty recipe has make look at their dates
