@@ -53,15 +53,13 @@ Open items
      - See the README's table, run named there
      - 0
    * - Top mutants
-     - 24 of 30, 18 of 20 control; survivors 5 and 101 need checks, the others are argued
-       equivalent in the pending list
+     - 24 of 30, 18 of 20 control on the bench of ``3a15fe3``; the bench of ``c373f9b`` catches
+       5, 94 and 101 on hand-mutated RTL, and 3, 9, 14, 18 and 24 are argued equivalent in the
+       pending list, which leaves 25 of 30
      - 26 of 30, 14 of 20 control
    * - Macro overlap ('tool:')
      - 8 reports, each PHY in its own tile's notch, which the command takes for an overlap
      - 0
-   * - Skew within ``scan_ph0``
-     - See the README's table
-     - Under 100 ps
    * - Protocol models
      - Not extended with the rules for a lost BTEST and lost link control
      - Models pass

@@ -348,3 +348,33 @@ lines, the diagnosis and the fix.
      - 
      - 
      - ``top_skid_clock.rst``
+   * - Top, entries padded by the ECO stage with plain buffers made on the flops (stopped)
+     - experiment before ``a8760d7``
+     - ECO, detailed route stopped
+     - 
+     - 
+     - 
+     - 38,474 (incremental)
+     - 659 router markers after 10 passes
+     - 
+     - ``top_fabric_entries.rst``
+   * - Top, entries padded with hold buffers, legalized between rounds, tree-stage padding left on control inputs
+     - experiment before ``a8760d7``
+     - final, sign-off timing subset
+     - -21.3 (sign-off)
+     - 
+     - met
+     - 0
+     - 0 (router)
+     - 
+     - ``top_fabric_entries.rst``
+   * - Top, fabric and APB input cones out of tree and route hold repair
+     - ``a8760d7``
+     - final, sign-off timing subset
+     - -6.3 (sign-off)
+     - -113
+     - -27.0
+     - 0
+     - 0 (router)
+     - 
+     - ``top_fabric_entries.rst``

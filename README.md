@@ -34,12 +34,15 @@ L. The specification planned 25,000 cells a tile and 16,000 for the top; the til
 61,219 at replay depth 4 and the top 26,778 of its own, within the limits of 75,000 and 48,000.
 
 The tile's whole run started at `3a15fe3`, on the RTL with these rules, gives SIGNOFF PASS
-(`runs/signoff_tile_link.rst`). The top has no whole run on this RTL. Its function checks at
-`3a15fe3` pass the bench and coverage and catch 24 of 30 mutants (the draw follows the tile's
-RTL). Its last whole run, at `41c1402` on the earlier tile, is in `runs/signoff_top_amended.rst`.
-The top's layout on the new tile, with the ECO stage's clock-group delays and skid padding
-(`runs/top_skid_clock.rst`), was judged by the flow's timing and the own checks only; its
-sign-off timing figures below name that run.
+(`runs/signoff_tile_link.rst`). The top's function checks at `3a15fe3` pass the bench and
+coverage and catch 24 of 30 mutants (the draw follows the tile's RTL); the bench of `c373f9b`
+adds checks for three of the survivors, shown on hand-mutated RTL, and a fourth is argued
+equivalent, which leaves 25 of 30 that the check would count. The top's layout on the new tile
+pads each fabric entry on its own branch in the ECO stage, by each mode's own timing, and keeps
+the input cones out of hold repair under the merged constraints (`runs/top_fabric_entries.rst`):
+func setup misses by 6.3 ps on 64 ends and hold by 27.0 ps on the skids' valid flags, in
+sign-off's timing subset at `a8760d7`. The top's last whole run, at `41c1402` on the earlier
+tile, is in `runs/signoff_top_amended.rst`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -49,14 +52,14 @@ sign-off timing figures below name that run.
 | Freeze time, mismatch to select held | at most 2 cycles | 2 (measured at the ports) | `3a15fe3`, tile whole run |
 | Bench runs | all pass | 16 of 16 at both levels on the RTL | `3a15fe3`, tile whole run; `3a15fe3`, top function checks |
 | Gate simulation | all pass | tile 22 of 22; top 22 of 22 on the earlier tile | `3a15fe3`, tile whole run; `41c1402`, top whole run |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 27 and 18; top 24 and 18: open (`signoff/pending`) | `3a15fe3`, tile whole run; `3a15fe3`, top function checks |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 27 and 18; top 24 and 18 on the bench of `3a15fe3` (25 and 20 expected with the checks of `c373f9b`, not run): open (`signoff/pending`) | `3a15fe3`, tile whole run; `3a15fe3`, top function checks |
 | Coverage, lines and branches | 90% | tile 97.8% and 97.5%, top 97.3% and 96.6% | `3a15fe3`, tile whole run; `3a15fe3`, top function checks |
 | Tile setup at SS, func | slack not negative | +26.3 ps (hold +7.4 ps, worst corner) | `3a15fe3`, tile whole run |
 | Tile port registers from the mean arrival | within 41.65 ps | 10.9 ps at SS | `3a15fe3`, tile whole run |
 | Tile setup at SS, func, placed | within 5% of 0.833 ns | +20.8 ps | `58426ba`, tile flow |
 | Top setup at SS, func, placed | within 5% of 0.833 ns (-42 ps) | +146.4 ps (frozen RTL) | `381e376`, top flow |
-| Top setup at SS, func, routed | slack not negative | -32.0 ps on 669 ends, fabric inputs into the skids' main entries: open | `9ba7d0a` top layout (tile of `b40e6ba`), sign-off timing subset |
-| Top hold, routed | slack not negative | -10.3 ps at FF on 2 ends (a scan hop in the map table), every mode; fabric inputs met: open | `9ba7d0a` top layout (tile of `b40e6ba`), sign-off timing subset |
+| Top setup at SS, func, routed | slack not negative | -6.3 ps on 64 ends, fabric data into the write skids' entries: open | `a8760d7` top layout (tile of `b40e6ba`), sign-off timing subset |
+| Top hold, routed | slack not negative | -21.6 ps at FF in func (6 ends), -27.0 ps at FF in shift and capture (4), all on the skids' valid flags; the rest met in every mode: open | `a8760d7` top layout (tile of `b40e6ba`), sign-off timing subset |
 | Top port registers from the mean arrival | within 41.65 ps | 37.0 ps at SS, 36.9 at TT, 41.55 at FF (31.8, 28.6 and 33.1 with the ECO stage's group delays on the earlier tile, `runs/top_skid_clock.rst`) | `41c1402`, top whole run |
 | Top routing, LVS, DRC | clean | 0 router markers, LVS pass, DRC pass (258 rules on 525 of 2,624 windows, as the command samples) | `41c1402`, top whole run |
 | Flat timing, internal paths across the hierarchy | slack not negative | setup +22.5 ps at SS, hold +4.7 ps at FF, every mode | `9ba7d0a` top layout (tile of `b40e6ba`), flat-timing |
@@ -69,8 +72,8 @@ sign-off timing figures below name that run.
 | Tile static IR drop, func, bond test | 0.7% | 0.37% (VDD), 0.38% (VSS) at 34.93 mW | `3a15fe3`, tile whole run |
 | Top static IR drop, func, with the tiles' power | 1.7% | 0.90% (VDD), 0.90% (VSS) on the earlier tile | `41c1402`, top whole run |
 | Static IR drop in shift, tile and top summed | 3% | 0.63% (VDD), 0.73% (VSS) | `9ba7d0a` top layout (tile of `b40e6ba`), shift-ir |
-| Shift-clock skew within a phase | under 100 ps | 104.1, 84.3, 61.6 and 70.0 ps at SS (86.1 ps at most at FF): scan_ph0 open | `9ba7d0a` top layout (tile of `b40e6ba`), shift-clocks |
-| Phase offsets | within 10% of 1.25 ns | scan_ph3 to scan_ph0 143.8 ps over at SS: open; the others within 74.4 ps, all pass at FF | `9ba7d0a` top layout (tile of `b40e6ba`), shift-clocks |
+| Shift-clock skew within a phase | under 100 ps | 98.2, 83.0, 53.8 and 66.0 ps at SS; 88.6 ps at most at FF | `a8760d7` top layout (tile of `b40e6ba`), shift-clocks |
+| Phase offsets | within 10% of 1.25 ns | within 83.4 ps at SS and 50.8 ps at FF | `a8760d7` top layout (tile of `b40e6ba`), shift-clocks |
 | Scan shift of every chain, four-state reset check | pass | pass (16 tile chains on `b40e6ba`, the top's 8 on `416440c`, and the four-state run) | routed netlists, scan-shift, four-state |
 | Top placement check (PHY in each notch, 2.5 um clearance) | pass | pass | `9ba7d0a` top layout (tile of `b40e6ba`), check-top-floorplan |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | `3a15fe3`, tile whole run |
