@@ -11,7 +11,7 @@ staggered 200 MHz shift phases.
 
 ![Routed top](runs/sanidine_lrc_final.png)
 
-The routed top above is 819.1 by 317.3 um: eight tiles (blue, as their abstracts) in two
+The routed top above (flow of `a8760d7`) is 819.1 by 317.3 um: eight tiles (blue, as their abstracts) in two
 mirrored rows with the bond PHYs in their notches, the fabric spine in the strips along the
 lower and upper edges, and the control column at the left. The routed tile is in
 `runs/lrc_tile_final.png`. The design is **not signed off and not released**: the tile has a
