@@ -22,7 +22,7 @@ Candidate
    * - ``sanidine_lrc``
      - Function checks at ``3a15fe3``; timing of the layout on that tile (see the README);
        last whole run at ``41c1402``, on the earlier tile
-     - Not signed off: mutants 24 of 30, func setup and hold at the fabric inputs open, and
+     - Not signed off: mutants 25 of 30, func setup and hold at the fabric inputs open, and
        the macros item ('tool:')
 
 No ``make signoff`` from a clean checkout was run on the candidate. The layouts of both levels
@@ -53,9 +53,8 @@ Open items
      - See the README's table, run named there
      - 0
    * - Top mutants
-     - 24 of 30, 18 of 20 control on the bench of ``3a15fe3``; the bench of ``c373f9b`` catches
-       5, 94 and 101 on hand-mutated RTL, and 3, 9, 14, 18 and 24 are argued equivalent in the
-       pending list, which leaves 25 of 30
+     - 25 of 30, 20 of 20 control (CI run of the function checks at ``4c0545d``); the five
+       survivors (3, 9, 14, 18 and 24) are argued equivalent in the pending list
      - 26 of 30, 14 of 20 control
    * - Macro overlap ('tool:')
      - 8 reports, each PHY in its own tile's notch, which the command takes for an overlap

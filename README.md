@@ -36,8 +36,8 @@ L. The specification planned 25,000 cells a tile and 16,000 for the top; the til
 The tile's whole run started at `3a15fe3`, on the RTL with these rules, gives SIGNOFF PASS
 (`runs/signoff_tile_link.rst`). The top's function checks at `3a15fe3` pass the bench and
 coverage and catch 24 of 30 mutants (the draw follows the tile's RTL); the bench of `c373f9b`
-adds checks for three of the survivors, shown on hand-mutated RTL, and a fourth is argued
-equivalent, which leaves 25 of 30 that the check would count. The top's layout on the new tile
+adds checks for three of the survivors, and the check counts 25 of 30 and 20 of 20 control at
+`4c0545d`; the other five survivors are argued equivalent. The top's layout on the new tile
 pads each fabric entry on its own branch in the ECO stage, by each mode's own timing, and keeps
 the input cones out of hold repair under the merged constraints (`runs/top_fabric_entries.rst`):
 func setup misses by 6.3 ps on 64 ends and hold by 27.0 ps on the skids' valid flags, in
@@ -52,7 +52,7 @@ tile, is in `runs/signoff_top_amended.rst`.
 | Freeze time, mismatch to select held | at most 2 cycles | 2 (measured at the ports) | `3a15fe3`, tile whole run |
 | Bench runs | all pass | 16 of 16 at both levels on the RTL | `3a15fe3`, tile whole run; `3a15fe3`, top function checks |
 | Gate simulation | all pass | tile 22 of 22; top 22 of 22 on the earlier tile | `3a15fe3`, tile whole run; `41c1402`, top whole run |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 27 and 18; top 24 and 18 on the bench of `3a15fe3` (25 and 20 expected with the checks of `c373f9b`, not run): open (`signoff/pending`) | `3a15fe3`, tile whole run; `3a15fe3`, top function checks |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 27 and 18; top 25 and 20, the other five argued equivalent: open (`signoff/pending`) | `3a15fe3`, tile whole run; `4c0545d`, CI run of the top's function checks |
 | Coverage, lines and branches | 90% | tile 97.8% and 97.5%, top 97.3% and 96.6% | `3a15fe3`, tile whole run; `3a15fe3`, top function checks |
 | Tile setup at SS, func | slack not negative | +26.3 ps (hold +7.4 ps, worst corner) | `3a15fe3`, tile whole run |
 | Tile port registers from the mean arrival | within 41.65 ps | 10.9 ps at SS | `3a15fe3`, tile whole run |
