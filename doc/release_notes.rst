@@ -20,10 +20,10 @@ Candidate
        link control)
      - SIGNOFF PASS: 27 checks passed, the rest not applicable
    * - ``sanidine_lrc``
-     - Function checks at ``3a15fe3``; timing of the layout on that tile (see the README);
-       last whole run at ``41c1402``, on the earlier tile
-     - Not signed off: mutants 25 of 30, func setup and hold at the fabric inputs open, and
-       the macros item ('tool:')
+     - Whole sign-off run at ``4c0545d``, on the layout of ``a8760d7`` with that tile's views
+     - SIGNOFF FAIL: 26 checks passed; clocks failed (clock slew at TT on 4 pins, port skew at
+       FF on 2 registers); open: slack at the fabric inputs, mutants 25 of 30, and the macros
+       item ('tool:')
 
 No ``make signoff`` from a clean checkout was run on the candidate. The layouts of both levels
 were built by the flow in the working folder from the committed files, and the runs named
@@ -56,6 +56,10 @@ Open items
      - 25 of 30, 20 of 20 control (CI run of the function checks at ``4c0545d``); the five
        survivors (3, 9, 14, 18 and 24) are argued equivalent in the pending list
      - 26 of 30, 14 of 20 control
+   * - Top clocks (no pending row when the run started)
+     - Clock pin slew 87.4 ps at TT on 4 map-table pins; port registers 50.6 ps from the mean
+       at FF on 2 read skid valid flags
+     - 60 ps; 41.65 ps
    * - Macro overlap ('tool:')
      - 8 reports, each PHY in its own tile's notch, which the command takes for an overlap
      - 0

@@ -378,3 +378,13 @@ lines, the diagnosis and the fix.
      - 0 (router)
      - 
      - ``top_fabric_entries.rst``
+   * - Top, whole sign-off on the layout of ``a8760d7``
+     - ``4c0545d``
+     - sign-off
+     - -6.3 (sign-off)
+     - -113
+     - -27.0
+     - 0
+     - 0 (deck, LVS, router)
+     - 9,406.5
+     - ``signoff_top_fabric.rst``

@@ -18,24 +18,24 @@ lrc_tile,setup_slack_ns,0.026257
 lrc_tile,synth_cells,61219
 lrc_tile,timed_endpoints,92136
 lrc_tile,wire_length_um,507029
-sanidine_lrc,bench_cycles,25531
+sanidine_lrc,bench_cycles,25537
 sanidine_lrc,bench_freeze_cycles,2
 sanidine_lrc,bench_rd_gbps,268.91
 sanidine_lrc,bench_rd_latency_cycles,6
 sanidine_lrc,bench_remap_cycles,7
 sanidine_lrc,bench_replay_depth,4
 sanidine_lrc,bench_wr_gbps,268.91
-sanidine_lrc,cell_area_um2,8668.07
+sanidine_lrc,cell_area_um2,9406.53
 sanidine_lrc,core_area_um2,258693
 sanidine_lrc,die_area_um2,259851
-sanidine_lrc,excepted_endpoints,862
+sanidine_lrc,excepted_endpoints,870
 sanidine_lrc,exceptions,22
-sanidine_lrc,hold_slack_ns,-0.026738
+sanidine_lrc,hold_slack_ns,-0.027004
 sanidine_lrc,max_delays_ns,5.833
 sanidine_lrc,period_ns,0.833
-sanidine_lrc,power_mw,298.537
+sanidine_lrc,power_mw,306.372
 sanidine_lrc,remap_overhead_cycles,3
-sanidine_lrc,setup_slack_ns,-0.00339
+sanidine_lrc,setup_slack_ns,-0.006344
 sanidine_lrc,synth_cells,26762
 sanidine_lrc,timed_endpoints,91450
-sanidine_lrc,wire_length_um,717808
+sanidine_lrc,wire_length_um,737947

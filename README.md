@@ -41,8 +41,9 @@ adds checks for three of the survivors, and the check counts 25 of 30 and 20 of 
 pads each fabric entry on its own branch in the ECO stage, by each mode's own timing, and keeps
 the input cones out of hold repair under the merged constraints (`runs/top_fabric_entries.rst`):
 func setup misses by 6.3 ps on 64 ends and hold by 27.0 ps on the skids' valid flags, in
-sign-off's timing subset at `a8760d7`. The top's last whole run, at `41c1402` on the earlier
-tile, is in `runs/signoff_top_amended.rst`.
+sign-off's timing subset at `a8760d7`. The top's whole run at `4c0545d` on that layout gives
+SIGNOFF FAIL: besides those, the clocks item fails on a clock slew of 87.4 ps on four pins and a
+port skew of 50.6 ps at FF on two read skid flags (`runs/signoff_top_fabric.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -51,17 +52,17 @@ tile, is in `runs/signoff_top_amended.rst`.
 | Remap cost above the replay depth | at most 4 cycles | 3 (7 slots, depth 4) | `3a15fe3`, tile whole run |
 | Freeze time, mismatch to select held | at most 2 cycles | 2 (measured at the ports) | `3a15fe3`, tile whole run |
 | Bench runs | all pass | 16 of 16 at both levels on the RTL | `3a15fe3`, tile whole run; `3a15fe3`, top function checks |
-| Gate simulation | all pass | tile 22 of 22; top 22 of 22 on the earlier tile | `3a15fe3`, tile whole run; `41c1402`, top whole run |
+| Gate simulation | all pass | tile 22 of 22; top 22 of 22 | `3a15fe3`, tile whole run; `4c0545d`, top whole run |
 | Mutants caught | 26 of 30, 14 of 20 control | tile 27 and 18; top 25 and 20, the other five argued equivalent: open (`signoff/pending`) | `3a15fe3`, tile whole run; `4c0545d`, CI run of the top's function checks |
 | Coverage, lines and branches | 90% | tile 97.8% and 97.5%, top 97.3% and 96.6% | `3a15fe3`, tile whole run; `3a15fe3`, top function checks |
 | Tile setup at SS, func | slack not negative | +26.3 ps (hold +7.4 ps, worst corner) | `3a15fe3`, tile whole run |
 | Tile port registers from the mean arrival | within 41.65 ps | 10.9 ps at SS | `3a15fe3`, tile whole run |
 | Tile setup at SS, func, placed | within 5% of 0.833 ns | +20.8 ps | `58426ba`, tile flow |
 | Top setup at SS, func, placed | within 5% of 0.833 ns (-42 ps) | +146.4 ps (frozen RTL) | `381e376`, top flow |
-| Top setup at SS, func, routed | slack not negative | -6.3 ps on 64 ends, fabric data into the write skids' entries: open | `a8760d7` top layout (tile of `b40e6ba`), sign-off timing subset |
+| Top setup at SS, func, routed | slack not negative | -6.3 ps on 64 ends, fabric data into the write skids' entries: open | `4c0545d`, top whole run (layout of `a8760d7`) |
 | Top hold, routed | slack not negative | -21.6 ps at FF in func (6 ends), -27.0 ps at FF in shift and capture (4), all on the skids' valid flags; the rest met in every mode: open | `a8760d7` top layout (tile of `b40e6ba`), sign-off timing subset |
-| Top port registers from the mean arrival | within 41.65 ps | 37.0 ps at SS, 36.9 at TT, 41.55 at FF (31.8, 28.6 and 33.1 with the ECO stage's group delays on the earlier tile, `runs/top_skid_clock.rst`) | `41c1402`, top whole run |
-| Top routing, LVS, DRC | clean | 0 router markers, LVS pass, DRC pass (258 rules on 525 of 2,624 windows, as the command samples) | `41c1402`, top whole run |
+| Top port registers from the mean arrival | within 41.65 ps | 34.8 ps at SS, 41.35 at TT, 50.6 at FF on 2 of 5,808 (read skid valid flags): open | `4c0545d`, top whole run (layout of `a8760d7`) |
+| Top routing, LVS, DRC | clean | routing pass, LVS pass, DRC pass on the 525 windows that the command checks | `4c0545d`, top whole run (layout of `a8760d7`) |
 | Flat timing, internal paths across the hierarchy | slack not negative | setup +22.5 ps at SS, hold +4.7 ps at FF, every mode | `9ba7d0a` top layout (tile of `b40e6ba`), flat-timing |
 | Flat timing, port paths (reported, judged by the top's sign-off) | | func setup -88.3 ps at SS, shift hold -28.6 ps at FF, against a mean that includes the tiles' registers | `9ba7d0a` top layout (tile of `b40e6ba`), flat-timing |
 | Top Liberty views against the layout | within 10 ps | 3.3, 2.6 and 2.0 ps at SS, TT and FF | `9ba7d0a` top layout (tile of `b40e6ba`), top-view-check |
@@ -70,14 +71,14 @@ tile, is in `runs/signoff_top_amended.rst`.
 | Tile utilization of the L | 52% at the freeze | 56.6% with the amended rules (floorplan check holds 55.7 +- 2) | `b40e6ba`, floorplan check |
 | SLVT share of cells, routed | at most 28% | tile 8.5%, top 4.2% | `b40e6ba` tile and `9ba7d0a` top layout (tile of `b40e6ba`), vt_share |
 | Tile static IR drop, func, bond test | 0.7% | 0.37% (VDD), 0.38% (VSS) at 34.93 mW | `3a15fe3`, tile whole run |
-| Top static IR drop, func, with the tiles' power | 1.7% | 0.90% (VDD), 0.90% (VSS) on the earlier tile | `41c1402`, top whole run |
+| Top static IR drop, func, with the tiles' power | 1.7% | 1.06% (VDD), 0.95% (VSS) | `4c0545d`, top whole run (layout of `a8760d7`) |
 | Static IR drop in shift, tile and top summed | 3% | 0.63% (VDD), 0.73% (VSS) | `9ba7d0a` top layout (tile of `b40e6ba`), shift-ir |
 | Shift-clock skew within a phase | under 100 ps | 98.2, 83.0, 53.8 and 66.0 ps at SS; 88.6 ps at most at FF | `a8760d7` top layout (tile of `b40e6ba`), shift-clocks |
 | Phase offsets | within 10% of 1.25 ns | within 83.4 ps at SS and 50.8 ps at FF | `a8760d7` top layout (tile of `b40e6ba`), shift-clocks |
 | Scan shift of every chain, four-state reset check | pass | pass (16 tile chains on `b40e6ba`, the top's 8 on `416440c`, and the four-state run) | routed netlists, scan-shift, four-state |
 | Top placement check (PHY in each notch, 2.5 um clearance) | pass | pass | `9ba7d0a` top layout (tile of `b40e6ba`), check-top-floorplan |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | `3a15fe3`, tile whole run |
-| Sign-off, top | SIGNOFF PASS | not run whole on this RTL; open: slack, mutants, macros (tool) | `41c1402` whole run and the subsets above |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed: clocks (slew 87.4 ps at TT on 4 pins, port skew above); open: slack, mutants, macros (tool) | `4c0545d`, top whole run (layout of `a8760d7`) |
 
 The IR-drop maps of both levels and modes in `runs/ir_*.png` were drawn by `make ir-maps`
 (`scripts/ir_map.py`) from the tile's run started at `8a5d676`, the top's run at `41c1402`
