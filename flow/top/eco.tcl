@@ -288,8 +288,8 @@ for {set round 1} {$round <= 3} {incr round} {
 report_corner_slack
 
 # HOLD REPAIR
-# The margin covers the gap between these wires and the sign-off extraction, which read a scan
-# hop between map-table registers about 12 ps apart at FF.
+# The margin is for the gap between these wires and the sign-off extraction, which read a scan
+# hop between map-table registers 15 ps worse at FF. With 12 ps that hop met hold in sign-off.
 set eco_hold_margin 12
 set entry_nets [fabric_entry_nets]
 set_dont_touch $entry_nets
