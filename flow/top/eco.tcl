@@ -193,15 +193,10 @@ for {set round 1} {$round <= $port_delay_rounds} {incr round} {
 # SS (limit 125 ps), with scan_ph3 the earliest phase. The root of scan_ph3 therefore gets two
 # clock buffers. A third on group 0's test input, tried for the skew within scan_ph0, made that
 # skew worse at FF (107.9 ps), so it is not used.
-set phase_buffer [lindex $clock_buffers 0]
-foreach {pin count} {u_phase_gen.u_ph3_inv.u_cell/Y 2} {
-  for {set buffer 0} {$buffer < $count} {incr buffer} {
-    set loads [get_pins $pin]
-    if {[get_property $loads direction] eq "output"} {
-      set loads [get_pins -of_objects [get_nets -of_objects $loads] -filter "direction == input"]
-    }
-    insert_buffer -buffer_cell $phase_buffer -load_pins $loads -buffer_name phase_delay -net_name phase_delay
-  }
+set phase_root [get_pins u_phase_gen.u_ph3_inv.u_cell/Y]
+for {set buffer 0} {$buffer < 2} {incr buffer} {
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -buffer_name phase_delay -net_name phase_delay \
+    -load_pins [get_pins -of_objects [get_nets -of_objects $phase_root] -filter "direction == input"]
 }
 
 # MODES
