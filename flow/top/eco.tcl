@@ -3,30 +3,12 @@ source flow/common/read_design.tcl
 source flow/common/reports.tcl
 source flow/top/checks.tcl
 source flow/top/fabric.tcl
+source flow/top/routed.tcl
 set_thread_count $thread_count
 file mkdir $build_dir/eco
 
-# LIBRARIES OF EACH CORNER
-set ::clock_tree_built 1
-foreach tag {SS FF} {
-  set libraries($tag) {}
-  foreach lib [concat $liberty_files $macro_liberty_files] {
-    set file [string map [list _SS_ _${tag}_ _ss.lib _[string tolower $tag].lib] $lib]
-    read_liberty $file
-    lappend libraries($tag) $file
-  }
-}
-read_db $build_dir/reroute/$design.odb
-setup_timing
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
-set_routing_layers -signal $signal_layers -clock $clock_layers
-apply_tool_setup
-
-# PARASITICS OF THE ROUTED LAYOUT
-extract_parasitics -ext_model_file $extraction_rules {*}[extraction_options]
-write_spef $build_dir/eco/routed.spef
-read_spef -name routed $build_dir/eco/routed.spef
+# ROUTED LAYOUT AND ITS PARASITICS
+read_routed_stage reroute $build_dir/eco
 
 # Cells present before the edits keep their place
 remove_fillers
@@ -36,23 +18,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-
-# Only new and resized cells move. The rest stay locked while the placer runs.
-proc legalize_new_cells {before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # EARLY PORT REGISTERS
 # A port register whose clock arrives more than port_skew_target before the mean of the
@@ -84,10 +49,38 @@ proc port_registers {} {
 }
 
 # The arrivals are read with the functional mode's slow scene alone
-set_mode func
-define_scene func_SS -mode func -liberty $libraries(SS) -spef routed
-read_sdc_strict sdc/sanidine_lrc_func.sdc
-set_propagated_clock [all_clocks]
+define_mode_scenes func {SS}
+
+# LONG CLOCK LEAVES
+# A register placed far from the rest of its leaf takes its clock at the end of a long wire. The
+# flow's extraction reads such wires lighter than sign-off does: on the top of a8760d7 four
+# map-table pins read 66 to 71 ps here at SS and 87 ps in sign-off at TT (limit 60 ps), while
+# the next pins, at 58 ps here, stayed within the limit. The pins over clock_slew_target get a
+# clock buffer of their own, placed among them.
+set clock_slew_target 50.0
+set leaf_buffer [lindex $clock_buffers 0]
+set slow_leaves {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $clock_slew_target} {
+    dict lappend slow_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set microns [$block getDbUnitsPerMicron]
+dict for {net pins} $slow_leaves {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    lappend xs [expr {double($x) / $microns}]
+    lappend ys [expr {double($y) / $microns}]
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  puts [format "long clock leaf %s: %d pins over %.0f ps, buffer at %.1f %.1f" $net [llength $pins] \
+    $clock_slew_target {*}$location]
+  insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location $location -buffer_name leaf_split \
+    -net_name leaf_split
+}
 
 # EARLY CLOCK GROUPS
 # The tree below each group's clock multiplexer is balanced on estimates, and after routing the
@@ -203,13 +196,118 @@ for {set buffer 0} {$buffer < 2} {incr buffer} {
 # Each mode is timed by its own constraints at both corners. With the modes merged, hold
 # repair padded the fabric inputs against the scan phases and took their functional setup room.
 define_scene func_FF -mode func -liberty $libraries(FF) -spef routed
-foreach mode {shift capture} {
-  set_mode $mode
-  foreach tag {SS FF} {
-    define_scene ${mode}_$tag -mode $mode -liberty $libraries($tag) -spef routed
+
+# LATE PORT REGISTERS
+# Wire takes a larger share of a clock path at FF than at SS, so a port register at the end of a
+# long branch can lie within the skew target of the mean at SS and late at FF: on the top of
+# a8760d7 sign-off read the read skid 0 valid flags 50.6 ps after the mean at FF (limit
+# 41.65 ps), and they were also the last ends to miss hold. Their leaf hangs below a 400 um net
+# of group 0's tree. Two moves up that tree were tried: one buffer up gained 5 ps at FF, and a
+# second, onto the 400 um net itself, had the router lay that net again, which left a map-table
+# clock gate at its far end with a 390 ps slew. A late register therefore moves, at the same
+# place, to the nearest fit of the nets that carry its group's ungated clock: a net whose driver
+# lies within port_late_reach of it, and whose arrival at both SS and FF lies nearest the mean.
+# Such a net is local, so only short wires are laid again. With both functional scenes loaded, a
+# pin's early arrival is that of FF and its late one that of SS, each derated like the mean. The
+# target is well inside the skew limit because the valid flags also need hold from the fabric
+# inputs, whose delays count from the mean: a flag 21 ps after the mean at FF missed hold by
+# 32 ps in sign-off, since its setup room at SS allowed too few pads.
+proc ungated_nets {net} {
+  set nets {}
+  set next [list $net]
+  while {[llength $next] > 0} {
+    set front {}
+    foreach net $next {
+      lappend nets $net
+      foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend front [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set next $front
   }
-  read_sdc_strict sdc/sanidine_lrc_$mode.sdc
-  set_propagated_clock [all_clocks]
+  return $nets
+}
+
+set port_late_target 12.0
+set port_late_reach 60.0
+set port_late_wire 5.0
+set group_of {}
+foreach mux $group_muxes {
+  foreach net [ungated_nets [[[$block findInst $mux] findITerm Y] getNet]] {
+    dict set group_of [$net getName] $mux
+  }
+}
+set fast {}
+set slow {}
+foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![get_property [$pin instance] is_macro] && [string is double -strict $early] && abs($early) < 1e6
+      && [string is double -strict $late] && abs($late) < 1e6} {
+    dict set fast [get_full_name $pin] $early
+    dict set slow [get_full_name $pin] $late
+  }
+}
+set fast_mean [expr {[tcl::mathop::+ {*}[dict values $fast]] / [dict size $fast]}]
+set slow_mean [expr {[tcl::mathop::+ {*}[dict values $slow]] / [dict size $slow]}]
+set microns [$block getDbUnitsPerMicron]
+set rewired {}
+set gated_late 0
+dict for {pin arrival} $fast {
+  set fast_offset [expr {$arrival - $fast_mean}]
+  if {![dict exists $ports [get_full_name [[get_pins $pin] instance]]] || $fast_offset <= $port_late_target} {
+    continue
+  }
+  set slow_offset [expr {[dict get $slow $pin] - $slow_mean}]
+  set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
+  set iterm [$inst findITerm CLK]
+  set leaf [$iterm getNet]
+  if {![dict exists $group_of [$leaf getName]]} {
+    incr gated_late
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_score [expr {max(abs($fast_offset), abs($slow_offset))}]
+  dict for {name mux} $group_of {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$mux ne [dict get $group_of [$leaf getName]] || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    if {double(abs($x - $driver_x) + abs($y - $driver_y)) / $microns > $port_late_reach} {
+      continue
+    }
+    set output [sta::find_pin [string map {\\ ""} [$driver getName]]/Y]
+    set net_fast [expr {[get_property $output arrival_min_rise] + $port_late_wire - $fast_mean}]
+    set net_slow [expr {[get_property $output arrival_max_rise] + $port_late_wire - $slow_mean}]
+    set score [expr {max(abs($net_fast), abs($net_slow))}]
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+      set best_offsets [list $net_fast $net_slow]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "late port register %s: %+.1f ps at FF, %+.1f at SS, no nearer fit within reach" $pin \
+      $fast_offset $slow_offset]
+    continue
+  }
+  puts [format "late port register %s: %+.1f ps at FF, %+.1f at SS, from %s to %s (about %+.1f and %+.1f)" \
+    $pin $fast_offset $slow_offset [$leaf getName] [$best getName] {*}$best_offsets]
+  $iterm disconnect
+  $iterm connect $best
+  dict set rewired [$leaf getName] $leaf
+  dict set rewired [$best getName] $best
+}
+puts "late port registers behind clock gates, left in place: $gated_late"
+
+foreach mode {shift capture} {
+  define_mode_scenes $mode {SS FF}
 }
 set_mode func
 report_corner_slack
@@ -222,7 +320,7 @@ report_corner_slack
 set branches 0
 foreach inst [skid_entry_flops] {
   if {[llength [input_loads [[$inst findITerm D] getNet]]] > 1} {
-    pad_data_pin $inst [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] 1 skid_branch
+    pad_pin [$inst findITerm D] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] 1 skid_branch
     incr branches
   }
 }
@@ -240,38 +338,52 @@ set entry_pads {
   HB4xp67_ASAP7_75t_R 67.0 130.0 floor 1
   BUFx2_ASAP7_75t_R   28.0  40.0 ceil  3
 }
-set entry_flops [concat [skid_entry_flops] [main_entry_flops]]
+set pad_pins [fabric_pad_pins]
+puts "fabric pins to pad: [llength $pad_pins]"
 foreach {cell step cost rounding rounds} $entry_pads {
   set master [[ord::get_db] findMaster $cell]
   for {set round 1} {$round <= $rounds} {incr round} {
     set counts {}
-    foreach inst $entry_flops {
-      set pin [data_pin $inst]
+    foreach iterm $pad_pins {
+      set pin [sta_pin $iterm]
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
       set need [expr {($fabric_hold_margin - $hold) / $step}]
       set count [expr {min(int($rounding eq "ceil" ? ceil($need) : floor($need)), int(floor($setup / $cost)))}]
       if {$hold < $fabric_hold_margin && $count > 0} {
-        lappend counts $inst $count
+        lappend counts $iterm $count
       }
     }
-    puts "entry padding with $cell, round $round: [tcl::mathop::+ 0 {*}[dict values $counts]] cells on [dict size $counts] flops"
+    puts "entry padding with $cell, round $round: [tcl::mathop::+ 0 {*}[dict values $counts]] cells on [dict size $counts] pins"
     if {[dict size $counts] == 0} {
       break
     }
-    foreach {inst count} $counts {
-      pad_data_pin $inst $master $count entry_pad
+    foreach {iterm count} $counts {
+      pad_pin $iterm $master $count entry_pad
     }
     legalize_new_cells $before
   }
 }
 
 # A pad whose placed wire took more setup than its round allowed for comes out again, the one
-# next to the flop first.
-for {set round 1} {$round <= 3} {incr round} {
+# next to the pin first, if the pin's hold at FF can spare the pad's delay there. This stage
+# times the pads' new wires by estimate. On the top of a8760d7 sign-off read 64 entries up to
+# 6.3 ps short of setup at SS, all with 24 ps or more of hold at FF, and in the next layout an
+# entry that this stage had left with 8 ps or more was 6.8 ps short in sign-off; the setup margin
+# covers that gap.
+set fabric_setup_margin 16
+set trim_rounds 3
+set pad_fast_delay {HB4xp67_ASAP7_75t_R 45.0 BUFx2_ASAP7_75t_R 12.0}
+for {set round 1} {$round <= $trim_rounds} {incr round} {
   set removed 0
-  foreach inst $entry_flops {
-    if {[get_property [data_pin $inst] slack_max] < 0 && [unpad_data_pin $inst entry_pad]} {
+  foreach iterm $pad_pins {
+    set pin [sta_pin $iterm]
+    set pad [pin_pad $iterm entry_pad]
+    if {$pad eq "NULL" || [get_property $pin slack_max] >= $fabric_setup_margin
+        || [get_property $pin slack_min] - [dict get $pad_fast_delay [[$pad getMaster] getName]] < $fabric_hold_margin} {
+      continue
+    }
+    if {[unpad_pin $iterm entry_pad]} {
       incr removed
     }
   }
@@ -285,10 +397,14 @@ report_corner_slack
 # HOLD REPAIR
 # The margin is for the gap between these wires and the sign-off extraction, which read a scan
 # hop between map-table registers 15 ps worse at FF. With 12 ps that hop met hold in sign-off.
+# The setup margin is for the wires of the new buffers, which are estimates here: hold repair
+# put six buffers on fab_rd_ready[2] into u_skid_rd2.ready_q, which missed setup by 39 ps in
+# sign-off once routed.
 set eco_hold_margin 12
-set entry_nets [fabric_entry_nets]
+set eco_setup_margin 20
+set entry_nets [fabric_entry_nets $pad_pins]
 set_dont_touch $entry_nets
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 repair_timing -setup
 unset_dont_touch $entry_nets
 report_corner_slack
@@ -298,25 +414,7 @@ legalize_new_cells $before
 check_top_placement $build_dir/eco
 
 # REROUTE OF THE CHANGED NETS
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
+reroute_changed_nets $before $rewired eco
 
 # FILL AND DETAILED ROUTE
 filler_placement $fill_cells

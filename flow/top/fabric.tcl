@@ -40,22 +40,57 @@ proc main_entry_flops {} {
   }]
 }
 
-proc data_pin {inst} {
-  return [sta::find_pin [string map {\\ ""} [$inst getName]]/D]
+# The skids' valid flags, which the fabric's valid and ready inputs reach through their logic
+proc valid_flops {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match {u_skid_*.main_valid*} [$inst getName]] || [string match {u_skid_*.skid_valid*} [$inst getName]]
+          ? $inst : [continue]}
+  }]
 }
 
-# Every net from an entry flop's data pin back through cells of one input: to the port for a
-# skid entry, to the multiplexer's output for a main entry. Timing nets.
-proc fabric_entry_nets {} {
+# The pins to pad: each entry flop's data pin and each valid flag's. Padding only the flag's
+# branch from its port, in front of the gate that feeds the flag, was tried: that branch has about
+# 90 ps of setup room at SS, so the pads stopped well short of its hold need at FF.
+proc fabric_pad_pins {} {
+  return [lmap inst [concat [skid_entry_flops] [main_entry_flops] [valid_flops]] {$inst findITerm D}]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+# Every net from a padded pin back through cells of one input: to the port for a skid entry, to
+# the multiplexer's output for a main entry, to the flag's logic for a valid flag. Timing nets.
+proc fabric_entry_nets {pins} {
   set names {}
-  foreach inst [concat [skid_entry_flops] [main_entry_flops]] {
-    set net [[$inst findITerm D] getNet]
+  foreach iterm $pins {
+    set net [$iterm getNet]
     while {$net ne "NULL"} {
       dict set names [string map {\\ ""} [$net getName]] 1
       set net [single_input $net]
     }
   }
   return [lmap name [dict keys $names] {sta::find_net $name}]
+}
+
+# Every signal net on a pin of a tile or PHY. Timing nets.
+proc macro_nets {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set names [string map {\\ ""} [$net getName]] 1
+      }
+    }
+  }
+  return [lmap name [dict keys $names] {
+    set net [sta::find_net $name]
+    expr {$net eq "" ? [continue] : $net}
+  }]
 }
 
 # Every net from the fabric and APB inputs to the registers that they reach. Their hold budgets
@@ -66,15 +101,14 @@ proc input_cone_nets {} {
   return [get_nets -of_objects [get_fanout -from $inputs -flat]]
 }
 
-# COUNT BUFFERS IN FRONT OF A DATA PIN
+# COUNT BUFFERS IN FRONT OF A PIN
 # Made in the database, since inserting thousands of buffers one command at a time took the
-# stage half an hour. The buffers sit on the flop until the placer legalizes them.
+# stage half an hour. The buffers sit on the pin's cell until the placer legalizes them.
 set pad_serial 0
-proc pad_data_pin {inst master count prefix} {
+proc pad_pin {iterm master count prefix} {
   set block [ord::get_db_block]
-  set iterm [$inst findITerm D]
   set net [$iterm getNet]
-  set box [$inst getBBox]
+  set box [[$iterm getInst] getBBox]
   $iterm disconnect
   for {set buffer 0} {$buffer < $count} {incr buffer} {
     set cell [odb::dbInst_create $block $master ${prefix}_$::pad_serial]
@@ -89,18 +123,34 @@ proc pad_data_pin {inst master count prefix} {
   $iterm connect $net
 }
 
-# Take out the pad next to a data pin, if the pin's driver is one. Returns 1 if it did.
-proc unpad_data_pin {inst prefix} {
-  set iterm [$inst findITerm D]
+# The pad next to a pin, or NULL
+proc pin_pad {iterm prefix} {
   set pad [net_driver [$iterm getNet]]
-  if {$pad eq "NULL" || ![string match ${prefix}_* [$pad getName]]} {
+  return [expr {$pad ne "NULL" && [string match ${prefix}_* [$pad getName]] ? $pad : "NULL"}]
+}
+
+# Take out a buffer: its loads move to its input net, which is returned
+proc remove_buffer_cell {buffer} {
+  set output [[$buffer findITerm Y] getNet]
+  set input [[$buffer findITerm A] getNet]
+  set loads [input_loads $output]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  return $input
+}
+
+# Take out the pad next to a pin, if there is one. Returns 1 if it did.
+proc unpad_pin {iterm prefix} {
+  set pad [pin_pad $iterm $prefix]
+  if {$pad eq "NULL"} {
     return 0
   }
-  set output [$iterm getNet]
-  set input [[$pad findITerm A] getNet]
-  $iterm disconnect
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output
-  $iterm connect $input
+  remove_buffer_cell $pad
   return 1
 }

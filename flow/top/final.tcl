@@ -6,7 +6,7 @@ set_thread_count $thread_count
 
 set timing_corners {slow SS fast FF}
 set ::clock_tree_built 1
-read_stage eco
+read_stage touchup
 apply_tool_setup
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance

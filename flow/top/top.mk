@@ -37,15 +37,17 @@ $(eval $(call top_stage,cts,$(TOP_PD)/clock/sanidine_lrc.odb $(TOP_FLOW_SDC) $(T
 $(eval $(call top_stage,route,$(TOP_PD)/cts/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/fabric.tcl flow/top/route.tcl))
 $(eval $(call top_stage,reroute,$(TOP_PD)/route/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/reroute.tcl))
 $(eval $(call top_stage,eco,$(TOP_PD)/reroute/sanidine_lrc.odb sdc/sanidine_lrc_func.sdc sdc/sanidine_lrc_shift.sdc \
-  sdc/sanidine_lrc_capture.sdc sdc/sanidine_lrc_common.sdc $(TOP_FLOW_COMMON) flow/top/fabric.tcl flow/top/eco.tcl $(PNR_EXTRACT_SETUP)))
-$(eval $(call top_stage,final,$(TOP_PD)/eco/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/final.tcl $(PNR_EXTRACT_SETUP)))
+  sdc/sanidine_lrc_capture.sdc sdc/sanidine_lrc_common.sdc $(TOP_FLOW_COMMON) flow/top/fabric.tcl flow/top/routed.tcl flow/top/eco.tcl $(PNR_EXTRACT_SETUP)))
+$(eval $(call top_stage,touchup,$(TOP_PD)/eco/sanidine_lrc.odb sdc/sanidine_lrc_func.sdc sdc/sanidine_lrc_shift.sdc \
+  sdc/sanidine_lrc_capture.sdc sdc/sanidine_lrc_common.sdc $(TOP_FLOW_COMMON) flow/top/fabric.tcl flow/top/routed.tcl flow/top/touchup.tcl $(PNR_EXTRACT_SETUP)))
+$(eval $(call top_stage,final,$(TOP_PD)/touchup/sanidine_lrc.odb $(TOP_FLOW_SDC) $(TOP_FLOW_COMMON) flow/top/final.tcl $(PNR_EXTRACT_SETUP)))
 
 # Files that a stage writes beside its database. The empty recipe has make look at their dates
 # again once the stage has run, so that what is built from them follows.
 $(TOP_PD)/floorplan/sanidine_lrc.def $(TOP_PD)/pins/sanidine_lrc.def $(TOP_PD)/pdn/sanidine_lrc.def: %.def: %.odb ;
 $(TOP_PD)/place/sanidine_lrc.def $(TOP_PD)/place/sanidine_lrc.v: $(TOP_PD)/place/sanidine_lrc.odb ;
 $(TOP_PD)/cts/sanidine_lrc.def $(TOP_PD)/route/sanidine_lrc.def $(TOP_PD)/reroute/sanidine_lrc.def \
-  $(TOP_PD)/eco/sanidine_lrc.def: %.def: %.odb ;
+  $(TOP_PD)/eco/sanidine_lrc.def $(TOP_PD)/touchup/sanidine_lrc.def: %.def: %.odb ;
 $(TOP_PD)/final/sanidine_lrc.def $(TOP_PD)/final/sanidine_lrc.v $(TOP_PD)/final/sanidine_lrc_ss.spef \
   $(TOP_PD)/final/sanidine_lrc_ff.spef: $(TOP_PD)/final/sanidine_lrc.odb ;
 
@@ -111,7 +113,7 @@ $(TOP_PD)/final/sanidine_lrc.png: $(TOP_PD)/final/sanidine_lrc.def flow/top/pict
 	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 KB"; rm -f $@; exit 1; }
 
 .PHONY: top-floorplan top-pins top-pdn top-place top-place-timing top-picture check-top-floorplan ci-top-place
-.PHONY: top-views top-clock top-cts top-route top-eco top-final top-gds top-cts-timing top-final-timing top-final-picture
+.PHONY: top-views top-clock top-cts top-route top-eco top-touchup top-final top-gds top-cts-timing top-final-timing top-final-picture
 
 top-floorplan: $(TOP_PD)/floorplan/sanidine_lrc.odb
 top-pins: $(TOP_PD)/pins/sanidine_lrc.odb
@@ -125,6 +127,7 @@ top-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_PD)/views/sanidine_lrc_$(c
 top-cts: $(TOP_PD)/cts/sanidine_lrc.odb
 top-route: $(TOP_PD)/route/sanidine_lrc.odb
 top-eco: $(TOP_PD)/eco/sanidine_lrc.odb
+top-touchup: $(TOP_PD)/touchup/sanidine_lrc.odb
 top-final: $(TOP_PD)/final/sanidine_lrc.odb
 top-gds: $(TOP_PD)/final/sanidine_lrc.gds
 top-final-picture: $(TOP_PD)/final/sanidine_lrc.png

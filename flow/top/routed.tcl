@@ -1,0 +1,80 @@
+# Procedures of the stages that edit the routed top: the ECO and touch-up stages.
+
+# ROUTED LAYOUT IN SIX SCENES
+# Reads the libraries of SS and FF and a routed stage, and extracts its wires into
+# FOLDER/routed.spef, which the scenes that define_mode_scenes makes then time. The global array
+# libraries holds each corner's files.
+proc read_routed_stage {stage folder} {
+  set ::clock_tree_built 1
+  foreach tag {SS FF} {
+    set ::libraries($tag) {}
+    foreach lib [concat $::liberty_files $::macro_liberty_files] {
+      set file [string map [list _SS_ _${tag}_ _ss.lib _[string tolower $tag].lib] $lib]
+      read_liberty $file
+      lappend ::libraries($tag) $file
+    }
+  }
+  read_db $::build_dir/$stage/$::design.odb
+  setup_timing
+  set_layer_rc -layer M8 -resistance $::m8_resistance
+  set_layer_rc -layer M9 -resistance $::m9_resistance
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  apply_tool_setup
+  extract_parasitics -ext_model_file $::extraction_rules {*}[extraction_options]
+  write_spef $folder/routed.spef
+  read_spef -name routed $folder/routed.spef
+}
+
+# A scene for each of the given corners (SS, FF) of a mode, timed by the mode's own constraints
+proc define_mode_scenes {mode tags} {
+  set_mode $mode
+  foreach tag $tags {
+    define_scene ${mode}_$tag -mode $mode -liberty $::libraries($tag) -spef routed
+  }
+  read_sdc_strict sdc/sanidine_lrc_$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# LEGALIZATION OF NEW CELLS
+# Only new and resized cells move. The rest stay locked while the placer runs.
+proc legalize_new_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# REROUTE
+# The wires of every net on a new or resized cell, and of the other nets given (a dict of name and
+# net), are taken up, and global routing lays them again.
+proc reroute_changed_nets {before others stage} {
+  set block [ord::get_db_block]
+  set changed $others
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "$stage: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
