@@ -11,13 +11,8 @@ file mkdir $build_dir/eco
 read_routed_stage reroute $build_dir/eco
 
 # Cells present before the edits keep their place
-remove_fillers
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
+set before [start_routed_edits]
 
 # EARLY PORT REGISTERS
 # A port register whose clock arrives more than port_skew_target before the mean of the
@@ -417,11 +412,6 @@ check_top_placement $build_dir/eco
 reroute_changed_nets $before $rewired eco
 
 # FILL AND DETAILED ROUTE
-filler_placement $fill_cells
-check_top_placement $build_dir/eco
-global_connect
-detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
-drt::check_drc -output_file $build_dir/eco/check_drc.rpt
-save_stage eco
+finish_routed_edits eco
 
 check_supplies

@@ -35,6 +35,30 @@ proc define_mode_scenes {mode tags} {
   set_propagated_clock [all_clocks]
 }
 
+# START AND END OF THE EDITS
+# Fill comes out and global routing starts its incremental mode. Returns the cells present before
+# the edits, by name and master: only new and resized cells move, and only their nets are laid
+# again.
+proc start_routed_edits {} {
+  remove_fillers
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  return $before
+}
+
+# Fill, the detailed route of the nets laid again, and the stage's database
+proc finish_routed_edits {stage} {
+  filler_placement $::fill_cells
+  check_top_placement $::build_dir/$stage
+  global_connect
+  detailed_route -output_drc $::build_dir/$stage/drc.rpt -verbose 1
+  drt::check_drc -output_file $::build_dir/$stage/check_drc.rpt
+  save_stage $stage
+}
+
 # LEGALIZATION OF NEW CELLS
 # Only new and resized cells move. The rest stay locked while the placer runs.
 proc legalize_new_cells {before} {

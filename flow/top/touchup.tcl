@@ -28,13 +28,8 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end -digits 1
 
 # Cells present before the edits keep their place
-remove_fillers
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
+set before [start_routed_edits]
 
 # ONE PAD OUT OR IN
 # The margins are for the gap between these wires and the sign-off extraction. On the same
@@ -174,11 +169,6 @@ report_corner_slack
 legalize_new_cells $before
 check_top_placement $build_dir/touchup
 reroute_changed_nets $before $touched touchup
-filler_placement $fill_cells
-check_top_placement $build_dir/touchup
-global_connect
-detailed_route -output_drc $build_dir/touchup/drc.rpt -verbose 1
-drt::check_drc -output_file $build_dir/touchup/check_drc.rpt
-save_stage touchup
+finish_routed_edits touchup
 
 check_supplies
