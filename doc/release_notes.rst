@@ -20,10 +20,9 @@ Candidate
        link control)
      - SIGNOFF PASS: 27 checks passed, the rest not applicable
    * - ``sanidine_lrc``
-     - Whole sign-off run at ``4c0545d``, on the layout of ``a8760d7`` with that tile's views
-     - SIGNOFF FAIL: 26 checks passed; clocks failed (clock slew at TT on 4 pins, port skew at
-       FF on 2 registers); open: slack at the fabric inputs, mutants 25 of 30, and the macros
-       item ('tool:')
+     - Whole sign-off run at ``a4ff5fd``, on the layout of ``5677e37`` with that tile's views
+     - SIGNOFF OPEN: 27 checks passed; open: slack (func setup -10.2 ps at SS on 2 ends),
+       mutants 25 of 30, and the macros item ('tool:')
 
 No ``make signoff`` from a clean checkout was run on the candidate. The layouts of both levels
 were built by the flow in the working folder from the committed files, and the runs named
@@ -49,17 +48,17 @@ Open items
    * - Item
      - Figure
      - Limit
-   * - Top func setup at SS and hold at the fabric inputs (skids' main and skid entries)
-     - See the README's table, run named there
+   * - Top func setup at SS at the fabric inputs (two skid valid flags)
+     - -10.2 ps on 2 of 28,369 ends; hold is met in every mode and corner
      - 0
    * - Top mutants
-     - 25 of 30, 20 of 20 control (CI run of the function checks at ``4c0545d``); the five
-       survivors (3, 9, 14, 18 and 24) are argued equivalent in the pending list
+     - 25 of 30, 20 of 20 control (whole run at ``a4ff5fd``); the five survivors (3, 9, 14, 18
+       and 24) are argued equivalent in the pending list
      - 26 of 30, 14 of 20 control
-   * - Top clocks (no pending row when the run started)
-     - Clock pin slew 87.4 ps at TT on 4 map-table pins; port registers 50.6 ps from the mean
-       at FF on 2 read skid valid flags
-     - 60 ps; 41.65 ps
+   * - Skew within scan phase 0 (the project's own check)
+     - 107.1 ps at SS, 102.1 ps at FF, on the layout of ``5677e37``; its latest registers are
+       the map-table bits behind the clock buffers that keep the clock slew within 60 ps
+     - Under 100 ps
    * - Macro overlap ('tool:')
      - 8 reports, each PHY in its own tile's notch, which the command takes for an overlap
      - 0

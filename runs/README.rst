@@ -388,3 +388,63 @@ lines, the diagnosis and the fix.
      - 0 (deck, LVS, router)
      - 9,406.5
      - ``signoff_top_fabric.rst``
+   * - Top, long clock leaves split; read skid 0 flags moved two buffers up their tree (not kept)
+     - experiment after ``4c0545d``
+     - final, sign-off timing subset
+     - -6.8 (sign-off)
+     - -137
+     - -42.9 (a clock gate at 390 ps slew)
+     -
+     -
+     -
+     - ``top_closure_touchup.rst``
+   * - Top, valid flags padded on their branch from the port only (not kept)
+     - experiment after ``4c0545d``
+     - final, sign-off timing subset
+     - -8.2 (sign-off)
+     - -245
+     - -32.3
+     -
+     -
+     -
+     - ``top_closure_touchup.rst``
+   * - Top, first touch-up stage on the routed ECO layout (not kept)
+     - experiment after ``4c0545d``
+     - final, sign-off timing subset
+     - -39.1 (sign-off)
+     - -439
+     - -10.5
+     -
+     -
+     -
+     - ``top_closure_touchup.rst``
+   * - Top, touch-up takes out hold buffers short of setup, tile and PHY nets kept (not kept)
+     - experiment after ``4c0545d``
+     - final, sign-off timing subset
+     - -12.2 (sign-off)
+     - -33
+     - -4.2
+     -
+     -
+     -
+     - ``top_closure_touchup.rst``
+   * - Top, touch-up pads the registers behind split clock leaves and trims twice
+     - ``5677e37``
+     - final, sign-off timing subset
+     - -10.2 (sign-off)
+     - -11
+     - met
+     - 0
+     - 0 (router)
+     -
+     - ``top_closure_touchup.rst``
+   * - Top, whole sign-off on the layout of ``5677e37``
+     - ``a4ff5fd``
+     - sign-off
+     - -10.2 (sign-off)
+     - -11
+     - +3.7
+     - 0
+     - 0 (deck, LVS, router)
+     - 9,440.3
+     - ``signoff_top_touchup.rst``

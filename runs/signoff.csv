@@ -25,17 +25,17 @@ sanidine_lrc,bench_rd_latency_cycles,6
 sanidine_lrc,bench_remap_cycles,7
 sanidine_lrc,bench_replay_depth,4
 sanidine_lrc,bench_wr_gbps,268.91
-sanidine_lrc,cell_area_um2,9406.53
+sanidine_lrc,cell_area_um2,9440.29
 sanidine_lrc,core_area_um2,258693
 sanidine_lrc,die_area_um2,259851
 sanidine_lrc,excepted_endpoints,870
 sanidine_lrc,exceptions,22
-sanidine_lrc,hold_slack_ns,-0.027004
+sanidine_lrc,hold_slack_ns,0.003692
 sanidine_lrc,max_delays_ns,5.833
 sanidine_lrc,period_ns,0.833
-sanidine_lrc,power_mw,306.372
+sanidine_lrc,power_mw,306.487
 sanidine_lrc,remap_overhead_cycles,3
-sanidine_lrc,setup_slack_ns,-0.006344
+sanidine_lrc,setup_slack_ns,-0.010238
 sanidine_lrc,synth_cells,26762
 sanidine_lrc,timed_endpoints,91450
-sanidine_lrc,wire_length_um,737947
+sanidine_lrc,wire_length_um,739078

@@ -114,6 +114,15 @@ out of the paths:
        on tile and PHY pins alone
      - -12.2 ps, 7 ends (three valid flags, two entries)
      - -4.2 ps, 1 end (map-table hop into ``g_channel[4].g_entry[9].value[0]``)
+   * - ``top_timing12``
+     - the touch-up takes a pad out while the pin keeps 0 ps of hold by its own timing (was 4),
+       and pads the inputs of the registers behind a split leaf where their hold is under 20 ps
+     - -10.2 ps, 2 ends (``u_skid_wr3.main_valid``, ``u_skid_wr6.main_valid`` at -0.9)
+     - met in every mode and corner
+   * - ``top_timing13`` (``5677e37``)
+     - the pads are trimmed once more after the touch-up's hold repair
+     - -10.2 ps, 2 ends (the same)
+     - met in every mode and corner
 
 The touch-up stage (``flow/top/touchup.tcl``) follows the ECO stage and is the layout's last
 edit: it extracts the routed ECO layout, times it in the six scenes, takes out the pad next to
@@ -121,3 +130,33 @@ each fabric pin short of setup where the pin's hold can spare it, takes out a ho
 each other end short of setup, pads the inputs of the registers behind a split clock leaf, and
 repairs the hold that is left with the fabric's and the macros' nets kept. Only the changed nets
 are routed again (about 1,000 cells, 100 s).
+
+Lines from the subset of ``5677e37`` (``build/signoff/top_timing13``, stopped once its slack and
+corners items had printed)::
+
+    PASS  parasitics   3 of 3 items passed, 407 s
+    PASS  electrical   19 of 19 items passed, 408 s
+    OPEN  slack        62 of 63 items passed, 411 s
+            fail setup/func/SS: -0.010238 ns (at least 0), fab_wr_valid[3] to u_skid_wr3.main_valid$_DFF_P_/D; 2 of 28369 endpoints miss, by 0.01115 ns in all
+    PASS  corners      14 of 14 items passed, 411 s
+
+The clocks figures above come from ``top_timing8``, whose layout had the same clock edits but
+not the touch-up stage. The whole run at ``a4ff5fd`` on the layout of ``5677e37``
+(``signoff_top_touchup.rst``) read the same: clock slew 55.6 ps at TT, port registers within
+34.3 ps of the mean at SS, 27.1 at TT and 29.9 at FF, and the same two setup ends.
+
+Left open
+---------
+
+* ``u_skid_wr3.main_valid`` misses setup by 10.2 ps at SS. Sign-off gives it 13.8 ps of hold at
+  FF, enough to lose the BUFx2 pad next to its data pin, but the touch-up stage's own timing
+  read its hold under the pad's 12 ps and kept the pad. Its clock sits 20 ps after the mean at FF
+  by the flow's timing, and no net of its group's tree within 60 um fitted better.
+* The project's shift-clock check fails on this layout: ``scan_ph0``'s skew is 107.1 ps at SS
+  and 102.1 ps at FF (limit under 100), its latest registers being the map-table bits behind
+  the new leaf buffers (98.2 ps at ``a8760d7``, without them).
+* The margins of the ECO and touch-up stages were set from the paths of these seven layouts,
+  not from a study of the gap between the two extractions.
+* The flow's final timing of ``5677e37`` reads setup -6.4 ps at SS on that one end, and hold
+  -7.0 ps in shift at FF on four fabric ends (three entries of write skid 0 and
+  ``u_skid_wr3.skid_valid``), which sign-off reads at +9.9 to +12.0 ps.
