@@ -368,14 +368,13 @@ foreach {cell step cost rounding rounds} $entry_pads {
 # covers that gap.
 set fabric_setup_margin 16
 set trim_rounds 3
-set pad_fast_delay {HB4xp67_ASAP7_75t_R 45.0 BUFx2_ASAP7_75t_R 12.0}
 for {set round 1} {$round <= $trim_rounds} {incr round} {
   set removed 0
   foreach iterm $pad_pins {
     set pin [sta_pin $iterm]
     set pad [pin_pad $iterm entry_pad]
     if {$pad eq "NULL" || [get_property $pin slack_max] >= $fabric_setup_margin
-        || [get_property $pin slack_min] - [dict get $pad_fast_delay [[$pad getMaster] getName]] < $fabric_hold_margin} {
+        || [get_property $pin slack_min] - [lindex [dict get $pad_delays [[$pad getMaster] getName]] 1] < $fabric_hold_margin} {
       continue
     }
     if {[unpad_pin $iterm entry_pad]} {

@@ -123,6 +123,14 @@ proc pad_pin {iterm master count prefix} {
   $iterm connect $net
 }
 
+# Delays of a placed pad at SS and FF in ps, by master. Repair may resize a BUFx2 pad.
+set pad_delays {
+  HB4xp67_ASAP7_75t_R {110.0 45.0}
+  BUFx2_ASAP7_75t_R   {30.0 12.0}
+  BUFx3_ASAP7_75t_R   {29.0 11.5}
+  BUFx4_ASAP7_75t_R   {28.0 11.0}
+}
+
 # The pad next to a pin, or NULL
 proc pin_pad {iterm prefix} {
   set pad [net_driver [$iterm getNet]]

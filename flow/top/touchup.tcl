@@ -36,19 +36,12 @@ set before [start_routed_edits]
 # layout, the flow's timing read the worst entry about 8 ps better at SS than sign-off did, and
 # the entries' hold in shift at FF 10 to 20 ps worse (u_skid_wr2.skid_data[126]: 16.4 ps here,
 # 37.0 in sign-off; u_skid_wr2.main_valid: under 16 ps here, 25.5 in sign-off), so a pad comes
-# out while the pin keeps touchup_trim_margin of hold here. A
-# pad's delays are those of a placed BUFx2 (about 30 ps at SS, 12 at FF) or HB4xp67 (about 110
-# and 45); repair in the ECO stage may have resized a BUFx2 pad. An added pad is counted at
-# 45 ps of setup, since its new wire comes on top: pads added at 30 ps left an entry 16 ps short.
+# out while the pin keeps touchup_trim_margin of hold here. The pads' delays are in pad_delays
+# (flow/top/fabric.tcl). An added pad is counted at 45 ps of setup, since its new wire comes on
+# top: pads added at 30 ps left an entry 16 ps short.
 set touchup_setup_margin 8
 set touchup_hold_margin 8
 set touchup_trim_margin 0
-set pad_delays {
-  HB4xp67_ASAP7_75t_R {110.0 45.0}
-  BUFx2_ASAP7_75t_R   {30.0 12.0}
-  BUFx3_ASAP7_75t_R   {29.0 11.5}
-  BUFx4_ASAP7_75t_R   {28.0 11.0}
-}
 set added_pad_cost 45.0
 set added_pad BUFx2_ASAP7_75t_R
 set touched {}
