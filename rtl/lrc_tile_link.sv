@@ -362,6 +362,8 @@ module lrc_tile_link
   logic       partner_lag;      // lag reported by the partner's last link-control flit
   logic [4:0] run_quiet;        // slots since our last IDLE run, saturating
   logic       lag_run;
+  logic       run_wanted;       // a run is asked for in this cycle, or owed since a run was under way
+  logic       run_owed;         // a run asked for while another was under way
   logic       data_allowed;
   logic       urgent;
   logic       normal;
@@ -408,6 +410,10 @@ module lrc_tile_link
   assign lag_run = rx_control && rx.state_lag && (run_left == 3'd0) && !idle_run_request
                 && (!partner_lag || (run_quiet == 5'd31));
 
+  // A run begins only when none is under way, so that every run is skip 4, 3, 2, 1, 0. A run
+  // asked for during another (a NAK received in mid-run) is owed and begins as the other ends.
+  assign run_wanted = idle_run_request || lag_run || run_owed;
+
   always_comb begin
     record_next = '0;
     source_next = SOURCE_IDLE;
@@ -439,6 +445,7 @@ module lrc_tile_link
       record         <= '0;
       source         <= SOURCE_IDLE;
       run_left       <= '0;
+      run_owed       <= 1'b0;
       answer_pending <= 1'b0;
       btest_pending  <= 1'b0;
       stop_sent      <= 1'b0;
@@ -451,11 +458,12 @@ module lrc_tile_link
     end else begin
       record <= record_next;
       source <= source_next;
-      if (idle_run_request || lag_run) begin
+      if (run_wanted && run_after == 3'd0) begin
         run_left <= 3'(IDLE_RUN);
       end else begin
         run_left <= run_after;
       end
+      run_owed <= run_wanted && (run_after != 3'd0);
       if (run_left != 3'd0) begin
         run_quiet <= '0;
       end else if (run_quiet != 5'd31) begin
