@@ -26,9 +26,10 @@ CHECK_POWER_SOURCES ?= $(BUILD)/sanidine_lrc/pdn/power_sources_pads.toml
 
 # LIMITS
 # Skew in ps over every register of a phase, the offset between neighbouring phases as a share
-# of its nominal value, and the static drop in percent of the supply, tile and top summed on
-# each net.
+# of its nominal value, the least slack in ps of flat timing, and the static drop in percent of
+# the supply, tile and top summed on each net.
 CHECK_SKEW_LIMIT ?= 100
+CHECK_SLACK_LIMIT ?= 0
 CHECK_OFFSET_TOLERANCE ?= 0.10
 CHECK_IR_LIMIT ?= 3
 CHECK_IR_CORNER ?= tt
@@ -39,8 +40,8 @@ CHECK_FLAT_INPUTS := scripts/flat_design.tcl flow/top/config.tcl flow/common/che
 
 .PHONY: flat-timing shift-clocks shift-ir
 
-# Every mode and corner runs, and the target fails after the last one if any session failed or
-# printed no slack of all ends.
+# Every mode and corner runs, and the target fails after the last one if any session failed,
+# printed no slack of all ends, or judged a slack that it printed below the limit.
 flat-timing: scripts/flat_timing.tcl $(CHECK_FLAT_INPUTS)
 	@rm -rf $(CHECK_ROOT)/flat_timing && mkdir -p $(CHECK_ROOT)/flat_timing
 	@status=0; \
@@ -49,6 +50,7 @@ flat-timing: scripts/flat_timing.tcl $(CHECK_FLAT_INPUTS)
 	    log=$(CHECK_ROOT)/flat_timing/$${mode}_$${corner}.log; \
 	    top_spef="$(CHECK_TOP_SPEF)"; tile_spef="$(CHECK_TILE_SPEF)"; \
 	    $(CHECK_SESSION) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUTPUT=$(CHECK_ROOT)/flat_timing \
+	      CHECK_SLACK_LIMIT=$(CHECK_SLACK_LIMIT) \
 	      CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF="$${top_spef//%/$$corner}" \
 	      CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TILE_SPEF="$${tile_spef//%/$$corner}" \
 	      $(CHECK_TIMER) scripts/flat_timing.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }; \
@@ -58,6 +60,7 @@ flat-timing: scripts/flat_timing.tcl $(CHECK_FLAT_INPUTS)
 	      grep -q "^flat_timing mode=$$mode corner=$$corner check=$$check clock=all wns_ps=" $$log \
 	        || { echo "flat-timing: no $$check slack of $$mode at $$corner in $$log"; status=1; }; \
 	    done; \
+	    grep -q "^flat_timing mode=$$mode corner=$$corner limit_ps=.* result=pass$$" $$log || status=1; \
 	  done; \
 	done; \
 	exit $$status

@@ -69,23 +69,43 @@ if {[catch {
   file mkdir $output
 
   # SLACK BY CLOCK
+  # Every slack printed is judged: one below the limit fails the session.
+  set limit [input_setting CHECK_SLACK_LIMIT]
+  if {![string is double -strict $limit]} {
+    error "CHECK_SLACK_LIMIT is $limit, not a number of ps"
+  }
+  set failures {}
   foreach {side check} {max setup min hold} {
     foreach clock [all_clocks] {
       set name [get_full_name $clock]
       lassign [group_slack $side $name] worst total count
       puts [format "flat_timing mode=%s corner=%s check=%s clock=%s wns_ps=%s tns_ps=%.1f failing_ends=%d" \
               $mode $corner $check $name [slack_text $worst] $total $count]
+      if {($worst ne "none" && $worst < $limit)} {
+        lappend failures "$check:clock=$name"
+      }
     }
     lassign [group_slack $side] worst total count
     puts [format "flat_timing mode=%s corner=%s check=%s clock=all wns_ps=%s tns_ps=%.1f failing_ends=%d" \
             $mode $corner $check [slack_text $worst] $total $count]
+    if {$worst eq "none"} {
+      lappend failures "$check:clock=all:no_paths"
+    } elseif {$worst < $limit} {
+      lappend failures "$check:clock=all"
+    }
     set window 50.0
     dict for {scope figures} [scope_slack $side $window] {
       lassign $figures worst total count
       puts [format "flat_timing mode=%s corner=%s check=%s scope=%s wns_ps=%s tns_ps=%.1f failing_ends=%d window_ps=%.0f" \
               $mode $corner $check $scope [slack_text $worst] $total $count $window]
+      if {($worst ne "none" && $worst < $limit)} {
+        lappend failures "$check:scope=$scope"
+      }
     }
   }
+  puts [format "flat_timing mode=%s corner=%s limit_ps=%s result=%s%s" $mode $corner $limit \
+          [expr {[llength $failures] ? "fail" : "pass"}] \
+          [expr {[llength $failures] ? " failures=[join $failures ,]" : ""}]]
 
   # PATHS
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
