@@ -66,6 +66,127 @@
     worst = read_latency_worst;
   endtask
 
+  // IDLE RUN MONITOR
+  // Reads both directions of one channel on the bonds, through the partner's maps, while
+  // run_watch_on is set. Every IDLE run of the tile must be skip 4, 3, 2, 1, 0 back to back. Each
+  // NAK of the partner owes a run, and so does each lag report that follows a link-control flit
+  // without one; a run may start only while one is owed. An IDLE with skip 0 outside a run is the
+  // tile's filler. A lag reported in two link-control flits in a row fails the watch, because
+  // whether the second owes a run depends on when the tile's last run ended.
+  bit     run_watch_on;
+  int     run_watch_channel;
+  int     run_watch_due;            // skip of the next flit of the run under way, -1 for none
+  string  run_watch_skips;          // skips of the run under way so far
+  int     run_watch_runs;
+  int     run_watch_owed;
+  int     run_watch_naks;
+  int     run_watch_lag_reports;
+  bit     run_watch_lag;            // lag reported by the partner's last link-control flit
+  longint run_watch_lag_cycle;
+  int     run_watch_leads [$];      // slots from the last lag report to each NAK, -1 for none
+
+  function automatic int bond_record(input slot_t s, input int bond [POSITIONS], output fields_t f);
+    flit_t   flit;
+    record_t record;
+    int      kind;
+    for (int p = 0; p < POSITIONS; p++) flit[2*p +: 2] = s[2*bond[p] +: 2];
+    kind = classify(flit, record);
+    f = read_record(record);
+    return kind;
+  endfunction
+
+  function automatic string slot_name(input int kind, input fields_t f);
+    if (kind == 1) return "a data flit";
+    if (kind == 0) return "a bad slot";
+    case (f.kind)
+      KIND_IDLE:  return $sformatf("skip %0d", f.skip);
+      KIND_MARK:  return "MARK";
+      KIND_ACK:   return "ACK";
+      KIND_NAK:   return "NAK";
+      KIND_REQ:   return "REQ";
+      KIND_STOP:  return "STOP";
+      KIND_GO:    return "GO";
+      default:    return "BTEST";
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (run_watch_on) begin
+      int      c;
+      int      kind;
+      bit      idle;
+      fields_t f;
+      c = run_watch_channel;
+
+      // Partner to tile. A NAK that reports a lag owes one run, which counts for both.
+      kind = bond_record(toward_tile[c], partner_tx_bond[c], f);
+      if (kind == 2) begin
+        if (f.kind == KIND_NAK) begin
+          run_watch_naks++;
+          run_watch_owed++;
+          run_watch_leads.push_back(run_watch_lag_cycle < 0 ? -1 : int'(longint'(cycle) - run_watch_lag_cycle));
+          run_watch_lag_cycle = -1;
+        end else if (f.state_lag && !run_watch_lag) begin
+          run_watch_lag_reports++;
+          run_watch_owed++;
+          run_watch_lag_cycle = longint'(cycle);
+        end else if (f.state_lag) begin
+          fail($sformatf("channel %0d: two link-control flits of the partner in a row report a lag, which the IDLE run watch cannot judge", c));
+        end
+        run_watch_lag = f.state_lag;
+      end
+
+      // Tile to partner. After a break the monitor follows the broken run to its end, so that
+      // one fault gives one message; an IDLE with skip 4 always starts a run.
+      kind = bond_record(toward_partner[c], partner_rx_bond[c], f);
+      idle = kind == 2 && f.kind == KIND_IDLE;
+      if (run_watch_due >= 0 && idle && int'(f.skip) == run_watch_due) begin
+        run_watch_skips = $sformatf("%s, %0d", run_watch_skips, f.skip);
+        run_watch_due--;
+      end else begin
+        if (run_watch_due >= 0)
+          fail($sformatf("channel %0d: IDLE run %0d of the tile reads skip %s, then %s where skip %0d was due",
+                         c, run_watch_runs, run_watch_skips, slot_name(kind, f), run_watch_due));
+        else if (idle && f.skip != 4'd0 && f.skip != 4'd4)
+          fail($sformatf("channel %0d: IDLE with skip %0d from the tile outside a run", c, f.skip));
+        if (idle && f.skip == 4'd4) begin
+          run_watch_runs++;
+          if (run_watch_owed == 0)
+            fail($sformatf("channel %0d: IDLE run %0d of the tile, which no NAK or lag report asked for", c, run_watch_runs));
+          else
+            run_watch_owed--;
+        end
+        run_watch_skips = $sformatf("%0d", f.skip);
+        run_watch_due = idle ? int'(f.skip) - 1 : -1;
+      end
+    end
+  end
+
+  task automatic run_watch_begin(input int c);
+    @(negedge core_clk);
+    run_watch_channel = c;
+    run_watch_due = -1;
+    run_watch_skips = "";
+    run_watch_runs = 0;
+    run_watch_owed = 0;
+    run_watch_naks = 0;
+    run_watch_lag_reports = 0;
+    run_watch_lag = 0;
+    run_watch_lag_cycle = -1;
+    run_watch_leads.delete();
+    run_watch_on = 1;
+  endtask
+
+  task automatic run_watch_end();
+    @(negedge core_clk);
+    run_watch_on = 0;
+    if (run_watch_due >= 0)
+      fail($sformatf("channel %0d: IDLE run %0d of the tile still under way at the end of the watch", run_watch_channel, run_watch_runs));
+    if (run_watch_owed != 0)
+      fail($sformatf("channel %0d: %0d of %0d NAKs and lag reports of the partner got no IDLE run of their own (%0d runs)",
+                     run_watch_channel, run_watch_owed, run_watch_naks + run_watch_lag_reports, run_watch_runs));
+  endtask
+
   // DATA FLIT NEAR A LINK-CONTROL FLIT
   task automatic case_data_near_control(input int c);
     int results;
@@ -732,6 +853,110 @@
     drain();
   endtask
 
+  // NAK DURING AN IDLE RUN
+  // A walk from a one-bond transmit list under full streams, in which the partner answers NAK to
+  // the first try of every step. A lag report of the partner goes one to four slots before each
+  // NAK, so that the NAK reaches the tile while the run for the report is under way. The watch
+  // checks every run of the case: each must be whole, and each NAK must still get its own.
+  localparam int NAK_LEADS [4] = '{2, 1, 3, 4};
+  localparam int GUARD_UPSET = 3;
+
+  // Arms the upset of the next write step's first try and gives the slots from the partner's
+  // MARK to its NAK. A step off a listed bond has no guard window, so its new bond is upset in the
+  // last slot of its history instead.
+  task automatic upset_write_step(input int c, output bit armed, output int answer);
+    int position;
+    int old_bond;
+    int new_bond;
+    next_step(c, 0, position, old_bond, new_bond);
+    armed = position >= 0;
+    if (!armed) return;
+    if (on_list(step_list[c][0], old_bond)) begin
+      write_guard_hit[c] = -QUALIFY_SLOTS - 1;
+      answer = DUP_OFFSET;
+    end else begin
+      write_guard_hit[c] = GUARD_UPSET;
+      answer = DUP_OFFSET + QUALIFY_SLOTS + GUARD_UPSET;
+    end
+    write_guard_armed[c] = 1;
+  endtask
+
+  task automatic case_nak_in_run(input int c, input logic [7:0] tx [CHANNELS][8], input logic [7:0] rx [CHANNELS][8]);
+    logic [7:0] mask;
+    int         leads [$];
+    int         seen;
+    int         answer;
+    int         upsets;
+    int         done;
+    int         retries;
+    bit         armed;
+    longint     report;
+    string      measured;
+    link_case("nak_during_idle_run");
+    mask = 8'(1 << c);
+    channel_traffic(mask, 1);
+    core_cycles(40);
+    run_watch_begin(c);
+    done = steps_done[c][0];
+    retries = step_retries[c][0];
+
+    // The walk's first step moves position 127 off bond 127, which is not on the list
+    write_guard_hit[c] = GUARD_UPSET;
+    write_guard_armed[c] = 1;
+    answer = DUP_OFFSET + QUALIFY_SLOTS + GUARD_UPSET;
+    armed = 1;
+    upsets = 0;
+    seen = step_starts[c].size();
+    commit_lists(mask, tx, rx);
+
+    while (armed) begin
+      // Lag report ahead of the upset try's NAK. The partner decides the NAK in cycle
+      // MARK + answer and sends it from the next; a lag report set at a falling edge goes in
+      // the cycle that follows. The watch measures the lead on the bonds.
+      for (int i = 0; i < 400 && step_starts[c].size() == seen; i++) @(negedge core_clk);
+      if (step_starts[c].size() == seen) begin
+        fail($sformatf("channel %0d: the partner took no MARK of step %0d of the walk", c, upsets + 1));
+        break;
+      end
+      seen = step_starts[c].size();
+      if (write_guard_armed[c] || step_is_retry[c][seen - 1])
+        fail($sformatf("channel %0d: the first try of step %0d of the walk was not upset", c, upsets + 1));
+      report = longint'(step_starts[c][seen - 1]) + answer + 1 - NAK_LEADS[upsets % 4];
+      while (longint'(cycle) < report) @(negedge core_clk);
+      partner_lag_report[c] = 1;
+      leads.push_back(NAK_LEADS[upsets % 4]);
+      upsets++;
+
+      // The retry passes, then the next step is upset
+      for (int i = 0; i < 400 && step_starts[c].size() == seen; i++) @(negedge core_clk);
+      seen = step_starts[c].size();
+      for (int i = 0; i < 400 && step_open[c][0]; i++) @(negedge core_clk);
+      upset_write_step(c, armed, answer);
+    end
+    wait_target(mask, 2000);
+    core_cycles(40);
+    run_watch_end();
+    write_guard_armed[c] = 0;
+
+    // Each step NAKed once, each NAK behind its lag report as planned
+    if (steps_done[c][0] - done != upsets || step_retries[c][0] - retries != upsets)
+      fail($sformatf("channel %0d: %0d steps done and %0d retried in a walk of %0d upset steps",
+                     c, steps_done[c][0] - done, step_retries[c][0] - retries, upsets));
+    if (run_watch_naks != upsets || run_watch_lag_reports != upsets)
+      fail($sformatf("channel %0d: %0d NAKs and %0d lag reports of the partner reached the tile, expected %0d of each",
+                     c, run_watch_naks, run_watch_lag_reports, upsets));
+    for (int i = 0; i < leads.size() && i < run_watch_leads.size(); i++)
+      if (run_watch_leads[i] != leads[i])
+        fail($sformatf("channel %0d: NAK %0d reached the tile %0d slots after the lag report, planned %0d",
+                       c, i + 1, run_watch_leads[i], leads[i]));
+    foreach (run_watch_leads[i])
+      measured = (i == 0) ? $sformatf("%0d", run_watch_leads[i]) : $sformatf("%s, %0d", measured, run_watch_leads[i]);
+    $display("[%0d] link_rules: %0d IDLE runs of the tile for %0d NAKs and %0d lag reports, the NAKs %s slots behind the reports",
+             cycle, run_watch_runs, run_watch_naks, run_watch_lag_reports, measured);
+    check_selects(c, 15);
+    channel_traffic(mask, 0);
+  endtask
+
   // MAIN
   task automatic run_link_rules();
     logic [7:0] tx [CHANNELS][8];
@@ -762,6 +987,8 @@
     case_data_bond_failed(5);
     case_train_in_btest(6);
     case_write_control_lost(3, tx, rx);
+    tx[0][0] = 123;
+    case_nak_in_run(0, tx, rx);
 
     drain();
     for (int c = 0; c < CHANNELS; c++) check_partner_clean(c, '0);
