@@ -133,7 +133,9 @@ Top ports
 Both fabric streams use valid/ready. A flit transfers on a ``core_clk`` rising edge at
 which valid and ready are both high. Valid, once high, stays high with stable data until
 the transfer. Ready may change at any time. ``fab_wr_ready`` and ``fab_rd_valid`` are
-low while the core domain is in reset and while the channel's link is not live.
+low while the core domain is in reset. While the channel's link is not live,
+``fab_wr_ready`` is low, and ``fab_rd_valid`` is low except for the flits already in the
+channel's skid buffer, which stay presented, with valid high, until they are taken.
 
 Tile ports
 ----------
@@ -152,7 +154,8 @@ Tile ports
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, synchronous to ``clk`` (released by the top's synchronizer)
+     - Core reset, active low, synchronous to ``clk`` (released by the top's synchronizer),
+       at least 24 cycles long
    * - ``scan_clk_a``, ``scan_clk_b``
      - in
      - 1
@@ -264,15 +267,21 @@ reached at APB address 0x1000 + 0x400c + 4r.
      - ``CTRL``
      - RW
      - 0
-     - [0] ``LINK_EN``: start training and keep the link up
+     - [0] ``LINK_EN``: start training and keep the link up. Clearing it takes our end
+       down at once (link state 0, every bond carries its PRBS-7 pattern). The partner
+       then retrains when its watchdog runs out, and setting ``LINK_EN`` again trains and
+       restores the link
    * - 0x91
      - ``STATUS``
      - R
      - 0
      - [1:0] link state (0 down, 1 train, 2 restore, 3 live), [2] step in progress,
-       [3] maps at target, [4] read stream stopped by us, [5] write stream stopped by the
-       partner, [6] bond test running, [7] bond test done, [11:8] last step number,
-       [13:12] last step result (0 none, 1 done, 2 failed)
+       [3] maps at target, set when a walk or a restore reaches the target maps of the
+       lists that it took, about 280 cycles after the last step ends (a search of both
+       directions), and cleared by any list write, by ``COMMIT`` while live and by train,
+       [4] read stream stopped by us, [5] write stream stopped by the partner, [6] bond
+       test running, [7] bond test done, [11:8] last step number, [13:12] last step result
+       (0 none, 1 done, 2 failed)
    * - 0x92
      - ``COMMIT``
      - W
@@ -317,6 +326,8 @@ reached at APB address 0x1000 + 0x400c + 4r.
      - R
      - 
      - Live receive selects of positions 8k to 8k+7, 4 bits each
+
+A tile address that no row names reads 0 and ignores writes.
 
 Top registers
 -------------
@@ -383,7 +394,8 @@ Top registers
      - 
      - Tile register r of channel c at 0x1000 + 0x400c + 4r
 
-An address that no row names completes with ``apb_pslverr`` high and reads 0.
+An address that no row names completes with ``apb_pslverr`` high and reads 0. Through
+the tile window, a tile address that no row of the tile registers names does the same.
 
 Bond link
 =========
@@ -523,11 +535,11 @@ the run. The state is sent again, so that a lost STOP or GO costs time only:
   link-control flit or the last data flit received, whichever is later. While the
   receive pipeline lags, data flits received do not count.
 
-The partner's transmitter sends no data flit later than eight cycles after the STOP
-enters its PHY (its T3 at edge 9 in the specification's table), or ten while its own
-receive pipeline lags. A transmitter that has seen STOP sends no data flit until it sees
-GO. The derivation of the FIFO depth and the levels is in the specification, section
-Flow control.
+The partner's transmitter sends no data flit later than five cycles after the STOP
+enters its PHY's receive register (edge 9 of the table in the specification, section Flow
+control), or seven while its own receive pipeline lags. A transmitter that has seen STOP
+sends no data flit until it sees GO. The derivation of the FIFO depth and the levels from
+that table is in the same section.
 
 Remap step
 ----------
@@ -537,8 +549,9 @@ flit. Our remap controller picks each step from the live map and the direction's
 the highest position whose bond is below its target bond moves to the next bond above b
 that is not on the list, and when none is below, the lowest position whose bond is above
 its target moves to the next bond below b that is not on the list. Bond b2 is idle
-before the step. Steps of one direction run one at a time, and each step gets the next
-step number of its direction, modulo 16.
+before the step. The remap controller runs one step at a time over both directions, and
+each step gets the next step number of its direction, modulo 16. ``STATUS`` bits 13:8
+give the last step of either.
 
 Steps of the write direction start with our MARK. Steps of the read direction start
 with our REQ, which carries the same fields as MARK but ``offset``. The partner answers
@@ -557,12 +570,15 @@ Receiver R of the stepping direction, on a MARK whose step number differs from
 ``state_step``:
 
 1. Qualification. On every step, b2 qualifies only when its PRBS checker saw no failure
-   in the 16 slots before the duplicate's first slot. A slot fails when its residue is
+   in the 16 slots m-13 to m+2 (for a MARK in slot m). A slot fails when its residue is
    nonzero or when it completes a run of seven 0 bits. If ``old_failed`` is 0, R also
    compares bond b2 with bond b, both bits, in the 8 slots from the duplicate's first
-   slot. If ``old_failed`` is 1, b is not read. If qualification fails, R sends NAK and
-   keeps b.
-2. Switch. R moves s(p) to b2 in the slot after the qualification window.
+   slot (m+4 to m+11). A mismatch in the first six of these slots fails qualification,
+   and one in the last two freezes the step (step 3). If ``old_failed`` is 1, b is not
+   read. If qualification fails, R sends NAK and keeps b.
+2. Switch. R moves s(p) to b2 in the slot after the qualification window. If
+   ``old_failed`` is 1, R decides on the history alone when it decodes MARK and answers
+   at once, and on ACK it reads p from b2 from the duplicate's first slot (m+4).
 3. Guard. If ``old_failed`` is 0, R keeps comparing b2 with b for 8 more slots. A
    mismatch on b2 in these slots freezes the step (below): the select returns to b and
    R sends NAK.
@@ -587,19 +603,22 @@ crossbar. The two slots that passed the crossbar with the new select after the f
 mismatching slot, that slot included, are discarded and run again from the replay
 buffer with the old select. The receive pipeline then runs that many slots behind the
 bonds (the lag). The transmitter, on NAK, sends a run of five IDLE flits with ``skip``
-4, 3, 2, 1 and 0. A receiver whose lag is L and that decodes an IDLE with ``skip`` of
-at least L + 2 leaves out the L raw slots that follow the two behind it, which brings the lag
-back to 0 without losing a flit. A MARK decoded while the lag is not 0 is answered NAK
+4, 3, 2, 1 and 0, and a NAK received during a run gets a run of its own once that run
+ends. A receiver whose lag is L and that decodes an IDLE with ``skip`` of at least L + 2
+leaves out the L raw slots that follow the two behind it, which brings the lag back to 0
+without losing a flit. A MARK decoded while the lag is not 0 is answered NAK
 at once, so the lag never exceeds 2.
 
 A receiver reports a lag that is not 0 in ``state_lag`` of every link-control flit that
 it sends. The NAK of the frozen step carries it first, and the GO rule of section Flow
 control sends it again at least every 32 slots while it lasts. The transmitter sends an
 IDLE run when a flit reports a lag after one that did not, and when a flit reports it
-32 slots or more after the transmitter's last run ended, so a lost IDLE costs time
-only. The run that follows a NAK counts as the run for the report that the NAK carries.
-While the lag is 2, read data reaches the top's ports eight cycles after it enters
-``bond_rx``.
+32 slots or more after the transmitter's last run ended. The run that follows a NAK
+counts as the run for the report that the NAK carries. While the receiver still lags,
+the transmitter's retry MARK is answered NAK at once, and that NAK spends one of the
+step's four attempts, so losing the first IDLE of three runs in a row fails the step
+until the next ``COMMIT``. While the lag is 2, read data reaches the top's ports eight
+cycles after it enters ``bond_rx``.
 
 Bond test
 ---------
@@ -671,12 +690,12 @@ second it runs through 00, 10, 11 and 01. No constant pattern and no PRBS-7 patt
 gives either.
 
 An end accepts train when at least 128 lanes show one form in each slot of a run of 32
-slots and each of those slots is classified as bad. Up to three other slots may
-interrupt the run, because the residue fits neither form for that long when the sender
-changes form. An end in train that has not accepted yet, or a live end, accepts either
-form. An end in restore accepts only the first, so the tail of train from an end that
-has already accepted ours is never taken for a new train. An end in train that has
-accepted ignores both.
+slots and each of those slots is classified as bad. Up to three other slots in a row
+may interrupt the run, and the 32 slots counted are those that show the form. The
+residue fits neither form for that long when the sender changes form. An end in train
+that has not accepted yet, or a live end, accepts either form. An end in restore accepts
+only the first, so the tail of train from an end that has already accepted ours is never
+taken for a new train. An end in train that has accepted ignores both.
 
 In train and in restore, in each slot in which at least 128 lanes show one train form,
 every lane that shows neither form adds 1 to its ``LANE_ERR``. A failed bond fits no
@@ -718,8 +737,9 @@ sends JUMP, and repeats it until it has seen the partner live. The partner, on J
 sets both its maps to the target maps of the lists, sends JUMPED and goes live. Our
 tile sets its own maps to the same target maps and goes live on JUMPED, or on any
 link-control flit that it decodes through its target receive map after it began to send
-JUMP. A live end sends link-control flits at once, and the fabric ports become ready
-once the first link-control flit from the partner is received.
+JUMP. A live end sends link-control flits at once. Our tile opens the fabric ports, and
+starts counting ``CRC_ERR``, on the partner's first decoded link-control or data flit.
+From then on the partner has been seen.
 
 Partner contract
 ----------------
@@ -727,7 +747,8 @@ Partner contract
 The link partner registers each direction once in its PHY as ours does, runs the same
 PRBS-7 generators and checkers and the same receive pipeline, answers MARK, REQ,
 BTEST, train and restore as above, watches its receive direction as in section Bond test,
-and never starts a step of its own.
+and never starts a step of its own. Until it has received LIST words, the partner echoes
+the entries that it holds (0xFF after its reset), in any order.
 
 Requests that meet
 ------------------
@@ -739,7 +760,7 @@ Requests that meet
      - Outcome
    * - ``COMMIT`` or a list write during a step
      - The step finishes. The next step is chosen from the lists as they are then, and a
-       choice in progress starts again. ``STATUS`` bit 3 clears on any list write.
+       choice in progress starts again.
    * - ``COMMIT`` while the link is not live
      - The lists are stored only. Restore applies the lists that our tile holds when it
        begins. A ``COMMIT`` during restore is applied by steps once the link is live.
@@ -750,10 +771,13 @@ Requests that meet
        for or running. A start while the link is not live, or before the partner has been
        seen, is ignored.
    * - Train during traffic
-     - Flits in flight and in the receive FIFO are lost, pending link control is dropped,
-       a step in progress is abandoned, both maps return to identity, and the step
-       numbers and the receiver's recorded result return to 0 and none. The train slots
-       that arrive before train is accepted are bad slots and count in ``CRC_ERR``.
+     - Flits in flight and in the receive FIFO are lost. At the tile, ``fab_rd_valid``
+       falls at once, and a flit presented and not taken is lost too. At the top, the
+       flits already in the skid buffer stay presented, with valid high, until they are
+       taken. Pending link control is dropped, a step in progress is abandoned, both maps
+       return to identity, and the step numbers and the receiver's recorded result return
+       to 0 and none. The train slots that arrive before train is accepted are bad slots
+       and count in ``CRC_ERR``.
    * - A failed step
      - A NAK retries the step under a new step number, and a timeout sends MARK (or REQ)
        again under the same number. After the fourth NAK the step is reported failed

@@ -320,8 +320,9 @@ Resets
      - Clears
      - Minimum length
    * - ``core_rst_n``
-     - Every tile, the skid buffers, the configuration master, the poller, the sequencer
-       and the core side of the APB bridge
+     - Every tile, the skid buffers, the configuration master, the poller, the sequencer,
+       the core side of the APB bridge, and ``IRQ_STATUS``, ``IRQ_ENABLE``, ``THRESHOLD``
+       and ``POLL_CTRL``
      - 24 ``core_clk`` cycles and 4 ``apb_clk`` cycles (20 ns)
    * - ``apb_rst_n``
      - The APB slave and the APB side of the bridge
@@ -344,8 +345,9 @@ send the lists of the repaired maps that the partner still holds. A reset of eve
 as at power-on, clears it. The table takes its reset from both resets, with ``apb_rst_n``
 synchronized to ``core_clk``. A tile's own ``TX_LIST`` and ``RX_LIST`` take the core reset,
 so the commit sequencer writes every channel's lists from the table again as soon as the
-core reset ends, without ``COMMIT``. The 16 writes take about 20 cycles, and restore
-sends the first LIST word at least 96 slots after ``LINK_EN`` is written.
+core reset ends, without ``COMMIT``. The 16 writes take about 20 cycles. ``LINK_EN`` can
+only be written once ``STATUS`` bit 0 reads 1, and restore sends the first LIST word at
+least 64 slots of train after the edge that takes ``LINK_EN`` (69 cycles on ``bond_tx``).
 
 While ``apb_rst_n`` is low the APB slave holds ``apb_pready`` low and ignores
 accesses. The core side finishes an access that it has started, and its result is
