@@ -51,18 +51,29 @@ define_mode_scenes func {SS}
 # flow's extraction reads such wires lighter than sign-off does: on the top of a8760d7 four
 # map-table pins read 66 to 71 ps here at SS and 87 ps in sign-off at TT (limit 60 ps), while
 # the next pins, at 58 ps here, stayed within the limit. The pins over clock_slew_target get a
-# clock buffer of their own, placed among them.
+# driver of their own on the same level of the tree: a copy of the leaf's buffer on that buffer's
+# input net. The copy goes midway between the pins and the driver of its input net: placed among
+# the pins, it left an ICGx1 driving the whole distance (369 ps at the copy's input in sign-off,
+# limit 320). A leaf driven by a clock gate is resized instead, since a copy of the gate would be
+# a register that synthesis did not write; the pins still over the target after that get a
+# buffer after the gate.
 set clock_slew_target 50.0
 set leaf_buffer [lindex $clock_buffers 0]
-set slow_leaves {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {[string is double -strict $slew] && $slew > $clock_slew_target} {
-    dict lappend slow_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+set leaf_gate ICGx3_ASAP7_75t_R
+
+proc slow_clock_leaves {target} {
+  set leaves {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $target} {
+      dict lappend leaves [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $pin
+    }
   }
+  return $leaves
 }
-set microns [$block getDbUnitsPerMicron]
-dict for {net pins} $slow_leaves {
+
+proc pin_centroid {pins} {
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -70,8 +81,55 @@ dict for {net pins} $slow_leaves {
     lappend xs [expr {double($x) / $microns}]
     lappend ys [expr {double($y) / $microns}]
   }
-  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  puts [format "long clock leaf %s: %d pins over %.0f ps, buffer at %.1f %.1f" $net [llength $pins] \
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Nets whose pins change without a new cell on them, laid again at the end
+set rewired {}
+
+set resized_gates 0
+dict for {net pins} [slow_clock_leaves $clock_slew_target] {
+  set driver [net_driver [$block findNet $net]]
+  set master [[$driver getMaster] getName]
+  set location [pin_centroid $pins]
+  if {[string match BUF* $master]} {
+    set copy [odb::dbInst_create $block [$driver getMaster] leaf_copy_[$driver getName]]
+    set leaf_net [$block findNet $net]
+    dict set rewired $net $leaf_net
+    set copy_net [odb::dbNet_create $block leaf_copy_$net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    set microns [$block getDbUnitsPerMicron]
+    set source [net_driver [[$driver findITerm A] getNet]]
+    if {$source ne "NULL"} {
+      lassign [$source getLocation] source_x source_y
+      set location [list [expr {([lindex $location 0] + double($source_x) / $microns) / 2.0}] \
+                         [expr {([lindex $location 1] + double($source_y) / $microns) / 2.0}]]
+    }
+    $copy setLocation [expr {round([lindex $location 0] * $microns)}] [expr {round([lindex $location 1] * $microns)}]
+    $copy setPlacementStatus PLACED
+    puts [format "long clock leaf %s: %d pins over %.0f ps, copy of %s (%s) at %.1f %.1f" $net [llength $pins] \
+      $clock_slew_target [$driver getName] $master {*}$location]
+  } elseif {[string match ICG* $master]} {
+    if {$master ne $leaf_gate} {
+      $driver swapMaster [[ord::get_db] findMaster $leaf_gate]
+      incr resized_gates
+    }
+    puts [format "long clock leaf %s: %d pins over %.0f ps, gate %s from %s to %s" $net [llength $pins] \
+      $clock_slew_target [$driver getName] $master $leaf_gate]
+  } else {
+    error "long clock leaf $net is driven by [$driver getName], a $master, which this stage does not copy or resize"
+  }
+}
+dict for {net pins} [expr {$resized_gates > 0 ? [slow_clock_leaves $clock_slew_target] : {}}] {
+  set location [pin_centroid $pins]
+  puts [format "long clock leaf %s: %d pins still over %.0f ps, buffer at %.1f %.1f" $net [llength $pins] \
     $clock_slew_target {*}$location]
   insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location $location -buffer_name leaf_split \
     -net_name leaf_split
@@ -249,7 +307,6 @@ foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -cl
 set fast_mean [expr {[tcl::mathop::+ {*}[dict values $fast]] / [dict size $fast]}]
 set slow_mean [expr {[tcl::mathop::+ {*}[dict values $slow]] / [dict size $slow]}]
 set microns [$block getDbUnitsPerMicron]
-set rewired {}
 set gated_late 0
 dict for {pin arrival} $fast {
   set fast_offset [expr {$arrival - $fast_mean}]
@@ -300,6 +357,35 @@ dict for {pin arrival} $fast {
   dict set rewired [$best getName] $best
 }
 puts "late port registers behind clock gates, left in place: $gated_late"
+
+# LATE CLOCK GATES OF PORT REGISTERS
+# A gate's registers cannot move to an earlier net of the tree, and moving the gate would take
+# its enable's setup, which is short at the skids (32 ps in sign-off on u_skid_wr0's main gate).
+# A gate whose port registers come on average more than port_late_target after the mean is
+# resized to ICGx3 instead. That gains little: the gate's own delay is nearly the same
+# (u_skid_wr0.u_main_gate, whose registers came 30 ps late, 51.6 ps at FF as an ICGx3 and 50.8
+# as an ICGx1), so the fabric entries behind it take pads in the touch-up stage.
+set late_gate ICGx3_ASAP7_75t_R
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq $late_gate} {
+    continue
+  }
+  set offsets {}
+  foreach pin [clock_sinks [[$inst findITerm GCLK] getNet]] {
+    if {[dict exists $slow $pin] && [dict exists $ports [file dirname $pin]]} {
+      lappend offsets [expr {[dict get $slow $pin] - $slow_mean}]
+    }
+  }
+  if {[llength $offsets] == 0} {
+    continue
+  }
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  if {$offset > $port_late_target} {
+    puts [format "late clock gate %s: %d port registers %+.1f ps from the mean at SS, from %s to %s" \
+      [$inst getName] [llength $offsets] $offset [[$inst getMaster] getName] $late_gate]
+    $inst swapMaster [[ord::get_db] findMaster $late_gate]
+  }
+}
 
 foreach mode {shift capture} {
   define_mode_scenes $mode {SS FF}
@@ -402,6 +488,88 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 repair_timing -setup
 unset_dont_touch $entry_nets
 report_corner_slack
+
+# PORT HOLD BUFFERS OFF THE CLOCK GATES
+# Repair fixes the valid flags' hold with buffers on the fabric port's own net, which every load
+# of the port then sees: on fab_wr_valid[3] two of them cost the skid's clock gate enable, whose
+# gate takes its clock early, 50 ps of setup (3.8 to 10.2 ps short in sign-off). Where a port's
+# buffered net reaches a clock gate's enable, its hold buffers come out and each other load of
+# that net gets the same buffers in front of it.
+proc reaches_clock_gate {iterm} {
+  foreach pin [get_fanout -from [sta_pin $iterm] -endpoints_only -flat] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set branch_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match fab_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set chain {}
+  set fanout $net
+  while {[llength [input_loads $fanout]] == 1} {
+    set inst [[lindex [input_loads $fanout] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[string match hold* [$inst getName]]} {
+      lappend chain $inst
+    }
+    set fanout [[$inst findITerm Y] getNet]
+  }
+  set loads [input_loads $fanout]
+  set gated [lmap iterm $loads {expr {[reaches_clock_gate $iterm] ? $iterm : [continue]}}]
+  if {[llength $chain] == 0 || [llength $gated] == 0} {
+    continue
+  }
+  set masters [lmap inst $chain {[$inst getMaster] getName}]
+  foreach inst $chain {
+    set input [remove_buffer_cell $inst]
+    dict set rewired [$input getName] $input
+  }
+  foreach iterm $loads {
+    if {$iterm in $gated} {
+      continue
+    }
+    foreach master $masters {
+      pad_pin $iterm [[ord::get_db] findMaster $master] 1 hold_branch
+      incr branch_buffers
+    }
+  }
+  puts "[$bterm getName]: [llength $chain] hold buffers off [llength $gated] clock gate loads, onto [expr {[llength $loads] - [llength $gated]}] other loads"
+}
+puts "hold buffers put on branches: $branch_buffers"
+report_corner_slack
+
+# HOLD BUFFERS AT A TILE'S OR PHY'S OUTPUT
+# Repair places a hold buffer near the pin that needs it, so the tile's or PHY's own output
+# drove the wire up to it: u_tile4's bond_tx[84] reached hold35243 in the notch at 323 ps in
+# sign-off (limit 320). A new hold buffer driven by a tile or PHY moves to that output pin, and
+# the buffer drives the wire instead.
+set moved_to_macro 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
+    continue
+  }
+  set source ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set source $iterm
+    }
+  }
+  if {$source eq ""} {
+    continue
+  }
+  set box [$source getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr moved_to_macro
+}
+puts "hold buffers moved to a tile's or PHY's output: $moved_to_macro"
 
 # LEGALISATION
 legalize_new_cells $before

@@ -73,6 +73,39 @@ proc fabric_entry_nets {pins} {
   return [lmap name [dict keys $names] {sta::find_net $name}]
 }
 
+# Every net from a fabric input port forward through buffers, to the first cell of logic. Hold
+# buffers there delay every load of the port, among them the skids' clock gate enables. Timing
+# nets.
+proc fabric_port_nets {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match fab_* [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL" || [dict exists $names [$net getName]]} {
+          continue
+        }
+        dict set names [$net getName] 1
+        foreach iterm [input_loads $net] {
+          set inst [$iterm getInst]
+          if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lmap name [dict keys $names] {
+    set net [sta::find_net [string map {\\ ""} $name]]
+    expr {$net eq "" ? [continue] : $net}
+  }]
+}
+
 # Every signal net on a pin of a tile or PHY. Timing nets.
 proc macro_nets {} {
   set names {}

@@ -25,6 +25,13 @@ proc read_routed_stage {stage folder} {
   read_spef -name routed $folder/routed.spef
 }
 
+# Options of setup repair by sizing alone, from the file that TOP_EXTRACT_SETUP names
+proc routed_sizing_options {} {
+  set ::routed_sizing_options {}
+  extraction_options
+  return $::routed_sizing_options
+}
+
 # A scene for each of the given corners (SS, FF) of a mode, timed by the mode's own constraints
 proc define_mode_scenes {mode tags} {
   set_mode $mode
@@ -78,13 +85,30 @@ proc legalize_new_cells {before} {
 }
 
 # REROUTE
-# The wires of every net on a new or resized cell, and of the other nets given (a dict of name and
-# net), are taken up, and global routing lays them again.
+# The wires of every net on a new or resized cell, and of the other nets named (a dict of name and
+# net), are taken up, and global routing lays them again. A named net is looked up again by its
+# name, because a later buffer removal may have merged it into the net before that buffer, which
+# is then named too.
 proc reroute_changed_nets {before others stage} {
   set block [ord::get_db_block]
-  set changed $others
+  set changed {}
+  set merged 0
+  foreach name [dict keys $others] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr merged
+    } else {
+      dict set changed $name $net
+    }
+  }
+  set added 0
+  set current {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    dict set current $name 1
+    if {![dict exists $before $name]} {
+      incr added
+    }
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -94,11 +118,50 @@ proc reroute_changed_nets {before others stage} {
       }
     }
   }
-  puts "$stage: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
+  set removed 0
+  foreach name [dict keys $before] {
+    if {![dict exists $current $name]} {
+      incr removed
+    }
+  }
+  puts "$stage: $added cells added, $removed removed, [dict size $changed] nets to route again ($merged named nets merged away)"
   dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
+}
+
+# PADS GROWN IN PLACE
+# Each fabric entry short of the hold target has its pad swapped for the next slower one of
+# pad_ladder while setup keeps the margin. Returns the count of swaps.
+set pad_ladder {BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc grow_fabric_pads {hold_target setup_margin} {
+  set grown 0
+  foreach iterm [fabric_pad_pins] {
+    set pin [sta_pin $iterm]
+    if {[get_property $pin slack_min] >= $hold_target} {
+      continue
+    }
+    set pad [pin_pad $iterm entry_pad]
+    if {$pad eq "NULL"} {
+      set pad [pin_pad $iterm touchup_pad]
+    }
+    if {$pad eq "NULL"} {
+      continue
+    }
+    set step [lsearch $::pad_ladder [[$pad getMaster] getName]]
+    while {$step >= 0 && $step + 1 < [llength $::pad_ladder] && [get_property $pin slack_min] < $hold_target} {
+      set previous [[$pad getMaster] getName]
+      incr step
+      $pad swapMaster [[ord::get_db] findMaster [lindex $::pad_ladder $step]]
+      if {[get_property $pin slack_max] < $setup_margin} {
+        $pad swapMaster [[ord::get_db] findMaster $previous]
+        break
+      }
+      incr grown
+    }
+  }
+  return $grown
 }

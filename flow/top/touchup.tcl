@@ -46,11 +46,15 @@ set added_pad_cost 45.0
 set added_pad BUFx2_ASAP7_75t_R
 set touched {}
 
-# Takes out the pad next to each fabric pin short of setup where the pin's hold can spare it, and
-# returns the pins short of hold that could take a pad. The nets that lose a pad are added to
-# the global dict touched.
+# Makes the pad next to each fabric pin short of setup smaller, or takes it out, where the pin's
+# hold can spare it, and returns the pins short of hold that could take a pad. A smaller pad is
+# the slowest in pad_delays that brings setup to the margin and keeps touchup_hold_margin of
+# hold: taking out a whole HB4xp67 left u_skid_wr0's entries 30 ps of setup and up to 1.9 ps
+# short of hold in sign-off, where a BUFx2 keeps both. The nets that lose a pad are added to the
+# global dict touched.
 proc trim_fabric_pads {} {
   set taken_out 0
+  set made_smaller 0
   set short {}
   foreach iterm [fabric_pad_pins] {
     set pin [sta_pin $iterm]
@@ -58,11 +62,26 @@ proc trim_fabric_pads {} {
     set hold [get_property $pin slack_min]
     set pad [pin_pad $iterm entry_pad]
     if {$setup < $::touchup_setup_margin && $pad ne "NULL"} {
-      if {![dict exists $::pad_delays [[$pad getMaster] getName]]} {
-        error "entry pad [$pad getName] is a [[$pad getMaster] getName], whose delays this stage does not know"
+      set master [[$pad getMaster] getName]
+      if {![dict exists $::pad_delays $master]} {
+        error "entry pad [$pad getName] is a $master, whose delays this stage does not know"
       }
-      lassign [dict get $::pad_delays [[$pad getMaster] getName]] slow fast
-      if {$hold - $fast >= $::touchup_trim_margin} {
+      lassign [dict get $::pad_delays $master] slow fast
+      set smaller ""
+      set smaller_slow 0.0
+      dict for {candidate delays} $::pad_delays {
+        lassign $delays candidate_slow candidate_fast
+        if {$candidate_slow < $slow && $candidate_slow > $smaller_slow
+            && $setup + $slow - $candidate_slow >= $::touchup_setup_margin
+            && $hold - $fast + $candidate_fast >= $::touchup_hold_margin} {
+          set smaller $candidate
+          set smaller_slow $candidate_slow
+        }
+      }
+      if {$smaller ne ""} {
+        $pad swapMaster [[ord::get_db] findMaster $smaller]
+        incr made_smaller
+      } elseif {$hold - $fast >= $::touchup_trim_margin} {
         set input [remove_buffer_cell $pad]
         dict set ::touched [$input getName] $input
         incr taken_out
@@ -71,15 +90,27 @@ proc trim_fabric_pads {} {
       lappend short $iterm
     }
   }
-  puts "touch-up: $taken_out pads taken out"
+  puts "touch-up: $made_smaller pads made smaller, $taken_out pads taken out"
   return $short
 }
 
-set added [trim_fabric_pads]
-foreach iterm $added {
-  pad_pin $iterm [[ord::get_db] findMaster $added_pad] 1 touchup_pad
+# Pads for the pins short of hold, as many as hold needs at FF and setup can spare
+proc pad_short_pins {pins} {
+  set fast [lindex [dict get $::pad_delays $::added_pad] 1]
+  set master [[ord::get_db] findMaster $::added_pad]
+  set total 0
+  foreach iterm $pins {
+    set pin [sta_pin $iterm]
+    set need [expr {int(ceil(($::touchup_hold_margin - [get_property $pin slack_min]) / $fast))}]
+    set room [expr {int(floor(([get_property $pin slack_max] - $::touchup_setup_margin) / $::added_pad_cost))}]
+    set count [expr {max(1, min($need, $room))}]
+    pad_pin $iterm $master $count touchup_pad
+    incr total $count
+  }
+  puts "touch-up: $total pads added on [llength $pins] pins"
 }
-puts "touch-up: [llength $added] pads added"
+
+pad_short_pins [trim_fabric_pads]
 
 # HOLD BUFFERS THAT TAKE SETUP
 # Hold repair in the ECO stage also timed its new wires by estimate, and left ends short of setup
@@ -88,6 +119,7 @@ puts "touch-up: [llength $added] pads added"
 # of one load nearest the end on its worst path comes out, if the hold through it can spare a
 # BUFx2's delay at FF.
 set hold_buffers_out 0
+set buffers_out {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max $touchup_setup_margin] {
   set buffer ""
@@ -97,7 +129,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
       set buffer $cell
     }
   }
-  if {$buffer eq ""} {
+  if {$buffer eq "" || [dict exists $buffers_out [get_full_name $buffer]]} {
     continue
   }
   set inst [sta::sta_to_db_inst $buffer]
@@ -106,6 +138,11 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
          < $touchup_trim_margin} {
     continue
   }
+  dict set buffers_out [get_full_name $buffer] $inst
+}
+
+# The paths found above name these buffers, so they come out only once all are chosen
+dict for {name inst} $buffers_out {
   set input [remove_buffer_cell $inst]
   dict set touched [$input getName] $input
   incr hold_buffers_out
@@ -113,7 +150,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
 puts "touch-up: $hold_buffers_out hold buffers taken out"
 
 # REGISTERS BEHIND A SPLIT CLOCK LEAF
-# The registers that the ECO stage put behind a clock buffer of their own read worse hold in
+# The registers that the ECO stage puts behind a clock buffer of their own (a clock gate's leaf
+# still over the slew target after the gate's resize) read worse hold in
 # sign-off than here: the map-table scan hop into g_channel[4].g_entry[9].value[0] missed by
 # 4.2 ps there with 8 ps or more here. Their data and scan inputs get a pad where hold here is
 # under split_hold_margin and setup can spare the pad.
@@ -142,20 +180,46 @@ puts "touch-up: $split_pads pads on registers behind a split clock leaf"
 report_corner_slack
 
 # HOLD REPAIR ON THE ROUTED WIRES
-# Other ends short of hold here, such as the map-table scan hops into the registers that the ECO
-# stage gave a clock buffer of their own, are repaired with the same margins. The fabric's pad
+# Other ends short of hold here, such as scan hops into registers whose clock the ECO stage
+# changed, are repaired with the same margins. The fabric's pad
 # nets are left alone, and so are the nets on a tile's or PHY's pins, whose hold met in sign-off
 # (9.4 ps): repair put three hold buffers at a tile's pin on a 147 um net to its PHY, and the last
 # one drove the PHY's pin at 335 ps (limit 320 ps).
-set kept [concat [fabric_entry_nets [fabric_pad_pins]] [macro_nets]]
+set kept [concat [fabric_entry_nets [fabric_pad_pins]] [fabric_port_nets] [macro_nets]]
 set_dont_touch $kept
 repair_timing -hold -hold_margin $touchup_hold_margin -setup_margin $touchup_setup_margin
 unset_dont_touch $kept
 report_corner_slack
 
-# That repair may pad a fabric input's shared net again (u_skid_wr3.main_valid: 10.2 ps short of
-# setup in sign-off with a new hold buffer at its port), so the pads are trimmed once more.
-trim_fabric_pads
+# The pads are trimmed once more on the repaired layout, and the pins then short of hold get a
+# pad where setup can spare it: the last trim left u_skid_wr0.main_data_n[229] 15.5 ps short of
+# hold here with 76 ps of setup.
+pad_short_pins [trim_fabric_pads]
+report_corner_slack
+
+# SETUP BY SIZING
+# The valid flags' setup at SS and hold at FF leave them no room for a pad either way
+# (u_skid_wr6.skid_valid: 11.6 ps short of setup, 11.8 ps of hold in sign-off). Larger cells on
+# their paths gain more at SS than they lose at FF. The kept nets take no buffers; the trim has
+# merged some of them, so they are found again.
+set kept [concat [fabric_entry_nets [fabric_pad_pins]] [fabric_port_nets] [macro_nets]]
+set_dont_touch $kept
+repair_timing -setup -setup_margin $touchup_setup_margin -skip_buffering -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning {*}[routed_sizing_options]
+unset_dont_touch $kept
+report_corner_slack
+
+# PADS GROWN IN PLACE
+# An entry short of grow_hold_target has its pad swapped for the next slower one of pad_ladder
+# (flow/top/routed.tcl) while setup keeps grow_setup_margin. The swap adds no wire: sign-off read
+# u_skid_wr0's entries up to 7.0 ps short of hold with BUFx2 pads and 30 ps or more of setup at
+# SS, where an HB2xp67 adds about 5 ps at FF for 11 ps at SS. On those entries sign-off read
+# setup 0.4 to 7.8 ps better than the final stage's extraction, so 4 ps of setup is kept here.
+# Hold is aimed at 12 ps because this stage reads the entries before their new wires are laid,
+# and some of them better than the final extraction does.
+set grow_setup_margin 4
+set grow_hold_target 12
+puts "touch-up: [grow_fabric_pads $grow_hold_target $grow_setup_margin] pad sizes grown"
 report_corner_slack
 
 # LEGALISATION AND ROUTING
