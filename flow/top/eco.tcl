@@ -51,29 +51,20 @@ define_mode_scenes func {SS}
 # flow's extraction reads such wires lighter than sign-off does: on the top of a8760d7 four
 # map-table pins read 66 to 71 ps here at SS and 87 ps in sign-off at TT (limit 60 ps), while
 # the next pins, at 58 ps here, stayed within the limit. The pins over clock_slew_target get a
-# driver of their own on the same level of the tree: a copy of the leaf's buffer on that buffer's
-# input net. The copy goes midway between the pins and the driver of its input net: placed among
-# the pins, it left an ICGx1 driving the whole distance (369 ps at the copy's input in sign-off,
-# limit 320). A leaf driven by a clock gate is resized instead, since a copy of the gate would be
-# a register that synthesis did not write; the pins still over the target after that get a
-# buffer after the gate.
+# clock buffer of their own, placed among them. That buffer makes them the latest registers of
+# scan_ph0. A copy of the leaf's buffer on its input net, placed midway, made them later still
+# and left four of them at 96.8 ps at TT in sign-off.
 set clock_slew_target 50.0
 set leaf_buffer [lindex $clock_buffers 0]
-set leaf_gate ICGx3_ASAP7_75t_R
-
-proc slow_clock_leaves {target} {
-  set leaves {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $target} {
-      dict lappend leaves [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $pin
-    }
+set slow_leaves {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $clock_slew_target} {
+    dict lappend slow_leaves [get_full_name [get_nets -of_objects $pin]] $pin
   }
-  return $leaves
 }
-
-proc pin_centroid {pins} {
-  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+set microns [$block getDbUnitsPerMicron]
+dict for {net pins} $slow_leaves {
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -81,55 +72,8 @@ proc pin_centroid {pins} {
     lappend xs [expr {double($x) / $microns}]
     lappend ys [expr {double($y) / $microns}]
   }
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-# Nets whose pins change without a new cell on them, laid again at the end
-set rewired {}
-
-set resized_gates 0
-dict for {net pins} [slow_clock_leaves $clock_slew_target] {
-  set driver [net_driver [$block findNet $net]]
-  set master [[$driver getMaster] getName]
-  set location [pin_centroid $pins]
-  if {[string match BUF* $master]} {
-    set copy [odb::dbInst_create $block [$driver getMaster] leaf_copy_[$driver getName]]
-    set leaf_net [$block findNet $net]
-    dict set rewired $net $leaf_net
-    set copy_net [odb::dbNet_create $block leaf_copy_$net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    set microns [$block getDbUnitsPerMicron]
-    set source [net_driver [[$driver findITerm A] getNet]]
-    if {$source ne "NULL"} {
-      lassign [$source getLocation] source_x source_y
-      set location [list [expr {([lindex $location 0] + double($source_x) / $microns) / 2.0}] \
-                         [expr {([lindex $location 1] + double($source_y) / $microns) / 2.0}]]
-    }
-    $copy setLocation [expr {round([lindex $location 0] * $microns)}] [expr {round([lindex $location 1] * $microns)}]
-    $copy setPlacementStatus PLACED
-    puts [format "long clock leaf %s: %d pins over %.0f ps, copy of %s (%s) at %.1f %.1f" $net [llength $pins] \
-      $clock_slew_target [$driver getName] $master {*}$location]
-  } elseif {[string match ICG* $master]} {
-    if {$master ne $leaf_gate} {
-      $driver swapMaster [[ord::get_db] findMaster $leaf_gate]
-      incr resized_gates
-    }
-    puts [format "long clock leaf %s: %d pins over %.0f ps, gate %s from %s to %s" $net [llength $pins] \
-      $clock_slew_target [$driver getName] $master $leaf_gate]
-  } else {
-    error "long clock leaf $net is driven by [$driver getName], a $master, which this stage does not copy or resize"
-  }
-}
-dict for {net pins} [expr {$resized_gates > 0 ? [slow_clock_leaves $clock_slew_target] : {}}] {
-  set location [pin_centroid $pins]
-  puts [format "long clock leaf %s: %d pins still over %.0f ps, buffer at %.1f %.1f" $net [llength $pins] \
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  puts [format "long clock leaf %s: %d pins over %.0f ps, buffer at %.1f %.1f" $net [llength $pins] \
     $clock_slew_target {*}$location]
   insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location $location -buffer_name leaf_split \
     -net_name leaf_split
@@ -307,6 +251,7 @@ foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -cl
 set fast_mean [expr {[tcl::mathop::+ {*}[dict values $fast]] / [dict size $fast]}]
 set slow_mean [expr {[tcl::mathop::+ {*}[dict values $slow]] / [dict size $slow]}]
 set microns [$block getDbUnitsPerMicron]
+set rewired {}
 set gated_late 0
 dict for {pin arrival} $fast {
   set fast_offset [expr {$arrival - $fast_mean}]

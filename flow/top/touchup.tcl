@@ -50,8 +50,9 @@ set touched {}
 # hold can spare it, and returns the pins short of hold that could take a pad. A smaller pad is
 # the slowest in pad_delays that brings setup to the margin and keeps touchup_hold_margin of
 # hold: taking out a whole HB4xp67 left u_skid_wr0's entries 30 ps of setup and up to 1.9 ps
-# short of hold in sign-off, where a BUFx2 keeps both. The nets that lose a pad are added to the
-# global dict touched.
+# short of hold in sign-off, where a BUFx2 keeps both. A pad whose master the ECO stage's setup
+# repair changed to one that pad_delays does not give (BUFx2_ASAP7_75t_L) stays as it is. The
+# nets that lose a pad are added to the global dict touched.
 proc trim_fabric_pads {} {
   set taken_out 0
   set made_smaller 0
@@ -64,7 +65,8 @@ proc trim_fabric_pads {} {
     if {$setup < $::touchup_setup_margin && $pad ne "NULL"} {
       set master [[$pad getMaster] getName]
       if {![dict exists $::pad_delays $master]} {
-        error "entry pad [$pad getName] is a $master, whose delays this stage does not know"
+        puts "touch-up: entry pad [$pad getName] left in place, a $master, whose delays pad_delays does not give"
+        continue
       }
       lassign [dict get $::pad_delays $master] slow fast
       set smaller ""
@@ -150,8 +152,7 @@ dict for {name inst} $buffers_out {
 puts "touch-up: $hold_buffers_out hold buffers taken out"
 
 # REGISTERS BEHIND A SPLIT CLOCK LEAF
-# The registers that the ECO stage puts behind a clock buffer of their own (a clock gate's leaf
-# still over the slew target after the gate's resize) read worse hold in
+# The registers that the ECO stage put behind a clock buffer of their own read worse hold in
 # sign-off than here: the map-table scan hop into g_channel[4].g_entry[9].value[0] missed by
 # 4.2 ps there with 8 ps or more here. Their data and scan inputs get a pad where hold here is
 # under split_hold_margin and setup can spare the pad.
@@ -180,8 +181,8 @@ puts "touch-up: $split_pads pads on registers behind a split clock leaf"
 report_corner_slack
 
 # HOLD REPAIR ON THE ROUTED WIRES
-# Other ends short of hold here, such as scan hops into registers whose clock the ECO stage
-# changed, are repaired with the same margins. The fabric's pad
+# Other ends short of hold here, such as the map-table scan hops into the registers that the ECO
+# stage gave a clock buffer of their own, are repaired with the same margins. The fabric's pad
 # nets are left alone, and so are the nets on a tile's or PHY's pins, whose hold met in sign-off
 # (9.4 ps): repair put three hold buffers at a tile's pin on a 147 um net to its PHY, and the last
 # one drove the PHY's pin at 335 ps (limit 320 ps).
