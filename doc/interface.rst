@@ -614,7 +614,9 @@ it sends. The NAK of the frozen step carries it first, and the GO rule of sectio
 control sends it again at least every 32 slots while it lasts. The transmitter sends an
 IDLE run when a flit reports a lag after one that did not, and when a flit reports it
 32 slots or more after the transmitter's last run ended. The run that follows a NAK
-counts as the run for the report that the NAK carries. While the receiver still lags,
+counts as the run for the report that the NAK carries. A report that arrives while a run
+is under way starts no run of its own, so the next run for that lag follows a report 32
+slots or more after the run ends. While the receiver still lags,
 the transmitter's retry MARK is answered NAK at once, and that NAK spends one of the
 step's four attempts, so losing the first IDLE of three runs in a row fails the step
 until the next ``COMMIT``. While the lag is 2, read data reaches the top's ports eight
