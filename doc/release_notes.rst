@@ -16,13 +16,14 @@ Candidate
      - Commit and run
      - Verdict
    * - ``lrc_tile``
-     - Whole sign-off run started at ``3a15fe3`` (RTL of ``b40e6ba``, with the rules for lost
-       link control)
+     - Whole sign-off run started at ``250929f`` (RTL of ``7177262``, whole IDLE runs)
      - SIGNOFF PASS: 27 checks passed, the rest not applicable
    * - ``sanidine_lrc``
-     - Whole sign-off run at ``a4ff5fd``, on the layout of ``5677e37`` with that tile's views
-     - SIGNOFF OPEN: 27 checks passed; open: slack (func setup -10.2 ps at SS on 2 ends),
-       mutants 25 of 30, and the macros item ('tool:')
+     - Whole sign-off run at ``7236378``, on the layout of the flow of ``d5f845b`` with that
+       tile's views
+     - SIGNOFF OPEN: 26 checks passed; open: slack (1.3 ps on 2 setup and 18 hold ends),
+       electrical (one PHY input 0.8 ps over the slew limit), mutants 25 of 30, and the macros
+       item ('tool:')
 
 No ``make signoff`` from a clean checkout was run on the candidate. The layouts of both levels
 were built by the flow in the working folder from the committed files, and the runs named
@@ -48,17 +49,25 @@ Open items
    * - Item
      - Figure
      - Limit
-   * - Top func setup at SS at the fabric inputs (two skid valid flags)
-     - -10.2 ps on 2 of 28,369 ends; hold is met in every mode and corner
+   * - Top setup and hold at the fabric entries
+     - Setup -1.3 ps at SS on 2 of 28,369 ends, hold -1.3 ps at FF in func on 18 of 28,141
+       ends (``u_skid_wr0.main_data_n``); hold in shift and capture is met
      - 0
+   * - Slew at a PHY input
+     - ``u_phy0/tx_data[96]`` at 320.8 ps at SS
+     - 320 ps
    * - Top mutants
-     - 25 of 30, 20 of 20 control (whole run at ``a4ff5fd``); the five survivors (3, 9, 14, 18
+     - 25 of 30, 20 of 20 control (whole run at ``7236378``); the five survivors (3, 9, 14, 18
        and 24) are argued equivalent in the pending list
      - 26 of 30, 14 of 20 control
    * - Skew within scan phase 0 (the project's own check)
-     - 107.1 ps at SS, 102.1 ps at FF, on the layout of ``5677e37``; its latest registers are
+     - 129.2 ps at SS, 93.9 ps at FF, on the layout of ``d5f845b``; its latest registers are
        the map-table bits behind the clock buffers that keep the clock slew within 60 ps
      - Under 100 ps
+   * - Flat timing of the port paths (the project's own check)
+     - Func setup -52.6 ps at SS, shift and capture hold -15.4 ps at FF, against a mean that
+       takes in the tiles' registers; internal paths are met
+     - 0
    * - Macro overlap ('tool:')
      - 8 reports, each PHY in its own tile's notch, which the command takes for an overlap
      - 0

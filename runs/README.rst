@@ -448,3 +448,83 @@ lines, the diagnosis and the fix.
      - 0 (deck, LVS, router)
      - 9,440.3
      - ``signoff_top_touchup.rst``
+   * - Tile, whole sign-off with whole IDLE runs
+     - ``250929f`` (RTL of ``7177262``)
+     - sign-off
+     - +32.5 (sign-off)
+     - 0
+     - +7.3
+     - 0
+     - 0 (deck, LVS, router)
+     - 11,265
+     - ``signoff_tile_nak.rst``
+   * - Top on that tile, flow of ``ac86288`` with the reroute by name
+     - experiment after ``250929f``
+     - final, sign-off timing subset
+     - -3.8 (sign-off)
+     - -4
+     - -18.5
+     -
+     -
+     -
+     - ``top_relayout_idle.rst``
+   * - Top, hold buffers off the port branches that reach a clock gate (not kept)
+     - experiment after ``250929f``
+     - final, sign-off timing subset
+     - met
+     - 0
+     - -21.7
+     -
+     -
+     -
+     - ``top_relayout_idle.rst``
+   * - Top, leaf copies midway, touch-up makes pads smaller and sizes for setup (not kept)
+     - experiment after ``250929f``
+     - final, sign-off timing subset
+     - met
+     - 0
+     - -7.0
+     -
+     -
+     -
+     - ``top_relayout_idle.rst``
+   * - Top, touch-up grows pads in place, 4 ps of setup kept
+     - experiment after ``250929f``
+     - final, sign-off timing subset
+     - met
+     - 0
+     - -1.3
+     -
+     -
+     -
+     - ``top_relayout_idle.rst``
+   * - Top, the same aiming at 12 ps of hold (not kept: four clock pins over the slew limit in its whole run)
+     - ``dd01a99``
+     - final, sign-off timing subset
+     - met
+     - 0
+     - -1.3
+     - 0
+     -
+     -
+     - ``top_relayout_idle.rst``
+   * - Top, clock buffers among the far clock pins again
+     - ``d5f845b``
+     - final, sign-off timing subset
+     - -1.3 (sign-off)
+     - -1.4
+     - -1.3
+     - 0
+     -
+     -
+     - ``top_relayout_idle.rst``
+   * - Top, whole sign-off of the top laid out on the tile of ``7177262``
+     - ``7236378`` (flow of ``d5f845b``)
+     - sign-off
+     - -1.3 (sign-off)
+     - -1.4
+     - -1.3
+     - 0
+     - 0 (deck, LVS, router)
+     - 8,927.4
+     - ``top_relayout_idle.rst``
