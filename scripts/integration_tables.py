@@ -339,7 +339,7 @@ def clocks_command(args):
 
 
 def main():
-    parser = Parser(description=__doc__)
+    parser = Parser()
     commands = parser.add_subparsers(dest="command", required=True, parser_class=Parser)
     chains = commands.add_parser("chains", help="tile and top chain tables and the figures of a full load")
     chains.add_argument("--tile", nargs=2, metavar=("CHAINS", "LOG"), help="scan_tile/chains.tsv and sim.log")
