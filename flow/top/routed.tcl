@@ -132,36 +132,3 @@ proc reroute_changed_nets {before others stage} {
   }
   global_route -end_incremental
 }
-
-# PADS GROWN IN PLACE
-# Each fabric entry short of the hold target has its pad swapped for the next slower one of
-# pad_ladder while setup keeps the margin. Returns the count of swaps.
-set pad_ladder {BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-proc grow_fabric_pads {hold_target setup_margin} {
-  set grown 0
-  foreach iterm [fabric_pad_pins] {
-    set pin [sta_pin $iterm]
-    if {[get_property $pin slack_min] >= $hold_target} {
-      continue
-    }
-    set pad [pin_pad $iterm entry_pad]
-    if {$pad eq "NULL"} {
-      set pad [pin_pad $iterm touchup_pad]
-    }
-    if {$pad eq "NULL"} {
-      continue
-    }
-    set step [lsearch $::pad_ladder [[$pad getMaster] getName]]
-    while {$step >= 0 && $step + 1 < [llength $::pad_ladder] && [get_property $pin slack_min] < $hold_target} {
-      set previous [[$pad getMaster] getName]
-      incr step
-      $pad swapMaster [[ord::get_db] findMaster [lindex $::pad_ladder $step]]
-      if {[get_property $pin slack_max] < $setup_margin} {
-        $pad swapMaster [[ord::get_db] findMaster $previous]
-        break
-      }
-      incr grown
-    }
-  }
-  return $grown
-}

@@ -186,7 +186,11 @@ report_corner_slack
 # nets are left alone, and so are the nets on a tile's or PHY's pins, whose hold met in sign-off
 # (9.4 ps): repair put three hold buffers at a tile's pin on a 147 um net to its PHY, and the last
 # one drove the PHY's pin at 335 ps (limit 320 ps).
-set kept [concat [fabric_entry_nets [fabric_pad_pins]] [fabric_port_nets] [macro_nets]]
+proc kept_nets {} {
+  return [concat [fabric_entry_nets [fabric_pad_pins]] [fabric_port_nets] [macro_nets]]
+}
+
+set kept [kept_nets]
 set_dont_touch $kept
 repair_timing -hold -hold_margin $touchup_hold_margin -setup_margin $touchup_setup_margin
 unset_dont_touch $kept
@@ -203,7 +207,7 @@ report_corner_slack
 # (u_skid_wr6.skid_valid: 11.6 ps short of setup, 11.8 ps of hold in sign-off). Larger cells on
 # their paths gain more at SS than they lose at FF. The kept nets take no buffers; the trim has
 # merged some of them, so they are found again.
-set kept [concat [fabric_entry_nets [fabric_pad_pins]] [fabric_port_nets] [macro_nets]]
+set kept [kept_nets]
 set_dont_touch $kept
 repair_timing -setup -setup_margin $touchup_setup_margin -skip_buffering -skip_buffer_removal -skip_pin_swap \
   -skip_gate_cloning {*}[routed_sizing_options]
@@ -212,7 +216,7 @@ report_corner_slack
 
 # PADS GROWN IN PLACE
 # An entry short of grow_hold_target has its pad swapped for the next slower one of pad_ladder
-# (flow/top/routed.tcl) while setup keeps grow_setup_margin. The swap adds no wire: sign-off read
+# while setup keeps grow_setup_margin. The swap adds no wire: sign-off read
 # u_skid_wr0's entries up to 7.0 ps short of hold with BUFx2 pads and 30 ps or more of setup at
 # SS, where an HB2xp67 adds about 5 ps at FF for 11 ps at SS. On those entries sign-off read
 # setup 0.4 to 7.8 ps better than the final stage's extraction, so 4 ps of setup is kept here.
@@ -220,6 +224,36 @@ report_corner_slack
 # and some of them better than the final extraction does.
 set grow_setup_margin 4
 set grow_hold_target 12
+set pad_ladder {BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc grow_fabric_pads {hold_target setup_margin} {
+  set grown 0
+  foreach iterm [fabric_pad_pins] {
+    set pin [sta_pin $iterm]
+    if {[get_property $pin slack_min] >= $hold_target} {
+      continue
+    }
+    set pad [pin_pad $iterm entry_pad]
+    if {$pad eq "NULL"} {
+      set pad [pin_pad $iterm touchup_pad]
+    }
+    if {$pad eq "NULL"} {
+      continue
+    }
+    set step [lsearch $::pad_ladder [[$pad getMaster] getName]]
+    while {$step >= 0 && $step + 1 < [llength $::pad_ladder] && [get_property $pin slack_min] < $hold_target} {
+      set previous [[$pad getMaster] getName]
+      incr step
+      $pad swapMaster [[ord::get_db] findMaster [lindex $::pad_ladder $step]]
+      if {[get_property $pin slack_max] < $setup_margin} {
+        $pad swapMaster [[ord::get_db] findMaster $previous]
+        break
+      }
+      incr grown
+    }
+  }
+  return $grown
+}
+
 puts "touch-up: [grow_fabric_pads $grow_hold_target $grow_setup_margin] pad sizes grown"
 report_corner_slack
 
