@@ -912,7 +912,8 @@
     while (armed) begin
       // Lag report ahead of the upset try's NAK. The partner decides the NAK in cycle
       // MARK + answer and sends it from the next; a lag report set at a falling edge goes in
-      // the cycle that follows. The watch measures the lead on the bonds.
+      // the cycle that follows. The watch measures on the bonds how many slots the report
+      // comes before the NAK.
       for (int i = 0; i < 400 && step_starts[c].size() == seen; i++) @(negedge core_clk);
       if (step_starts[c].size() == seen) begin
         fail($sformatf("channel %0d: the partner took no MARK of step %0d of the walk", c, upsets + 1));
