@@ -17,7 +17,7 @@ SIGNOFF ?= signoff
 TILE_CONFIG := signoff/lrc_tile.toml
 TOP_CONFIG := signoff/sanidine_lrc.toml
 
-.PHONY: help ci ci-bench-top ci-bench-tile ci-layout ci-early-tile ci-early-top lock signoff
+.PHONY: help ci ci-plan ci-bench-top ci-bench-tile ci-layout ci-early-tile ci-early-top lock signoff
 
 help:
 	@echo "make ci        checks of every landing (bench, tile to global placement, equivalence, early sign-off)"
@@ -33,7 +33,7 @@ CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_TOP_THREADS ?= 6
 CI_TILE_THREADS ?= 4
 
-ci:
+ci: ci-plan
 	$(MAKE) -j3 ci-bench-top ci-bench-tile ci-layout
 	@echo "ci: all steps passed"
 
@@ -42,6 +42,19 @@ ci-bench-top:
 
 ci-bench-tile:
 	$(SIGNOFF) run $(TILE_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_lrc_tile -j $(CI_TILE_THREADS)
+
+# A clean checkout must have a rule for every file that make signoff and make handoff build.
+# make -n plans them in a build folder that does not exist, as a clean checkout would see it
+# before its first run, and stops on a file that no rule makes. Nothing is built.
+PLAN_BUILD := $(BUILD)/plan/build
+ci-plan:
+	@rm -rf $(dir $(PLAN_BUILD))
+	@mkdir -p $(dir $(PLAN_BUILD))
+	@$(MAKE) -n BUILD=$(PLAN_BUILD) $(call signoff_netlists,$(PLAN_BUILD)) \
+	  $(SIGNOFF_LAYOUT) $(SIGNOFF_OWN_CHECKS) handoff > $(dir $(PLAN_BUILD))plan.log 2>&1 \
+	  || { grep -E '^make(\[[0-9]+\])?: \*\*\*' $(dir $(PLAN_BUILD))plan.log; echo "ci-plan: make signoff cannot run from a clean checkout"; exit 1; }
+	@test ! -e $(PLAN_BUILD) || { echo "ci-plan: the plan wrote into $(PLAN_BUILD)"; exit 1; }
+	@echo "ci-plan: every file of make signoff and make handoff has a rule"
 
 # Tile to global placement, its equivalence proof, and the early runs of both levels
 ci-layout: ci-tile-place
@@ -59,18 +72,18 @@ lock:
 # EVERY LEVEL TO SIGN-OFF
 # Each level is built to GDS and judged by the sign-off command, then by the project's own
 # checks of what the command does not measure. Every failure is shown, and the target fails
-# if any did.
-signoff: tile-views tile-gds tile-final-picture top-views top-gds top-final-picture
+# if any did. The own checks read the final netlists.
+SIGNOFF_LAYOUT := tile-views tile-gds tile-final-picture top-views top-gds top-final-picture
+SIGNOFF_OWN_CHECKS := scan-shift-tile four-state check-top-floorplan scan-shift-top shift-clocks shift-ir flat-timing
+# $(call signoff_netlists,BUILD)
+signoff_netlists = SCAN_TILE_NETLIST=$(1)/lrc_tile/final/lrc_tile.v SCAN_TOP_NETLIST=$(1)/sanidine_lrc/final/sanidine_lrc.v
+
+signoff: $(SIGNOFF_LAYOUT)
 	status=0; \
 	$(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) scan-shift-tile SCAN_TILE_NETLIST=$(BUILD)/lrc_tile/final/lrc_tile.v || status=1; \
-	$(MAKE) four-state || status=1; \
-	$(MAKE) check-top-floorplan || status=1; \
-	$(MAKE) scan-shift-top SCAN_TOP_NETLIST=$(BUILD)/sanidine_lrc/final/sanidine_lrc.v \
-	  SCAN_TILE_NETLIST=$(BUILD)/lrc_tile/final/lrc_tile.v || status=1; \
-	$(MAKE) shift-clocks || status=1; \
-	$(MAKE) shift-ir || status=1; \
-	$(MAKE) flat-timing || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) $$check $(call signoff_netlists,$(BUILD)) || status=1; \
+	done; \
 	$(PYTHON3) scripts/vt_share.py $(BUILD)/lrc_tile/final/lrc_tile.v || status=1; \
 	$(PYTHON3) scripts/vt_share.py $(BUILD)/sanidine_lrc/final/sanidine_lrc.v || status=1; \
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) || status=1; \

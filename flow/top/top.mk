@@ -2,9 +2,9 @@
 TOP_PD := $(BUILD)/sanidine_lrc
 TOP_PD_NETLIST ?= $(BUILD)/sanidine_lrc/synth/sanidine_lrc.v
 TOP_FLOW_SDC ?= sdc/sanidine_lrc_flow.sdc
-# The tile's own views once the tile flow has written them, else the stand-ins of build/top_pd.
-TOP_TILE_LEF ?= $(firstword $(wildcard $(BUILD)/lrc_tile/views/lrc_tile.lef) $(BUILD)/top_pd/lrc_tile.lef)
-TOP_TILE_LIB ?= $(firstword $(wildcard $(BUILD)/lrc_tile/views/lrc_tile_ss.lib $(BUILD)/top_pd/lrc_tile_ss.lib))
+# The tile's abstract and slow-corner view, which the tile flow's rules write (flow/flow.mk)
+TOP_TILE_LEF ?= $(TILE_PD)/views/lrc_tile.lef
+TOP_TILE_LIB ?= $(TILE_PD)/views/lrc_tile_ss.lib
 TOP_FLOW_COMMON := flow/top/config.tcl $(sort $(wildcard flow/common/*.tcl)) $(TOP_TILE_LEF) $(TOP_TILE_LIB) \
   views/bond_phy/bond_phy.lef views/bond_phy/bond_phy_ss.lib flow/top/checks.tcl $(PNR_TOP_SETUP) $(PNR_OPTIONS)
 TOP_PD_ENV := TOP_BUILD=$(TOP_PD) TOP_NETLIST=$(TOP_PD_NETLIST) TOP_SDC=$(TOP_FLOW_SDC) \

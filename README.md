@@ -106,7 +106,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs three jobs side by side: `signoff run --only lock,design,bench,mutants,coverage`
+It first plans `make signoff` and `make handoff` with `make -n` in an empty build folder and
+fails on any file that no rule makes, since a clean checkout builds every level from nothing.
+Then it runs three jobs side by side: `signoff run --only lock,design,bench,mutants,coverage`
 at each level (testbench on the RTL, mutants and coverage), and the tile's flow from
 synthesis through global placement with its floorplan check, followed by the equivalence
 proof of the placed tile against the RTL and `signoff run --early` at both levels.
