@@ -71,8 +71,14 @@
   // run_watch_on is set. Every IDLE run of the tile must be skip 4, 3, 2, 1, 0 back to back. Each
   // NAK of the partner owes a run, and so does each lag report that follows a link-control flit
   // without one; a run may start only while one is owed. An IDLE with skip 0 outside a run is the
-  // tile's filler. A lag reported in two link-control flits in a row fails the watch, because
-  // whether the second owes a run depends on when the tile's last run ended.
+  // tile's filler. A lag report that follows one with a lag (a repeat) owes a run only when it
+  // comes 32 slots or more after the tile's last run ended, and none while a run is owed or under
+  // way (section Freeze and replay). The tile counts those slots at its own pipeline stages, a
+  // few cycles from the bonds, so the watch judges a repeat only when it reaches the bonds fewer
+  // than RUN_NEAR or at least RUN_FAR slots after the last run's skip 0 left them, and fails on
+  // one in between. Until the watch has seen a run, it counts from its own start.
+  localparam int RUN_NEAR = 20;
+  localparam int RUN_FAR  = 44;
   bit     run_watch_on;
   int     run_watch_channel;
   int     run_watch_due;            // skip of the next flit of the run under way, -1 for none
@@ -84,6 +90,9 @@
   bit     run_watch_lag;            // lag reported by the partner's last link-control flit
   longint run_watch_lag_cycle;
   int     run_watch_leads [$];      // slots from the last lag report to each NAK, -1 for none
+  longint run_watch_end_cycle;      // cycle of the last run's skip 0 on the bonds
+  int     run_watch_repeats_none;   // repeated lag reports that owe no run
+  int     run_watch_repeats_run;    // repeated lag reports that owe a run
 
   function automatic int bond_record(input slot_t s, input int bond [POSITIONS], output fields_t f);
     flit_t   flit;
@@ -131,7 +140,16 @@
           run_watch_owed++;
           run_watch_lag_cycle = longint'(cycle);
         end else if (f.state_lag) begin
-          fail($sformatf("channel %0d: two link-control flits of the partner in a row report a lag, which the IDLE run watch cannot judge", c));
+          longint gap;
+          gap = longint'(cycle) - run_watch_end_cycle;
+          if (run_watch_due >= 0 || run_watch_owed > 0 || gap < RUN_NEAR) begin
+            run_watch_repeats_none++;
+          end else if (gap >= RUN_FAR) begin
+            run_watch_repeats_run++;
+            run_watch_owed++;
+          end else begin
+            fail($sformatf("channel %0d: a repeated lag report of the partner %0d slots after the tile's last IDLE run, which the IDLE run watch cannot judge", c, gap));
+          end
         end
         run_watch_lag = f.state_lag;
       end
@@ -143,6 +161,7 @@
       if (run_watch_due >= 0 && idle && int'(f.skip) == run_watch_due) begin
         run_watch_skips = $sformatf("%s, %0d", run_watch_skips, f.skip);
         run_watch_due--;
+        if (run_watch_due < 0) run_watch_end_cycle = longint'(cycle);
       end else begin
         if (run_watch_due >= 0)
           fail($sformatf("channel %0d: IDLE run %0d of the tile reads skip %s, then %s where skip %0d was due",
@@ -174,6 +193,9 @@
     run_watch_lag = 0;
     run_watch_lag_cycle = -1;
     run_watch_leads.delete();
+    run_watch_end_cycle = longint'(cycle);
+    run_watch_repeats_none = 0;
+    run_watch_repeats_run = 0;
     run_watch_on = 1;
   endtask
 
@@ -958,6 +980,78 @@
     channel_traffic(mask, 0);
   endtask
 
+  // REPEATED LAG REPORTS
+  // With the partner's read stream on and the tile's write stream off, every slot of the partner
+  // between its link-control flits is a data flit. The partner reports a lag after a flit without
+  // one (a run owed), again 10 slots after that run (none owed), again 60 slots after it (a run
+  // owed), and once more after a flit without a lag, a few slots after the last run (a run owed).
+  // The read bodies are all zeros in the first round and all ones in the second: the tile must
+  // judge a report by the partner's last link-control flit, whatever the data flits between carry.
+  localparam int REPEAT_NEAR_SLOTS = 10;
+  localparam int REPEAT_FAR_SLOTS  = 60;
+
+  // One link-control flit of the partner's state, with a lag or without, sent at once.
+  task automatic partner_report(input int c, input bit lag);
+    @(negedge core_clk);
+    if (lag) partner_lag_report[c] = 1;
+    else partner_state_report[c] = 1;
+    for (int i = 0; i < 20 && (partner_lag_report[c] != 0 || partner_state_report[c] != 0); i++) core_cycles(1);
+    if (partner_lag_report[c] != 0 || partner_state_report[c] != 0)
+      fail($sformatf("channel %0d: the partner never sent its %s", c, lag ? "lag report" : "state"));
+    core_cycles(2);
+  endtask
+
+  // Waits for run number `number` of the watch to end.
+  task automatic wait_run_end(input int c, input int number, input string after);
+    for (int i = 0; i < 60 && !(run_watch_runs >= number && run_watch_due < 0); i++) core_cycles(1);
+    if (!(run_watch_runs >= number && run_watch_due < 0))
+      fail($sformatf("channel %0d: no IDLE run of the tile within 60 cycles of %s", c, after));
+  endtask
+
+  task automatic wait_after_run(input int slots);
+    while (longint'(cycle) < run_watch_end_cycle + slots) @(negedge core_clk);
+  endtask
+
+  task automatic case_lag_repeats(input int c);
+    body_t mask;
+    body_t value;
+    int    runs;
+    link_case("lag_report_repeated");
+    mask = read_force_mask[c];
+    value = read_force_value[c];
+    read_source_on[c] = 1;
+    core_cycles(40);
+    run_watch_begin(c);
+    runs = 0;
+    for (int round = 0; round < 2; round++) begin
+      read_force_mask[c] = '1;
+      read_force_value[c] = round ? '1 : '0;
+      core_cycles(20);
+      partner_report(c, 0);
+      partner_report(c, 1);
+      wait_run_end(c, ++runs, "a lag report after a flit without one");
+      wait_after_run(REPEAT_NEAR_SLOTS);
+      partner_report(c, 1);
+      wait_after_run(REPEAT_FAR_SLOTS);
+      partner_report(c, 1);
+      wait_run_end(c, ++runs, $sformatf("a lag report repeated %0d slots after the last run", REPEAT_FAR_SLOTS));
+      partner_report(c, 0);
+      partner_report(c, 1);
+      wait_run_end(c, ++runs, "a lag report after a flit without one, shortly after a run");
+      core_cycles(REPEAT_FAR_SLOTS);
+    end
+    run_watch_end();
+    if (run_watch_runs != 6 || run_watch_lag_reports != 4 || run_watch_repeats_none != 2 || run_watch_repeats_run != 2)
+      fail($sformatf("channel %0d: %0d IDLE runs for %0d lag reports after flits without one and %0d + %0d repeats (owing none + a run), expected 6 for 4 and 2 + 2",
+                     c, run_watch_runs, run_watch_lag_reports, run_watch_repeats_none, run_watch_repeats_run));
+    $display("[%0d] link_rules: %0d IDLE runs of the tile for %0d lag reports after flits without one and %0d + %0d repeats (owing none + a run)",
+             cycle, run_watch_runs, run_watch_lag_reports, run_watch_repeats_none, run_watch_repeats_run);
+    read_force_mask[c] = mask;
+    read_force_value[c] = value;
+    read_source_on[c] = 0;
+    core_cycles(40);
+  endtask
+
   // MAIN
   task automatic run_link_rules();
     logic [7:0] tx [CHANNELS][8];
@@ -990,6 +1084,7 @@
     case_write_control_lost(3, tx, rx);
     tx[0][0] = 123;
     case_nak_in_run(0, tx, rx);
+    case_lag_repeats(7);
 
     drain();
     for (int c = 0; c < CHANNELS; c++) check_partner_clean(c, '0);

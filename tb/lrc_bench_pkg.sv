@@ -103,6 +103,7 @@ package lrc_bench_pkg;
   body_t read_once_body [CHANNELS];     // body of the next read data flit, sent once
   bit    read_once      [CHANNELS];
   int    partner_lag_report [CHANNELS]; // link-control flits that report a lag of the partner's receiver
+  int    partner_state_report [CHANNELS]; // link-control flits of the partner's state without a lag
   logic [3:0] spoil_input_kind  [CHANNELS];  // spoil the bonds of the next slot of this kind from the tile
   logic [3:0] spoil_output_kind [CHANNELS];  // spoil the bonds of the next slot of this kind that the partner sends
 

@@ -313,6 +313,9 @@ module lrc_partner (
       t3_fields = own_fields(stop_state ? KIND_STOP : KIND_GO);
       t3_fields.state_lag = 1;
       partner_lag_report[ch]--;
+    end else if (partner_state_report[ch] > 0) begin
+      t3_fields = own_fields(stop_state ? KIND_STOP : KIND_GO);
+      partner_state_report[ch]--;
     end else if (mark_pending && (dup_on || tslot - data_slot[ts.new_bond] >= PRBS_WAIT)) begin
       t3_fields = own_fields(KIND_MARK);
       t3_fields.step = ts.step;
