@@ -71,20 +71,22 @@ lock:
 
 # EVERY LEVEL TO SIGN-OFF
 # Each level is built to GDS and judged by the sign-off command, then by the project's own
-# checks of what the command does not measure. Every failure is shown, and the target fails
-# if any did. The own checks read the final netlists.
+# checks of what the command does not measure. Every step runs; the last line names the steps
+# that failed (their misses stand in signoff/pending), and the target fails if any did. The
+# sign-off command exits 0 on SIGNOFF OPEN. The own checks read the final netlists.
 SIGNOFF_LAYOUT := tile-views tile-gds tile-final-picture top-views top-gds top-final-picture
 SIGNOFF_OWN_CHECKS := scan-shift-tile four-state check-top-floorplan scan-shift-top shift-clocks shift-ir flat-timing
 # $(call signoff_netlists,BUILD)
 signoff_netlists = SCAN_TILE_NETLIST=$(1)/lrc_tile/final/lrc_tile.v SCAN_TOP_NETLIST=$(1)/sanidine_lrc/final/sanidine_lrc.v
 
 signoff: $(SIGNOFF_LAYOUT)
-	status=0; \
-	$(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) || status=1; \
+	failed=""; \
+	$(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) || failed="$$failed lrc_tile"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) $$check $(call signoff_netlists,$(BUILD)) || status=1; \
+	  $(MAKE) $$check $(call signoff_netlists,$(BUILD)) || failed="$$failed $$check"; \
 	done; \
-	$(PYTHON3) scripts/vt_share.py $(BUILD)/lrc_tile/final/lrc_tile.v || status=1; \
-	$(PYTHON3) scripts/vt_share.py $(BUILD)/sanidine_lrc/final/sanidine_lrc.v || status=1; \
-	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) || status=1; \
-	exit $$status
+	$(PYTHON3) scripts/vt_share.py $(BUILD)/lrc_tile/final/lrc_tile.v || failed="$$failed vt-share-tile"; \
+	$(PYTHON3) scripts/vt_share.py $(BUILD)/sanidine_lrc/final/sanidine_lrc.v || failed="$$failed vt-share-top"; \
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) || failed="$$failed sanidine_lrc"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
