@@ -25,9 +25,11 @@ Candidate
        electrical (one PHY input 0.8 ps over the slew limit), mutants 25 of 30, and the macros
        item ('tool:')
 
-No ``make signoff`` from a clean checkout was run on the candidate. The layouts of both levels
-were built by the flow in the working folder from the committed files, and the runs named
-judged those.
+``make signoff`` was run on a clean clone of ``448bb76`` with an empty build folder. It laid
+out both levels again (the top's final DEF has the MD5 sum of the layout named above), and
+its two whole runs repeated the verdicts and figures of the runs named above. It exits
+non-zero because the project's own checks ``shift-clocks`` and ``flat-timing`` fail (open
+items below).
 
 Views delivered
 ---------------

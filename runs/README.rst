@@ -528,3 +528,23 @@ lines, the diagnosis and the fix.
      - 0 (deck, LVS, router)
      - 8,927.4
      - ``top_relayout_idle.rst``
+   * - ``make signoff`` from a clean clone, both levels laid out again (the top with the final DEF of the layout of ``d5f845b``)
+     - ``448bb76``
+     - sign-off (tile PASS, top OPEN)
+     - tile +32.5, top -1.3 (sign-off)
+     - top -1.4
+     - tile +7.3, top -1.3
+     - 0
+     - 0 (deck, LVS, router)
+     - tile 11,265, top 8,927.4
+     - ``clean_checkout.rst``
+   * - Bench case ``lag_report_repeated``, on the RTL and on a copy with the partner's lag taken from slots that are not link control
+     - ``030cca0``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clean_checkout.rst``

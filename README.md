@@ -40,6 +40,10 @@ limit, and mutants (25 of 30) and macros (a 'tool:' item) stay open; clocks, IR,
 and DRC pass (`runs/top_relayout_idle.rst`). The project's shift-clock check fails on that
 layout (scan_ph0 skew 129.2 ps at SS, limit under 100), and so does its flat-timing check on
 the port paths, whose budgets it counts from a mean that takes in the tiles' registers.
+`make signoff` on a clean clone of `448bb76` laid out both levels again from the committed
+files (the top's final DEF has the MD5 sum of the layout of `d5f845b`), and its whole runs
+and own checks repeated every figure of the table below that comes from a whole run or from
+one of those checks (`runs/clean_checkout.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -47,10 +51,10 @@ the port paths, whose budgets it counts from a mean that takes in the tiles' reg
 | Read latency, bond port to fabric port | at most 6 cycles | 6 | `250929f`, tile whole run |
 | Remap cost above the replay depth | at most 4 cycles | 3 (7 slots, depth 4) | `250929f`, tile whole run |
 | Freeze time, mismatch to select held | at most 2 cycles | 2 (measured at the ports) | `250929f`, tile whole run |
-| Bench runs | all pass | 16 of 16 at both levels on the RTL | `250929f`, tile whole run; `7236378`, top whole run (layout of `d5f845b`) |
+| Bench runs | all pass | 16 of 16 at both levels on the RTL; again 16 of 16 at both levels with the case `lag_report_repeated` | `250929f`, tile whole run; `7236378`, top whole run (layout of `d5f845b`); `a50c42d`, make ci on a clean clone |
 | Gate simulation | all pass | tile 22 of 22; top 22 of 22 | `250929f`, tile whole run; `7236378`, top whole run (layout of `d5f845b`) |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 28 and 19; top 25 and 20, the other five argued equivalent: open (`signoff/pending`) | `250929f`, tile whole run; `7236378`, top whole run (layout of `d5f845b`) |
-| Coverage, lines and branches | 90% | tile 97.8% and 97.5%, top 97.3% and 96.6% | `250929f`, tile whole run; `7236378`, top whole run (layout of `d5f845b`) |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 28 and 19; top 25 and 20, the other five argued equivalent: open (`signoff/pending`); with the case `lag_report_repeated`, tile 27 and 18 (mutants 9 and 102, which the whole runs prove equivalent, stay unproved in this run) and top 25 and 20 | `250929f`, tile whole run; `7236378`, top whole run (layout of `d5f845b`); `a50c42d`, make ci on a clean clone |
+| Coverage, lines and branches | 90% | tile 97.8% and 97.5%, top 97.3% and 96.6%; the same with the case `lag_report_repeated` | `250929f`, tile whole run; `7236378`, top whole run (layout of `d5f845b`); `a50c42d`, make ci on a clean clone |
 | Tile setup at SS, func | slack not negative | +32.5 ps (hold +7.3 ps, worst corner) | `250929f`, tile whole run |
 | Tile port registers from the mean arrival | within 41.65 ps | 11.5 ps at SS; clock pin slew 43.6 ps at TT (limit 60) | `250929f`, tile whole run |
 | Tile setup at SS, func, placed | within 5% of 0.833 ns | +20.8 ps | `58426ba`, tile flow |
@@ -114,7 +118,9 @@ synthesis through global placement with its floorplan check, followed by the equ
 proof of the placed tile against the RTL and `signoff run --early` at both levels.
 
 `make signoff` rebuilds every level to GDS and runs the whole sign-off and the project's own
-checks. `make ir-maps` then draws the IR-drop maps from those runs, `make handoff` collects
-the views of both levels with a manifest of their sums, and `make tile-view-check` and
-`make top-view-check` compare each level's Liberty views with its layout. `make model` runs
-the protocol models (outside CI).
+checks. Its last line names the steps that failed; on the handed-off layout these are the own
+checks `shift-clocks` and `flat-timing`, whose misses stand in `signoff/pending`, so the target
+exits non-zero (`runs/clean_checkout.rst`). `make ir-maps` then draws the IR-drop maps from
+those runs, `make handoff` collects the views of both levels with a manifest of their sums,
+and `make tile-view-check` and `make top-view-check` compare each level's Liberty views with
+its layout. `make model` runs the protocol models (outside CI).
