@@ -46,13 +46,14 @@ ci-bench-tile:
 # A clean checkout must have a rule for every file that make signoff and make handoff build.
 # make -n plans them in a build folder that does not exist, as a clean checkout would see it
 # before its first run, and stops on a file that no rule makes. Nothing is built.
-PLAN_BUILD := $(BUILD)/plan/build
+PLAN := $(BUILD)/plan
+PLAN_BUILD := $(PLAN)/build
 ci-plan:
-	@rm -rf $(dir $(PLAN_BUILD))
-	@mkdir -p $(dir $(PLAN_BUILD))
+	@rm -rf $(PLAN)
+	@mkdir -p $(PLAN)
 	@$(MAKE) -n BUILD=$(PLAN_BUILD) $(call signoff_netlists,$(PLAN_BUILD)) \
-	  $(SIGNOFF_LAYOUT) $(SIGNOFF_OWN_CHECKS) handoff > $(dir $(PLAN_BUILD))plan.log 2>&1 \
-	  || { grep -E '^make(\[[0-9]+\])?: \*\*\*' $(dir $(PLAN_BUILD))plan.log; echo "ci-plan: make signoff cannot run from a clean checkout"; exit 1; }
+	  $(SIGNOFF_LAYOUT) $(SIGNOFF_OWN_CHECKS) handoff > $(PLAN)/plan.log 2>&1 \
+	  || { grep -E '^make(\[[0-9]+\])?: \*\*\*' $(PLAN)/plan.log; echo "ci-plan: make signoff cannot run from a clean checkout"; exit 1; }
 	@test ! -e $(PLAN_BUILD) || { echo "ci-plan: the plan wrote into $(PLAN_BUILD)"; exit 1; }
 	@echo "ci-plan: every file of make signoff and make handoff has a rule"
 
